@@ -1,0 +1,326 @@
+Coosa-BRC interface guide
+=========================
+
+This guide gives what you see at the ports and registers of Coosa-BRC. The
+function behind them, and every number format, is in the Coosa-BRC
+specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - bits
+     - clock
+     - edge
+     - description
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 1.125 GHz
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - south
+     - register port clock, 200 MHz, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - register port reset, active low
+   * - ``band0_valid``, ``band1_valid``, ``band2_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - west
+     - band word valid
+   * - ``band0_data``, ``band1_data``, ``band2_data``
+     - in
+     - 40
+     - ``core_clk``
+     - west
+     - four 10-bit samples, sample 0 in bits 9:0; band 0 northmost
+   * - ``quiet``
+     - in
+     - 1
+     - ``core_clk``
+     - south
+     - dead time, from the trigger block
+   * - ``out_data``
+     - out
+     - 56
+     - ``core_clk``
+     - east
+     - four 14-bit samples, sample 0 in bits 13:0, valid every cycle
+   * - ``host_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - south
+     - access request
+   * - ``host_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - south
+     - 1 for a write
+   * - ``host_addr``
+     - in
+     - 12
+     - ``reg_clk``
+     - south
+     - word address
+   * - ``host_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - south
+     - write data
+   * - ``host_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - south
+     - access done
+   * - ``host_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - south
+     - read data, valid while ``host_ack`` is high after a read
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - south
+     - scan shift enable, low in functional mode
+   * - ``scan_in``
+     - in
+     - 16
+     - both
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - both
+     - south
+     - scan chain outputs
+
+A band input is sampled in every core cycle. A word whose valid bit is low is
+taken as four zero samples and breaks a capture run. ``out_data`` changes in
+every core cycle and carries output word ``t`` in cycle ``t + 8`` (eight
+cycles of latency at zero deskew).
+
+Register port
+-------------
+
+The port uses a four-phase handshake on ``reg_clk``:
+
+1. You raise ``host_req`` with ``host_we``, ``host_addr`` and ``host_wdata``
+   stable.
+2. The block raises ``host_ack`` when the access is done. After a read,
+   ``host_rdata`` is valid while ``host_ack`` is high.
+3. You drop ``host_req``. Keep the request signals stable until then.
+4. The block drops ``host_ack``. You may raise the next request once
+   ``host_ack`` is low.
+
+One access takes about eight ``reg_clk`` cycles from request to acknowledge.
+While either reset is asserted, and while the core is in reset, ``host_ack``
+stays low and no request is taken. A request raised during a reset is served
+after the reset ends. Reads have no side effects.
+
+Register map
+------------
+
+Word addresses. Unlisted addresses read 0 and ignore writes. Bits not listed
+read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0xC0BA01nn
+     - 31:8 block code 0xC0BA01, 7:0 number of taps
+   * - 0x001
+     - ``CONTROL``
+     - RW
+     - 0
+     - 0 ``UPDATE_EN``, 1 ``LOAD`` (write 1 to start a load, reads 0)
+   * - 0x002
+     - ``STATUS``
+     - RO
+     - 0x08
+     - 0 ``BUSY``, 1 ``SWAP_PENDING``, 2 ``WEIGHTS_VALID``, 3 ``RESTART_REQ``,
+       15:8 ``SEQ``
+   * - 0x003
+     - ``UPDATE_CYCLES``
+     - RO
+     - 0
+     - 15:0 cycles of the last completed update, saturating at 0xFFFF
+   * - 0x004
+     - ``DESKEW``
+     - RW
+     - 0
+     - 2:0 band 0, 6:4 band 1, 10:8 band 2
+   * - 0x005
+     - ``AVG_SHIFT``
+     - RW
+     - 4
+     - 3:0 average shift; a value above 8 is stored as 8
+   * - 0x006
+     - ``REGION0_BINS``
+     - RW
+     - 0
+     - 7:0 ``START``, 15:8 ``STEP``
+   * - 0x007
+     - ``REGION1_BINS``
+     - RW
+     - 0
+     - 7:0 ``START``, 15:8 ``STEP``
+   * - 0x010 + 4b + j
+     - ``BASE``
+     - RW
+     - 0
+     - 11:0 base coefficient ``j`` of band ``b`` (Q1.11)
+   * - 0x020 + 4b + j
+     - ``ACTIVE``
+     - RO
+     - 0
+     - 11:0 active coefficient ``j`` of band ``b``
+   * - 0x030 + 4b + j
+     - ``SHADOW``
+     - RO
+     - 0
+     - 11:0 shadow coefficient ``j`` of band ``b``
+   * - 0x100 - 0x1FF
+     - ``BASIS``
+     - RW
+     - none
+     - basis word ``addr - 0x100``: 31:16 side ``b`` entry, 15:0 side ``a`` entry
+   * - 0x200 - 0x23F
+     - ``NOISE``
+     - RO
+     - none
+     - 27:0 average of bin ``addr - 0x200``
+   * - 0x240 - 0x27F
+     - ``WEIGHT``
+     - RO
+     - none
+     - 15:0 weight, 20:16 tag, for region bin ``addr - 0x240`` (0 to 31;
+       words 32 to 63 are never written and read unspecified data)
+   * - 0x400 - 0x57F
+     - ``SNAPSHOT``
+     - RO
+     - none
+     - with ``o = addr - 0x400``: buffer ``o >> 7``, word ``(o >> 1) & 63``;
+       even ``o`` gives bits 31:0, odd ``o`` bits 63:32
+
+In ``BASE``, ``ACTIVE`` and ``SHADOW``, ``b`` is 0 to 2 and ``j`` is 0 to
+``J - 1``, with ``J = ceil(TAPS / 2)``. Addresses with a larger ``j``, or
+``b = 3``, read 0 and ignore writes. Coefficients read back as their 12 bits
+with zeros above.
+
+``BUSY`` is high while an update or a load runs, from snapshot end (or the
+load command) until the swap. ``RESTART_REQ`` is the host-side restart request:
+set by the core reset and by every write of ``REGION0_BINS`` or
+``REGION1_BINS``, and taken over and cleared at the next snapshot end.
+``SEQ`` is the update sequence number, incremented at each snapshot end.
+
+A write of ``CONTROL`` that clears ``UPDATE_EN`` while it is set cancels the
+update in progress and a pending swap. ``LOAD`` is taken only while
+``UPDATE_EN`` is clear (in the value being written too) and ``BUSY`` is low.
+
+Typical use
+~~~~~~~~~~~
+
+1. After reset, set ``DESKEW``, ``AVG_SHIFT`` and both ``REGIONn_BINS``.
+2. Write ``BASE`` and the basis table, with ``UPDATE_EN`` clear.
+3. Write ``CONTROL`` = 2 (``LOAD``) and poll ``STATUS`` until ``BUSY`` is low.
+   The filter now runs with equal weights (0x8000) in every bin, or with the
+   weights of the last update if ``WEIGHTS_VALID`` is set.
+4. Write ``CONTROL`` = 1. Each dead time of at least 64 cycles then updates the
+   coefficients.
+5. To change ``BASE`` or the basis table later, write ``CONTROL`` = 0, make
+   the change, and repeat from step 3.
+
+Access ordering
+---------------
+
+Requests can meet on one address or resource in the cases below. Where the
+outcome depends on the order, the table says which order the block gives or
+that the order is free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - meeting
+     - outcome
+   * - any macro
+     - host access and engine access in the same cycle
+     - The host goes first and the engine stalls for that cycle. The engine's
+       results do not change.
+   * - basis memory, ``BASE``
+     - host write while an update or load runs (``BUSY`` high)
+     - Order free: the synthesizer uses the old or the new value, depending on
+       whether it has read the entry yet, so the set it forms can mix old and
+       new entries. Write these only with ``BUSY`` low and ``UPDATE_EN`` clear.
+   * - ``REGIONn_BINS``, ``AVG_SHIFT``
+     - host write while an update runs
+     - The running update keeps its working copies. The new settings, with a
+       restart after a bin change, apply from the next snapshot end.
+   * - noise memory
+     - host read while the correlator writes the same word
+     - Order free: the read returns the old or the new average.
+   * - weight memory
+     - host read while the weight unit writes the same word
+     - Order free: the read returns the old or the new weight.
+   * - snapshot buffer
+     - host read while a capture writes the same word
+     - Order free: the read returns the old or the new word.
+   * - ``ACTIVE``
+     - host read in the cycle of a swap
+     - Order free: the read returns the old or the new coefficient.
+   * - shadow set
+     - synthesizer write against a swap
+     - Cannot meet: the swap is set pending only after the last shadow write.
+   * - ``CONTROL``
+     - write clearing ``UPDATE_EN`` at the frame boundary where a pending swap
+       is due
+     - The swap takes place. A write one cycle earlier cancels it.
+   * - ``CONTROL``
+     - ``LOAD`` while ``BUSY`` is high or ``UPDATE_EN`` is set
+     - The load is ignored.
+   * - ``DESKEW``
+     - write during a capture run
+     - The run captures the words that the new alignment selects from the
+       write on. Set deskew with ``UPDATE_EN`` clear.
+   * - register port
+     - core reset during an access
+     - An access not yet acknowledged is performed after the reset ends, so a
+       write can take effect twice. Exactly one acknowledge is given.
+   * - register port
+     - register reset during an access
+     - The access may or may not take effect, and is not acknowledged. Repeat
+       it after the reset.

@@ -1,0 +1,624 @@
+Coosa-BRC specification
+=======================
+
+Coosa-BRC is the band recombiner of one oscilloscope channel. It takes three
+frequency bands, each already shifted to its place in frequency by a band
+translator, filters each band with a four-phase linear-phase FIR, and sums the
+three filtered bands into one output stream of four 14-bit samples per clock
+(4.5 GS/s at 1.125 GHz). During dead time it measures the noise of each band
+where two bands overlap, computes inverse-noise blend weights, and synthesizes
+new FIR coefficients, which all three bands take in the same clock at a frame
+boundary. The acquisition ASIC holds four copies, one per input channel.
+
+The block is one flat level, ``coosa_brc``, in ASAP7, with six SRAM macros.
+Ports and registers are listed in the Coosa-BRC interface guide. This
+document gives the function, the numbers that verification
+needs, the clocking, the floorplan and the derived sizes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - band input stage (x3)
+     - port register and deskew of 0 to 7 cycles
+   * - filter array (x3 bands)
+     - pre-add, Booth multipliers, phase sums
+   * - band sum
+     - sum of three bands, rounding and saturation, output register
+   * - coefficient bank
+     - active and shadow sets, frame counter, swap
+   * - quiet detector and capture
+     - dead-time detection, snapshot writes
+   * - correlator
+     - windowed I/Q power per bin and the exponential average
+   * - weight unit
+     - inverse-noise blend weight per overlap bin
+   * - coefficient synthesizer
+     - base plus weighted basis entries, rounding, shadow writes
+   * - update sequencer
+     - runs the update from snapshot end to swap, update counter
+   * - register bank and bridge
+     - host access on ``reg_clk``, registers on ``core_clk``
+
+Normal operation
+----------------
+
+After reset the host writes the base coefficients and the basis table with
+updates disabled, issues a load command, which forms a coefficient set with
+equal weights and swaps it in, and then enables updates. From then on every
+dead time of at least 64 cycles that the trigger block signals on ``quiet``
+starts a noise update, which ends with a coefficient swap at a frame
+boundary. The output stream never stops: it is valid in every cycle.
+
+Sample formats
+--------------
+
+A band word holds four 10-bit two's-complement samples. Sample 0, the
+earliest in time, is in bits 9:0, sample 1 in bits 19:10, and so on. A word
+whose valid bit is low is taken as four zero samples.
+
+An output word holds four 14-bit two's-complement samples, sample 0 in bits
+13:0. The output keeps four fraction bits more than the input, so an input
+sample of value 1 passed through a unit-gain filter gives 16 at the output.
+
+Coefficients are 12-bit two's complement with 11 fraction bits (Q1.11, range
+-1.0 to +2047/2048).
+
+Datapath
+--------
+
+Band input stage
+~~~~~~~~~~~~~~~~
+
+Each band's valid bit and data are registered at the port. The registered
+word, with its samples forced to zero when valid is low, enters an 8-entry
+delay line. The deskew setting ``D`` of that band (0 to 7) selects the word
+that is ``D`` cycles older than the registered word. For band ``b`` let
+``u_b[t]`` be the word at the port in cycle ``t`` with invalid words zeroed;
+the deskewed stream is ``z_b[t] = u_b[t - D_b]``.
+
+A deskew write takes effect in the second cycle after the register bank
+performs it. The words already in the filter are not corrected, so the
+output around a deskew change is a mix of alignments; set deskew before
+enabling the output's user.
+
+Filter
+~~~~~~
+
+Let ``T`` be the number of taps (the parameter ``TAPS``, 4 to 8, set to 6)
+and ``J = ceil(T/2)`` the number of unique coefficients per band. The sample
+stream of band ``b`` is ``s_b[4t + i]`` = sample ``i`` of ``z_b[t]``. The
+filter output for sample ``n`` is the symmetric FIR
+
+::
+
+   y_b[n] = sum over k = 0 .. T-1 of h_b[k] * s_b[n - k],   h_b[k] = h_b[T-1-k]
+
+computed folded, with ``c_b[j] = h_b[j]``:
+
+::
+
+   y_b[n] = sum over j = 0 .. floor(T/2)-1 of c_b[j] * (s_b[n-j] + s_b[n-T+1+j])
+            + (T odd) c_b[(T-1)/2] * s_b[n-(T-1)/2]
+
+Every product is kept at full precision. The four samples of one output word
+are computed in parallel (four phases), so the array holds 3 bands x 4 phases
+x ``J`` multipliers: 36 at six taps. Samples older than the current word come
+from the two previous deskewed words, which covers ``T`` up to 9.
+
+The folded sum is 11 bits, the coefficient 12 bits and each product 23 bits.
+The products are formed by radix-4 Booth recoding of the coefficient and kept
+in carry-save form until the band phase sum.
+
+Band sum, rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three band outputs are added exactly, ``S[n] = y_0[n] + y_1[n] + y_2[n]``
+in units of 2^-11 input LSB. The output sample is ``S[n] / 2^7`` rounded to
+nearest with ties away from zero, then saturated to -8192 .. 8191:
+
+::
+
+   r = (S + 64) >> 7            for S >= 0
+   r = -((-S + 64) >> 7)        for S < 0
+   out = min(max(r, -8192), 8191)
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - register
+     - work
+   * - 1
+     - input
+     - port register per band (41 bits), at the west edge
+   * - 2
+     - deskew
+     - delay line and select
+   * - 3
+     - pre-add
+     - folded sums, two older words of history
+   * - 4
+     - multiply A
+     - Booth partial products reduced to one carry-save pair per product
+   * - 5
+     - multiply B
+     - the ``J`` products of one phase reduced to one carry-save pair
+   * - 6
+     - band phase sum
+     - carry-propagate add, full precision
+   * - 7
+     - band sum
+     - sum of the three bands
+   * - 8
+     - output
+     - rounding and saturation, drives ``out_data``
+
+The latency is 8 cycles: a word at the band port in cycle ``t`` (at zero
+deskew) first reaches the output word on ``out_data`` in cycle ``t + 8``. In
+general ``out_data`` in cycle ``t + 8`` holds output word ``t`` of the
+stream ``z``, that is the samples ``4t`` to ``4t + 3``. The trigger and
+timebase align to this figure, so it is fixed. The limit is 10 cycles.
+
+Coefficient bank and swap
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank holds an active and a shadow set of ``3 x J`` coefficients. Only the
+active set feeds the multipliers, and every product of one output word is
+formed in the same cycle (stage 4), so an output word never mixes two sets.
+
+A free-running 8-bit frame counter counts core cycles. It is cleared by the
+core reset. A frame is 256 cycles and its boundary is the clock edge at which
+the counter wraps from 255 to 0. When a swap is pending, all ``3 x J`` active
+coefficients copy the shadow set at the next frame boundary, and the swap is
+no longer pending. So consecutive swaps lie a multiple of 256 cycles apart.
+The synthesizer is the only writer of the shadow set, and it sets the swap
+pending only after its last shadow write, so a shadow write never meets a
+swap. Clearing the update enable cancels a pending swap.
+
+Both sets are cleared by the core reset. With an all-zero active set the
+output is zero, whatever the band inputs.
+
+Update engine
+-------------
+
+Quiet detection and capture
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The capture is armed while the update enable is set and no update is running.
+While armed, a run counter counts the consecutive port cycles in which
+``quiet`` and all three band valid bits are high, and it restarts from zero in
+any cycle where one of them is low. The cycles of one run are numbered 0, 1,
+2 and so on. When a run reaches its 64th cycle (number 63), the snapshot is
+complete, the update starts, and the capture is no longer armed. The cycle
+numbered 63 is the snapshot end.
+
+For each band, word ``k`` of the snapshot buffer is that band's port word in
+run cycle ``k``. The write is delayed inside the block by that band's input
+and deskew latency, so every band captures the same 64 port cycles and no
+word from before the dead time. A run that breaks before cycle 63 leaves
+partial writes in the buffers, which the next complete run overwrites.
+
+So a dead time of exactly 64 cycles gives one snapshot, one of 63 cycles
+gives none, and one of 100 cycles gives one snapshot of its first 64 cycles.
+If ``quiet`` stays high after an update ends, the capture is armed again and a
+new run starts from zero in the next cycle.
+
+The quiet detector and the capture control run on the ungated core clock. The
+analyzer's clock gate is opened while a run is in progress and while any
+delayed capture write is still in flight.
+
+Correlator
+~~~~~~~~~~
+
+There are two overlap regions: region 0 between bands 0 and 1, and region 1
+between bands 1 and 2. In region ``r`` the lower band is side ``a`` and the
+upper band side ``b``. For each region, each side and each of 16 bins, the
+correlator computes the windowed power of the snapshot of that side's band at
+the bin's frequency. That is 64 bin powers per update.
+
+The bin frequency of region ``r``, bin ``i``, is the 8-bit number
+``f = (start_r + i * step_r) mod 256``, in cycles per 256 samples. The
+snapshot samples are ``s[n]``, ``n = 0 .. 255``, where ``s[4k + j]`` is sample
+``j`` of buffer word ``k``. The tables and the arithmetic are:
+
+::
+
+   C[p] = round(16384 * cos(2 pi p / 256)),  p = 0 .. 255, ties away from zero
+   Sn[p] = C[(p - 64) mod 256]
+   W[n] = (16384 - C[n]) >> 1              Hann window, 0 .. 16384
+   a[n] = (s[n] * W[n]) >>> 8             arithmetic shift, rounds down
+   p_n  = (f * n) mod 256
+   I    = (sum over n of a[n] * C[p_n])  >>> 14
+   Q    = (sum over n of a[n] * Sn[p_n]) >>> 14
+   P    = min((I*I + Q*Q) >> 4, 2^28 - 1)
+
+No value in the table lies near a rounding tie, so any correct rounding of the
+cosine gives the same table. The sums are exact (they need 38 bits). On this
+scale white noise of 1 LSB rms gives a mean ``P`` of about 27,000, so ``P``
+carries well over eight fraction bits of the noise power at that level, and
+noise up to about 100 LSB rms stays below saturation.
+
+Exponential average
+~~~~~~~~~~~~~~~~~~~
+
+The noise memory holds a 28-bit average ``N`` for each of the 64 bins, at
+word ``r * 32 + side * 16 + i`` (side ``a`` = 0). After computing ``P`` for a
+bin, the correlator writes
+
+::
+
+   N_new = P                                        if the restart flag is set, or s = 0
+   N_new = N + ((P - N + 2^(s-1)) >>> s)            otherwise
+
+where ``s`` is the average shift, 0 to 8. The correction is rounded to
+nearest with ties toward plus infinity, and ``N_new`` always lies between
+``N`` and ``P``. Because ``P`` carries more than eight fraction bits of the
+power at low noise, the rounding loses less than one part in 200 there.
+
+The noise memory has no reset. The restart flag makes the first update after
+a core reset, or after the host has changed the bin settings, write ``P``
+itself into every bin.
+
+Working copies of the settings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At each snapshot end the engine copies the bin settings (start and step of
+both regions), the average shift and the host-side restart request into
+working registers, and clears the host-side request. The update uses only the
+working copies. A host write of the bin settings during an update therefore
+takes effect, with a restart, at the next update, and the running update
+finishes with the settings it started with. If an update is cancelled, a
+restart that it had taken over is requested again.
+
+Weight unit
+~~~~~~~~~~~
+
+For each region ``r`` and bin ``i``, with ``Na`` and ``Nb`` the averages of
+sides ``a`` and ``b``:
+
+::
+
+   w = 0x8000                                         if Na + Nb = 0
+   w = min(floor(Nb * 2^16 / (Na + Nb)), 0xFFFF)      otherwise
+
+``w`` is an unsigned fraction with 16 fraction bits. Side ``a`` takes ``w`` and
+side ``b`` takes ``2^16 - w``, a 17-bit value, so ``Nb = 0`` gives side ``b``
+a weight of exactly 1.0. The weight memory word ``r * 16 + i`` holds ``w`` in
+bits 15:0 and the update sequence tag in bits 20:16. A sequential divider
+with a 29-bit divisor forms each quotient.
+
+The weights-valid flag is cleared by the core reset and set when an update has
+written all 32 weights.
+
+Coefficient synthesizer
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The basis table word at address ``r * 128 + j * 16 + i`` holds two signed
+16-bit entries with 15 fraction bits (Q1.15) for region ``r``, coefficient
+index ``j`` and bin ``i``: side ``b``'s entry in bits 31:16 and side ``a``'s in
+bits 15:0. Words with ``j >= J`` are not used by the engine.
+
+For each band ``b`` and coefficient ``j``, the synthesizer forms the exact sum
+in units of 2^-31:
+
+::
+
+   band 0:  S = base_0j * 2^20 + sum over i of w(0,i) * ea(0,j,i)
+   band 1:  S = base_1j * 2^20 + sum over i of (2^16 - w(0,i)) * eb(0,j,i)
+                               + sum over i of w(1,i) * ea(1,j,i)
+   band 2:  S = base_2j * 2^20 + sum over i of (2^16 - w(1,i)) * eb(1,j,i)
+
+where ``w(r,i)`` is the weight memory's weight, or 0x8000 for every bin while
+the weights-valid flag is clear. The coefficient is ``S / 2^20`` rounded to
+nearest with ties to even, saturated to -2048 .. 2047, and written to the
+shadow set:
+
+::
+
+   q = S >>> 20,  rem = S mod 2^20
+   q = q + 1   if rem > 2^19, or rem = 2^19 and q is odd
+   c = min(max(q, -2048), 2047)
+
+Band 0 sums 16 terms, band 1 32 and band 2 16. When all ``3 x J`` shadow
+coefficients are written, the swap is set pending.
+
+Update sequence
+~~~~~~~~~~~~~~~
+
+An update runs the correlator over all 64 bins with the averages, then the
+weight unit over all 32 region bins, then the synthesizer, then waits for the
+frame boundary and swaps. At snapshot end the 8-bit update sequence number is
+incremented; its low five bits tag the weights written by that update. The
+update counter register holds the number of core cycles of the last completed
+update, counted from the snapshot end to the swap. The engine takes about
+6,000 cycles, plus up to 255 cycles of waiting for the boundary, against the
+limit of 20,000.
+
+A load command runs the synthesizer and the swap without a snapshot. It is
+accepted only while the update enable is clear and no update or load is
+running, and is ignored otherwise. It lets the host start the filter after
+reset without a dead time, and apply new base coefficients when dead times
+are short.
+
+Clearing the update enable (a write that changes it from 1 to 0) cancels an
+update in progress at any step, and a pending swap. The active set is then
+unchanged. Averages and weights already written by the cancelled update stay
+in their memories.
+
+Host access against the engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A host access to a macro takes priority, and the engine stalls for that
+cycle. A stall delays the engine and changes none of its results. A host access
+to a macro behind a clock gate holds that gate open for every edge that the
+access uses: the edge that loads the macro's input flops, the macro's own edge
+and, for a read, the edge that loads the read register. The outcome wherever the
+host and the engine meet on one address or resource is given in the interface
+guide, section Access ordering.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period, functional
+     - period, scan shift
+     - drives
+   * - ``core_clk``
+     - 0.889 ns
+     - 5.0 ns
+     - datapath, update engine, register bank, all six macros
+   * - ``reg_clk``
+     - 5.0 ns
+     - 5.0 ns
+     - host side of the register bridge
+
+The two clocks are asynchronous in functional mode. In scan shift the tester
+drives both at 200 MHz from one source, so the shift mode times them as one
+waveform, and a lockup latch joins the ``reg_clk`` flops to the end of their
+chain.
+
+Each clock domain has its own active-low reset. Each reset is synchronized by
+a two-flop chain in its own domain and then acts synchronously, because no
+ASAP7 scan flop has an asynchronous reset. While the synchronized core reset
+is asserted every clock gate is held open, so that the gated flops see reset
+edges with the engine idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it does alone
+   * - ``core_rst_n``
+     - 40 ns, with both clocks running
+     - Clears the control, settings, base coefficients, both coefficient sets,
+       the frame counter, the engine state, the update sequence number, the
+       update counter and the weights-valid flag, and sets the restart
+       request. ``out_data`` is zero from the 12th core cycle after
+       ``core_rst_n`` falls until the first swap after reset. The memories
+       keep their contents. The register bridge acknowledges no new request
+       while the core is in reset; a request not yet acknowledged waits and is
+       performed once the core reset ends, so it can be performed twice.
+   * - ``reg_rst_n``
+     - 40 ns, with both clocks running
+     - Drops ``host_ack`` and returns the bridge to idle. The core domain is
+       not reset. A request in progress may or may not take effect, so the
+       host must repeat it. After the reset the bridge takes a new request
+       only when the previous one has fully finished in the core domain, so
+       no stale completion acknowledges a new request.
+
+The 40 ns cover the two-flop synchronizer (up to three edges of the slower
+clock, 15 ns), the clock gates' enable latch, the five pipeline stages that
+follow the coefficient bank (so the output is flushed to zero), and the
+bridge's return to idle. While either reset is asserted ``host_ack`` is low and
+no request is accepted. No register has a read side effect, so a repeated
+access is harmless, and the read holding register has no reset, so a read
+completed just before a core reset still returns its data.
+
+Modes
+~~~~~
+
+The sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is
+high. All flops are scan flops in 16 chains, from ``scan_in[i]`` to
+``scan_out[i]``, each within 5% of the mean length. The clock gates' test
+enable is ``scan_en``. There is no separate capture mode, since only these two
+are required. In functional mode ``scan_en`` must be low.
+
+Timing plan
+-----------
+
+The slow corner is SS at 0.63 V and 100 C, with the kit's one RC set. Setup is
+checked at SS and hold at SS and FF.
+
+.. list-table:: Stage budget, core clock
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 889
+   * - setup uncertainty
+     - -27
+   * - clock to output, RVT scan flop (SDFHx1)
+     - -101
+   * - setup, RVT scan flop
+     - -35
+   * - skew between launch and capture
+     - -25
+   * - 5% derate on about 700 ps of path
+     - -35
+   * - left for logic and wire
+     - about 660
+
+Multiply A (Booth select and four levels of 3:2 compression) is about 385 ps
+in LVT and 500 ps in RVT. The band sum and the rounding with saturation are
+separate stages, so no stage is planned above about 500 ps in LVT. The margin
+is spent on the Vt mix.
+
+Each macro read is registered straight out of the macro. The macro's
+clock-to-output of 218 ps, derated 10% for its typical-only view (240 ps),
+leaves about 420 ps for wire and logic after it. Every macro input has a 50 ps
+hold requirement at every corner (55 ps derated, 63 ps with uncertainty),
+which an RVT scan flop's clock-to-output at FF misses by about 20 ps. Each
+macro input is therefore launched from a flop placed beside the macro, with
+room for hold cells, and every macro clock pin hangs on its own leaf of the
+register tree.
+
+The ports' budgets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget
+   * - ``band*``
+     - ``core_clk``
+     - input delay 355 ps (the translators abut)
+   * - ``quiet``
+     - ``core_clk``
+     - input delay 445 ps
+   * - ``out_data``
+     - ``core_clk``
+     - output delay 445 ps
+   * - ``host_*``
+     - ``reg_clk``
+     - 2.25 ns each way
+   * - ``scan_*``
+     - both, in shift
+     - 40% of the shift period
+
+Every port path starts or ends at a register next to its pin, so an input has
+534 ps and an output 444 ps for the port register's own timing and the wire.
+
+Crossings carry a maximum delay of one core period with no hold check. Nothing
+else is excepted: the quasi-static registers (active coefficients, deskew and
+analyzer settings) are timed as ordinary single-cycle paths.
+
+Vt plan
+~~~~~~~
+
+Synthesis maps flops to RVT and logic to LVT and RVT, and keeps SLVT out.
+Only the layout's timing repair may use SLVT. After timing closes on the
+routed database, leakage recovery swaps cells by slack until at most 35% of
+the cells are SLVT and at least 30% are RVT, with LVT the rest. The RVT share
+comes from the flops (12 to 14% of the cells), the macro-input and hold cells,
+and the update engine, register bank and bridge, whose paths are pipelined to
+close in RVT.
+
+Floorplan
+---------
+
+The core is a 3:2 rectangle. Utilization is the area of the standard cells
+(taps, tree and repair buffers included, fill excluded) and of the macros over
+the core area, measured on the routed database, and must be 56%. The outline
+is derived from the routed database of the first full pass and fixed at RTL
+freeze. Until then the floorplan uses the estimate below.
+
+.. list-table:: Area estimate
+   :header-rows: 1
+
+   * - item
+     - um2
+   * - about 50,000 cells at about 0.13 um2
+     - 6,500
+   * - growth from scan, tree and repair, 15%
+     - 975
+   * - three fakeregfile_64x64 (8.36 x 28.0 um)
+     - 702
+   * - fakeram7_256x32 (8.36 x 42.0 um)
+     - 351
+   * - fakeram7_64x28 (14.63 x 6.0 um)
+     - 88
+   * - fakeram7_64x21 (5.51 x 11.2 um)
+     - 62
+   * - total at 56%
+     - 15,480, about 152 x 102 um
+
+::
+
+   north edge: no pins
+   +-----------------------------------------------------------------+
+   |snap0>|<snap1  snap2>|<noise  weight>|   reg bank       <|basis  |
+   | capture regs, correlator | weight unit | synthesizer |          |
+   |-----------------------------------------------------------------|
+   | in0 deskew0 | filter band 0: pre-add, multipliers, sums    |    |
+   | in1 deskew1 | filter band 1                                | S  |
+   | in2 deskew2 | filter band 2                                |    |
+   +-----------------------------------------------------------------+
+   south edge: host port, bridge, clocks, resets, quiet, scan
+
+Data flows from west to east. Each band's pins face its own filter stripe,
+and the band sum and output registers sit in a column at the east edge
+(``S``). The pins of every macro are on M4 along one vertical side, so the
+macros stand in R0 (pins west) or MY (pins east) only, and face each other in
+pairs across a channel of logic: snapshot buffers 0 and 1, snapshot buffer 2
+and the noise memory, and the weight memory facing the weight unit. The basis
+memory, 42 um tall, stands in R0 at the north-east corner with its pins facing
+west toward the synthesizer, so the engine band is about 48 um deep (the basis
+memory with a 5 um halo). The output pins take the east edge below it.
+
+Signals route on M1 to M7. The power mesh is on M8 and M9, with the block's
+supply pins on M9, and joins the M1 rails through via stacks. Static IR drop
+is at most 3% per rail at full load, with 1.2 mW for each 64-word memory and
+2.5 mW for the basis memory (estimates).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - words x bits
+     - contents
+   * - ``u_snap0`` .. ``u_snap2``
+     - fakeregfile_64x64 (1R1W)
+     - 64 x 64
+     - one band's 64 snapshot words in bits 39:0, zeros above
+   * - ``u_noise_ram``
+     - fakeram7_64x28 (1RW)
+     - 64 x 28
+     - exponential averages
+   * - ``u_weight_ram``
+     - fakeram7_64x21 (1RW)
+     - 64 x 21
+     - 32 weights with their tags
+   * - ``u_basis_ram``
+     - fakeram7_256x32 (1RW)
+     - 256 x 32
+     - basis table
+
+Each macro sits behind a wrapper module, and the project has its own
+behavioural model of each, with the LEF's pin names, because the kit's models
+of two of them are empty or have other ports. The snapshot buffers are behind
+the analyzer's clock gate with the noise memory, the weight memory behind the
+weight unit's, and the basis memory behind the synthesizer's.
+
+Sizes
+-----
+
+``TAPS`` sets the size and the crossover resolution, never the throughput. It
+was chosen after the first synthesis as the value whose cell count lies
+nearest 50,000. The counts are recorded in the run records.
+
+Verification
+------------
+
+The reference model in model/ is written from this document and is bit-exact
+on the datapath and the update engine. The self-checking testbench compares
+every output word with the model, checks that every output word is formed
+from exactly one coefficient set, and reports the figures
+``out_samples_per_cycle``, ``latency_cycles`` and ``update_cycles``.

@@ -1,0 +1,70 @@
+{
+  "top": "coosa_brc",
+  "files": [
+    "rtl/brc_sync.sv",
+    "rtl/brc_clock_gate.sv",
+    "rtl/brc_band_input.sv",
+    "rtl/brc_booth_mult.sv",
+    "rtl/brc_csa_tree.sv",
+    "rtl/brc_fir_band.sv",
+    "rtl/brc_band_sum.sv",
+    "rtl/brc_coef_bank.sv",
+    "rtl/brc_snap_ram.sv",
+    "rtl/brc_noise_ram.sv",
+    "rtl/brc_weight_ram.sv",
+    "rtl/brc_basis_ram.sv",
+    "rtl/brc_capture.sv",
+    "rtl/brc_cos_table.sv",
+    "rtl/brc_correlator.sv",
+    "rtl/brc_weight_unit.sv",
+    "rtl/brc_coef_synth.sv",
+    "rtl/brc_update_seq.sv",
+    "rtl/brc_reg_bank.sv",
+    "rtl/brc_reg_bridge.sv",
+    "rtl/coosa_brc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/plan.rst",
+  "model": "model/brc_model.sv",
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram7_64x28",
+    "fakeram7_64x21",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": null
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -139,9 +139,12 @@ The port uses a four-phase handshake on ``reg_clk``:
    ``host_ack`` is low.
 
 One access takes about eight ``reg_clk`` cycles from request to acknowledge.
-While either reset is asserted, and while the core is in reset, ``host_ack``
-stays low and no request is taken. A request raised during a reset is served
-after the reset ends. Reads have no side effects.
+While either reset is asserted, and while the core is in reset, no request is
+taken and no new acknowledge is given. ``reg_rst_n`` drops ``host_ack`` at
+once. An acknowledge already given when the core reset arrives stays high
+until you drop ``host_req``, so every transfer gets exactly one acknowledge. A
+request raised during a reset is served after the reset ends. Reads have no
+side effects.
 
 Register map
 ------------

@@ -89,7 +89,7 @@ enabling the output's user.
 Filter
 ~~~~~~
 
-Let ``T`` be the number of taps (the parameter ``TAPS``, 4 to 8, set to 6)
+Let ``T`` be the number of taps (the parameter ``TAPS``, 4 to 8, set to 8)
 and ``J = ceil(T/2)`` the number of unique coefficients per band. The sample
 stream of band ``b`` is ``s_b[4t + i]`` = sample ``i`` of ``z_b[t]``. The
 filter output for sample ``n`` is the symmetric FIR
@@ -107,7 +107,7 @@ computed folded, with ``c_b[j] = h_b[j]``:
 
 Every product is kept at full precision. The four samples of one output word
 are computed in parallel (four phases), so the array holds 3 bands x 4 phases
-x ``J`` multipliers: 36 at six taps. Samples older than the current word come
+x ``J`` multipliers: 48 at eight taps. Samples older than the current word come
 from the two previous deskewed words, which covers ``T`` up to 9.
 
 The folded sum is 11 bits, the coefficient 12 bits and each product 23 bits.
@@ -612,7 +612,25 @@ Sizes
 
 ``TAPS`` sets the size and the crossover resolution, never the throughput. It
 was chosen after the first synthesis as the value whose cell count lies
-nearest 50,000. The counts are recorded in the run records.
+nearest 50,000:
+
+.. list-table:: Synthesized cells by tap count (six macros included)
+   :header-rows: 1
+
+   * - ``TAPS``
+     - cells
+     - registers
+   * - 4
+     - 35,032
+     - 7,577
+   * - 6
+     - 40,026
+     - 8,385
+   * - 8
+     - 45,754
+     - 9,225
+
+``TAPS`` is therefore 8, with 12 unique coefficients and 48 multipliers.
 
 Verification
 ------------

@@ -1,0 +1,172 @@
+Coosa-BRC design review
+=======================
+
+The plan was reviewed by working concrete cases through it: area and pins
+against the floorplan, timing budgets across boundaries and corners, clocks,
+power, and the design's own hazards. Each fault below was shown with its
+failing case, the plan was corrected, and the test or run named in the last
+column covers it. R1 to R11 come from the first review, S1 to S5 from a second
+reading of the corrected plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 25
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - test or run
+   * - R1
+     - high
+     - Power-up with the engine idle: the clock gates stay closed through the
+       core reset, so the gated flops never see a reset edge. A divider
+       sequencer that powers up busy at bin 17 leaves bins 0 to 16 of the
+       weight memory unwritten, and their contents are swapped in.
+     - Every gate enable is forced high while the synchronized core reset is
+       asserted. The minimum reset length counts the gate's enable latch.
+     - Four-state simulation: no control output unknown after a
+       minimum-length reset. Bench run ``reset`` from random starts at the
+       minimum reset length, then a full update, bit-exact.
+   * - R2
+     - high
+     - The snapshot buffers and the quiet counter were behind the analyzer
+       gate, which opened only after a snapshot, so every capture write fell on
+       a stopped clock.
+     - The quiet detector and capture control run on the ungated clock. The
+       analyzer gate opens while a run is in progress and while capture writes
+       are in flight.
+     - Bench run ``quiet``: a window of exactly 64 cycles gives a snapshot
+       equal to the model's.
+   * - R3
+     - medium
+     - With ``quiet`` high for 100 cycles, the old plan armed at cycle 64 and
+       captured from cycle 65, so no dead time under 128 cycles gave a
+       snapshot.
+     - The buffers are written during the run itself, and the snapshot ends
+       at the 64th consecutive cycle.
+     - Bench run ``quiet``: windows of 63, 64 and 100 cycles, and ``quiet`` or
+       a valid falling at cycle 63.
+   * - R4
+     - high
+     - The first update after power-up reads averages that nothing has
+       written; with shift 4 and an all-ones start the error decays over about
+       190 updates.
+     - The first update after a core reset, or after a change of bin
+       settings, writes ``P`` into every bin. ``P`` saturates at 2^28 - 1.
+     - Bench runs from random and all-ones memory contents (gate-level
+       simulation from random starts), first update bit-exact.
+   * - R5
+     - medium
+     - A core reset while ``host_req`` is still high after ``host_ack``: the
+       request was served again, ``host_ack`` pulsed twice for one transfer,
+       and a stale done could acknowledge the next request.
+     - The bridge drops its request level on done, holds ``host_ack`` until
+       ``host_req`` falls, takes a new request only with done low, and
+       acknowledges nothing while the core is in reset. The read holding
+       register has no reset, and no register has a read side effect.
+     - Bench run ``reset_sweep``: each reset at every cycle of a transfer, and
+       an access in the first cycle after each reset ends. Exactly one
+       acknowledge per transfer.
+   * - R6
+     - medium
+     - ``Na = 0`` gives a weight of 1.0, which 16 bits cannot hold; ``Nb = 0``
+       gives side b a complement that wraps to 0; 0/0 is undefined; two full
+       averages need a 29-bit divisor; a bin below 2^s never rises with a
+       truncating average.
+     - Quotient clamped to 0xFFFF; side b takes 2^16 - w in 17 bits; 0/0
+       gives 0x8000; 29-bit divisor; the average's correction is rounded.
+     - Bench run ``weights``: ``Na = 0``, ``Nb = 0``, both 0 and both
+       saturated, bit-exact.
+   * - R7
+     - low
+     - A host read of an idle gated macro clocked the macro once, but its read
+       register, behind the same gate, missed the next edge and returned the
+       previous word.
+     - A host access holds the gate open for every edge it uses.
+     - Bench run ``host``: reads of every macro with the engine idle and
+       busy, against known contents.
+   * - R8
+     - medium
+     - The 42 um basis memory with its halo reached into band 0's stripe, and
+       every macro's pins faced the neighbouring macro.
+     - Macros in R0 or MY only, in facing pairs sharing a channel; basis
+       memory at the north-east corner with pins facing west; engine band
+       about 48 um deep.
+     - Floorplan script by query, and the CI floorplan check (orientation,
+       pin edges facing a channel, halos); placement with no overflow.
+   * - R9
+     - medium
+     - Hold at FF into the macros: 63 ps needed with derate and uncertainty,
+       against 36 to 46 ps of scan-flop clock-to-output, on about 270 macro
+       input pins.
+     - Launch flops beside each macro with room for hold cells, kept RVT
+       through leakage recovery; each macro clock pin on its own leaf.
+     - Hold at FF and SS on every macro input after the tree and after
+       routing, in the run records and in sign-off.
+   * - R10
+     - low
+     - The stage budget assumed an LVT non-scan flop; with the RVT scan flop
+       about 660 ps remain, 50 ps less.
+     - Budget restated at 660 ps; RVT share planned from flops, hold cells
+       and the engine.
+     - Placed timing at SS with scan flops, clock gates, OCV and uncertainty
+       within 5% of the period; Vt counts at placement.
+   * - R11
+     - low
+     - The drawn 150 x 100 um outline gave 57.9% with growth and 51.4%
+       without, and the target's measure was not stated.
+     - Utilization defined on the routed database (cells with taps and
+       buffers, plus macros, over the core); outline derived at RTL freeze.
+     - The utilization check on the placed design in CI and on the routed
+       database at sign-off.
+   * - S1
+     - high
+     - Any 64-cycle dead time started an update, with no way for the host to
+       hold updates off. A basis table loaded while an update runs is read
+       half old and half new, and the mixed set goes live; after power-up the
+       unwritten words are random.
+     - An update enable, cleared by reset. Clearing it cancels the running
+       update and a pending swap. The host changes base coefficients and
+       basis entries only while it is clear.
+     - Bench run ``control``: the enable cleared mid-update cancels the
+       update and the pending swap; no update starts while it is clear.
+   * - S2
+     - high
+     - After reset there was no filter until a dead time occurred. If the
+       trigger needs the output to signal dead time, the zero output never
+       triggers and the channel hangs; short dead times never apply new base
+       coefficients.
+     - A load command runs the synthesizer and the swap without a snapshot,
+       with weight 0x8000 for every bin until the weight memory is written.
+     - Bench run ``control``: a load after reset with no dead time gives the
+       equal-weight set; a load while busy or enabled is ignored.
+   * - S3
+     - medium
+     - Capture wrote the deskewed word while ``quiet`` was high without
+       delaying ``quiet`` to match, so with deskew 7 the buffer held nine
+       words from before the dead time.
+     - The run is judged at the input register, and each band's write is
+       delayed by its own input and deskew latency, so word k is the port
+       word of run cycle k.
+     - Bench run ``quiet``: deskew 7 on one band, snapshot read back equal to
+       the port words of the run.
+   * - S4
+     - medium
+     - With an integer average and a rounded correction, an average below
+       2^(s-1) could never fall, and with ``P`` in squared-LSB units quiet
+       bands read alike (weight 0.51 for a true 0.67).
+     - ``P`` is scaled so that 1 LSB rms of noise gives about 27,000, more
+       than eight fraction bits, and the shift is limited to 8.
+     - Bench run ``weights``: shift 8 with low noise, the average follows a
+       small change, bit-exact.
+   * - S5
+     - medium
+     - A bin-settings change during an update set the restart flag, which the
+       end of that update cleared, so bins written before the change kept
+       averages from the old frequencies.
+     - At snapshot end the settings and the restart request are copied into
+       working registers and the host-side request is cleared; a cancelled
+       update requests the restart again.
+     - Bench run ``restart``: settings written mid-update; the running update
+       keeps the old settings, the next restarts every bin.

@@ -1,0 +1,135 @@
+# Coosa-BRC build
+
+include flow/settings.mk
+include tools/tools.mk
+
+BUILD_DIR ?= build
+RTL_FILES ?= $(wildcard rtl/*.sv)
+SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+export BUILD_DIR RTL_FILES
+
+B = $(BUILD_DIR)
+STAGES = floorplan pdn taps scan_swap global_place scan_stitch detail_place
+LAYOUT_INPUTS = flow/common.tcl $(FUNC_SDC) constraints/shared.sdc
+
+.PHONY: all synth floorplan place ci-flow checks report equivalence early check-floorplan \
+  check-floorplan-legal check-floorplan-fails checks-fail clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# Record a stage's input files and settings by content; the record changes only when they do
+define record_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(foreach v,$(2),echo '$(v)=$($(v))';) } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@D)"; fi
+endef
+
+# Synthesis
+synth: $(B)/synth/$(DESIGN).v
+
+$(B)/synth/inputs.sha: FORCE
+	$(call record_inputs,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) constraints/shared.sdc,DESIGN TAPS MACROS PLATFORM_DIR RTL_FILES)
+
+$(B)/synth/$(DESIGN).v: $(B)/synth/inputs.sha
+	@echo "synthesis: TAPS=$(TAPS)"
+	@start=$$(date +%s); \
+	SYNTH_DIR=$(@D) SYNTH_SDC=$(FUNC_SDC) $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }; \
+	echo "synthesis: took $$(( $$(date +%s) - start )) s"
+	@cat $(@D)/vt_count.txt
+
+# Layout stages, each on the database of the one before
+previous_floorplan = synth
+previous_pdn = floorplan
+previous_taps = pdn
+previous_scan_swap = taps
+previous_global_place = scan_swap
+previous_scan_stitch = global_place
+previous_detail_place = scan_stitch
+previous_report = detail_place
+output_synth = $(B)/synth/$(DESIGN).v
+$(foreach stage,$(STAGES),$(eval output_$(stage) = $(B)/$(stage)/$(DESIGN).odb))
+
+define stage_inputs
+$(B)/$(1)/inputs.sha: $(B)/$(previous_$(1))/inputs.sha FORCE
+	$$(call record_inputs,flow/$(1).tcl $(LAYOUT_INPUTS) $$<,$(FLOW_SETTINGS))
+endef
+$(foreach stage,$(STAGES) report,$(eval $(call stage_inputs,$(stage))))
+
+.SECONDEXPANSION:
+$(foreach stage,$(STAGES),$(output_$(stage))): $(B)/%/$(DESIGN).odb: $(B)/%/inputs.sha | $$(output_$$(previous_$$*))
+	@echo "layout: $*"
+	@start=$$(date +%s); \
+	$(LAYOUT) -log $(@D)/$*.log flow/$*.tcl > /dev/null 2>&1 || { tail -30 $(@D)/$*.log; exit 1; }; \
+	echo "layout: $* took $$(( $$(date +%s) - start )) s"
+
+# Timing report on the placed design
+report: $(B)/report/timing.rpt
+
+$(B)/report/timing.rpt: $(B)/report/inputs.sha | $(B)/detail_place/$(DESIGN).odb
+	@echo "layout: report"
+	@$(LAYOUT) -log $(@D)/report.log flow/report.tcl > /dev/null 2>&1 || { tail -30 $(@D)/report.log; exit 1; }
+	@cat $(@D)/summary.txt
+
+floorplan: $(B)/floorplan/$(DESIGN).odb
+place: report check-floorplan-legal
+
+# Checks on the first placement, as run in CI
+checks: $(B)/checks/passed
+
+$(B)/checks/passed: $(B)/scan_stitch/$(DESIGN).odb flow/checks.tcl $(LAYOUT_INPUTS)
+	@mkdir -p $(@D)
+	@echo "layout: checks"
+	@$(LAYOUT) -log $(@D)/checks.log flow/checks.tcl > /dev/null 2>&1 || { tail -30 $(@D)/checks.log; exit 1; }
+	@grep "^checks:" $(@D)/checks.log
+	@touch $@
+
+ci-flow: checks check-floorplan
+
+# Show that the checks fail constraints with an open endpoint and a dead name
+checks-fail: $(B)/scan_stitch/$(DESIGN).odb
+	@mkdir -p $(B)/tests
+	@if FUNC_SDC=tests/cases/bad_func.sdc $(LAYOUT) -log $(B)/tests/bad_func.log flow/checks.tcl > /dev/null 2>&1; then \
+	  echo "checks: passed bad constraints"; exit 1; fi
+	@grep -q "FAIL constraints:.*no_such_port" $(B)/tests/bad_func.log || { echo "checks: missed the dead name"; exit 1; }
+	@grep -q "out_data\[0\]" $(B)/tests/bad_func.log || { echo "checks: missed the open endpoint"; exit 1; }
+	@echo "checks: bad constraints fail with a dead name and an open endpoint, as they must"
+
+# Scan and floorplan targets on the placed design
+check-floorplan: $(B)/scan_stitch/$(DESIGN).odb
+	python3 scripts/check_floorplan.py --def $(B)/scan_stitch/$(DESIGN).def --settings flow/settings.mk
+
+check-floorplan-legal: $(B)/detail_place/$(DESIGN).odb
+	python3 scripts/check_floorplan.py --legal --def $(B)/detail_place/$(DESIGN).def --settings flow/settings.mk
+
+# Show that the check fails a bad floorplan for the expected reasons
+BAD_FLOORPLAN_FAILURES = "not R0 or MY" "not flush" "not all north of band" "not the east edge" \
+  "over 5% from the mean" "ends on the synchronizer first stage" "not M9 alone" "no placement blockage"
+check-floorplan-fails:
+	@mkdir -p $(B)/tests
+	@python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan.def --settings flow/settings.mk \
+	  > $(B)/tests/bad_floorplan.log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ]; then cat $(B)/tests/bad_floorplan.log; echo "check-floorplan: exit $$status on the bad case, not 1"; exit 1; fi; \
+	for reason in $(BAD_FLOORPLAN_FAILURES); do \
+	  grep -q "FAIL.*$$reason" $(B)/tests/bad_floorplan.log || { echo "check-floorplan: missed '$$reason'"; exit 1; }; \
+	  echo "check-floorplan: bad case fails with '$$reason'"; \
+	done
+
+# Equivalence of the stitched netlist with the RTL, scan held off
+equivalence: $(B)/equivalence/passed
+
+$(B)/equivalence/passed: EQ_DIR = $(B)/equivalence
+$(B)/equivalence/passed: EQ_NETLIST = $(B)/scan_stitch/$(DESIGN).v
+$(B)/equivalence/passed: $(B)/scan_stitch/$(DESIGN).odb $(RTL_FILES)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	$(run_equivalence)
+	@touch $@
+
+# Constraints and taps of the placed design
+early: $(B)/scan_stitch/$(DESIGN).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(B)/scan_stitch/$(DESIGN).def
+
+clean:
+	rm -rf $(addprefix $(B)/,synth $(STAGES) report checks equivalence)
+
+FORCE:

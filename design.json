@@ -48,7 +48,31 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "coosa_brc_tb",
+    "files": [
+      "model/brc_model.sv",
+      "tb/coosa_brc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=deskew +seed=2",
+      "+test=quiet +seed=3",
+      "+test=alignment +seed=4",
+      "+test=weights +seed=5",
+      "+test=restart +seed=6",
+      "+test=cancel +seed=7",
+      "+test=load +seed=8",
+      "+test=macros +seed=9",
+      "+test=reset_traffic +seed=10",
+      "+test=reset_sweep +seed=11"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/brc_model.sv",
   "macros": [
@@ -59,8 +83,10 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": null,
-    "sdc": null
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
   },
   "goal": null,
   "lineage": {

@@ -2,6 +2,7 @@
 
 SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+SIMULATE = poppy sim -nospecify --threads $(THREADS)
 REFERENCE = gatesyn ref --threads $(THREADS)
 EQUIVALENCE = eqcheck --config
 
@@ -37,3 +38,6 @@ define run_equivalence
 	cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE) job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 endef
 comma = ,
+
+# Routing stages may take more threads than the rest of the flow
+LAYOUT_ROUTE = laypnr -threads $(ROUTE_THREADS) -no_splash -exit

@@ -2,6 +2,7 @@
 
 include flow/settings.mk
 include tools/tools.mk
+include flow/checks.mk
 
 BUILD_DIR ?= build
 RTL_FILES ?= $(wildcard rtl/*.sv)
@@ -12,7 +13,7 @@ B = $(BUILD_DIR)
 STAGES = floorplan pdn taps scan_swap global_place scan_stitch detail_place
 LAYOUT_INPUTS = flow/common.tcl $(FUNC_SDC) constraints/shared.sdc
 
-.PHONY: all synth floorplan place ci-flow checks report equivalence early check-floorplan \
+.PHONY: all synth floorplan place $(BACKEND_STAGES) route gds handoff signoff ci-flow checks report equivalence early check-floorplan \
   check-floorplan-legal check-floorplan-fails checks-fail clean FORCE
 .DELETE_ON_ERROR:
 
@@ -74,6 +75,85 @@ $(B)/report/timing.rpt: $(B)/report/inputs.sha | $(B)/detail_place/$(DESIGN).odb
 floorplan: $(B)/floorplan/$(DESIGN).odb
 place: report check-floorplan-legal
 
+# Clock tree to final database, each on the database of the one before
+BACKEND_STAGES = cts global_route detail_route eco leakage finish
+ROUTE_STAGES = detail_route eco
+BACKEND_INPUTS = flow/common.tcl flow/backend.tcl $(FUNC_SDC) $(SHIFT_SDC) constraints/shared.sdc
+RUN_LOG ?= $(abspath $(B))/runs.txt
+export RUN_LOG
+previous_cts = detail_place
+previous_global_route = cts
+previous_detail_route = global_route
+previous_eco = detail_route
+previous_leakage = eco
+previous_finish = leakage
+$(foreach stage,$(BACKEND_STAGES),$(eval output_$(stage) = $(B)/$(stage)/$(DESIGN).odb))
+
+define backend_inputs
+$(B)/$(1)/inputs.sha: $(B)/$(previous_$(1))/inputs.sha FORCE
+	$$(call record_inputs,flow/$(1).tcl $(BACKEND_INPUTS) $$<,$(FLOW_SETTINGS) $(BACKEND_SETTINGS))
+endef
+$(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_inputs,$(stage))))
+
+$(foreach stage,$(BACKEND_STAGES),$(output_$(stage))): $(B)/%/$(DESIGN).odb: $(B)/%/inputs.sha | $$(output_$$(previous_$$*))
+	@echo "layout: $*"
+	@start=$$(date +%s); \
+	$(if $(filter $(ROUTE_STAGES),$*),$(LAYOUT_ROUTE),$(LAYOUT)) -log $(@D)/$*.log flow/$*.tcl > /dev/null 2>&1 || { tail -30 $(@D)/$*.log; exit 1; }; \
+	echo "layout: $* took $$(( $$(date +%s) - start )) s"
+	@cat $(@D)/figures.txt
+
+$(foreach stage,$(BACKEND_STAGES),$(eval $(stage): $(output_$(stage))))
+route: detail_route
+
+# GDS: the routed DEF with the kit's cell layouts; the memories have none
+# and stay empty cells
+PYTHON_EXE ?= python3
+CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+gds: $(B)/finish/$(DESIGN).gds
+
+$(B)/finish/$(DESIGN).gds: $(output_finish) flow/gds.py
+	@echo "layout: gds"
+	@$(PYTHON_EXE) flow/gds.py --def $(B)/finish/$(DESIGN).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(CELL_LEFS) --gds $(CELL_GDS) --allow-empty 'fake.*' --top $(DESIGN) --out $(@D)/partial.gds > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; exit 1; }
+	@mv $(@D)/partial.gds $@
+	@tail -1 $(@D)/gds.log
+
+# Timing views, each corner in a session of its own, and the abstract
+HANDOFF = $(B)/handoff
+$(HANDOFF)/$(DESIGN)_%.lib: $(output_finish) flow/views.tcl
+	@mkdir -p $(@D)
+	@echo "layout: views $*"
+	@VIEW_CORNER=$* $(LAYOUT) -log $(@D)/views_$*.log flow/views.tcl > /dev/null 2>&1 || { tail -30 $(@D)/views_$*.log; exit 1; }
+
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/$(DESIGN)_SS.lib
+
+# Hand-off views for chip integration
+HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_FF.lib $(DESIGN).v $(DESIGN).spef \
+  $(DESIGN).func.sdc $(DESIGN).shift.sdc leakage.txt
+handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+
+$(HANDOFF)/$(DESIGN).gds: $(B)/finish/$(DESIGN).gds
+	@mkdir -p $(@D) && cp $< $@
+$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN).func.sdc $(HANDOFF)/$(DESIGN).shift.sdc: $(HANDOFF)/%: $(output_finish)
+	@mkdir -p $(@D) && cp $(B)/finish/$* $@
+$(HANDOFF)/leakage.txt: $(output_finish)
+	@mkdir -p $(@D) && cp $(B)/leakage/leakage.txt $@
+
+# Sign-off from a clean checkout: the whole flow to GDS, the sign-off
+# command, then the project's own checks on the final database
+FINAL_CHECKS = SCAN_STAGE=finish VT_MIX_DESIGN=$(B)/finish/$(DESIGN).def PORT_TIMING_STAGE=finish
+signoff: handoff
+	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory project-checks $(FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
+	exit $$status
+
+check-floorplan-final: $(output_finish)
+	python3 scripts/check_floorplan.py --legal --routed --def $(B)/finish/$(DESIGN).def --settings flow/settings.mk
+
 # Checks on the first placement, as run in CI
 checks: $(B)/checks/passed
 
@@ -130,6 +210,6 @@ early: $(B)/scan_stitch/$(DESIGN).odb
 	signoff run $(SIGNOFF_CONFIG) --early $(B)/scan_stitch/$(DESIGN).def
 
 clean:
-	rm -rf $(addprefix $(B)/,synth $(STAGES) report checks equivalence)
+	rm -rf $(addprefix $(B)/,synth $(STAGES) $(BACKEND_STAGES) handoff report checks equivalence)
 
 FORCE:

@@ -47,8 +47,14 @@ set_output_delay {*}$reg_outside -min 0 $host_outputs
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_outside -max 356 $scan_inputs
 set_input_delay {*}$core_outside -min 0 $scan_inputs
-set_output_delay {*}$core_outside -max 356 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0 [get_ports {scan_out[*]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] \
+  scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set_output_delay {*}$core_outside -max 356 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+
+# The last chain ends on the reg_clk flops, so its output is timed on reg_clk
+set_output_delay {*}$reg_outside -max 356 [get_ports {scan_out[15]}]
+set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[15]}]
 
 # Crossings between core_clk and reg_clk pass two-flop synchronizers or are held
 # data qualified by one, so each is bounded to one core period with no hold check.

@@ -118,7 +118,8 @@ Ports
      - 16
      - both
      - south
-     - scan chain outputs
+     - scan chain outputs; in functional mode they show the last flop of
+       each chain and carry no meaning
 
 A band input is sampled in every core cycle. A word whose valid bit is low is
 taken as four zero samples and breaks a capture run. ``out_data`` changes in

@@ -34,7 +34,7 @@ define_pdn_grid -name memories -voltage_domains CORE -macro -default -grid_over_
 add_pdn_stripe -grid memories -layer M5 -width $::env(GRID_MACRO_STRAP_WIDTH) \
   -pitch $::env(GRID_MACRO_STRAP_PITCH) -offset 0.5
 add_pdn_connect -grid memories -layers {M4 M5}
-add_pdn_connect -grid memories -layers {M5 M8}
+add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 
 pdngen -failed_via_report $build/pdn/failed_vias.rpt
 

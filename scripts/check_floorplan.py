@@ -199,7 +199,11 @@ class Checker:
         target = float(self.settings["UTILIZATION_TARGET"])
         self.note("utilization %.1f%% (cells, taps and memories over the core; target %.0f%% when routed)"
                   % (utilization, target))
-        if utilization > target:
+        if self.routed:
+            # On the routed database the target holds to half a point either way
+            if abs(utilization - target) > 0.5:
+                self.fail("utilization %.1f%% on the routed database is not the %.0f%% target" % (utilization, target))
+        elif utilization > target:
             self.fail("utilization %.1f%% is over the %.0f%% target before the tree and repair" % (utilization, target))
 
     def check_macros(self):
@@ -471,6 +475,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="*", default=None)
     parser.add_argument("--legal", action="store_true", help="the placement is legalized, so cells must clear the halos")
+    parser.add_argument("--routed", action="store_true", help="the database is routed, so utilization must meet its target")
     arguments = parser.parse_args()
 
     settings = read_settings(arguments.settings)
@@ -480,6 +485,7 @@ def main():
         sys.exit("check_floorplan: no LEF found")
     print("check_floorplan: reading %s" % arguments.def_file)
     checker = Checker(Def(arguments.def_file), settings, read_lef_sizes(lefs), arguments.legal)
+    checker.routed = arguments.routed
     checker.check_outline_and_utilization()
     checker.check_macros()
     checker.check_pins()

@@ -5,7 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/coosa_brc.v"
-def = "build/detail_place/coosa_brc.def"
+def = "build/finish/coosa_brc.def"
+gds = "build/finish/coosa_brc.gds"
 
 [[mode]]
 name = "func"
@@ -67,3 +68,39 @@ name = "host_*"
 modes = ["shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
+
+# The one lockup latch joins the reg_clk flops to the end of the last chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_15"]
+reason = "lockup latch between the core_clk and reg_clk parts of the last scan chain"
+
+# Clock-domain crossings, all inside the register bridge
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_rst_sync.sync_stage1"]
+modes = ["func"]
+reason = "asynchronous core reset input, synchronized by two flops on core_clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_rst_sync.sync_stage1"]
+modes = ["func"]
+reason = "asynchronous register reset input, synchronized by two flops on reg_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request_level", "u_bridge.core_done", "u_core_rst_sync.sync_stage2"]
+reason = "request and done levels of the four-phase handshake, and the core reset state, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_we", "u_bridge.held_addr", "u_bridge.held_wdata"]
+reason = "request held stable on reg_clk while the synchronized request level is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.read_hold"]
+reason = "read data held stable on core_clk while the synchronized done level is high"

@@ -1,0 +1,36 @@
+# Coosa-BRC block views for one corner
+
+source flow/backend.tcl
+
+# Load one corner alone: with several loaded, the fast model would take the
+# slow clock-to-output
+set view_corner $::env(VIEW_CORNER)
+set corners [list [string tolower $view_corner]]
+read_stage_corners finish
+set out $build/handoff
+file mkdir $out
+
+# Time the block from its functional constraints without the ports' driving
+# cell, which the model would otherwise count into every input arc
+set source [open $build/finish/$design.func.sdc]
+set sdc [open $out/$design.views.sdc w]
+puts $sdc "# Functional constraints for the block views, without set_driving_cell, written by the flow"
+foreach line [split [read $source] \n] {
+  if {![string match *set_driving_cell* $line]} {
+    puts $sdc $line
+  }
+}
+close $source
+close $sdc
+source $platform/setRC.tcl
+read_sdc $out/$design.views.sdc
+read_spef $build/finish/$design.spef
+
+write_timing_model -library_name ${design}_$view_corner $out/${design}_$view_corner.lib
+puts "views: wrote ${design}_$view_corner.lib"
+
+# Write the abstract once, from the slow corner's session
+if {$view_corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+  puts "views: wrote $design.lef"
+}

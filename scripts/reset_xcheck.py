@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+"""Four-state reset simulation of the RTL"""
+
+import argparse
+import glob
+import json
+import os
+import shlex
+import shutil
+import subprocess
+import sys
+
+from scan_shift_sim import kit_models
+
+
+def fail(message):
+    print(f"reset xcheck: {message}")
+    print("RESET XCHECK FAIL")
+    sys.exit(1)
+
+
+def netlist_sources(work, netlist, platform):
+    """A netlist with the kit's cell models and the memory models."""
+    if not os.path.isfile(netlist):
+        fail(f"no netlist {netlist}")
+    try:
+        models = kit_models(platform, work)
+    except OSError as error:
+        fail(str(error))
+    models += sorted(glob.glob("model/macros/*.sv"))
+    return [os.path.abspath(path) for path in models + [netlist, "tb/xcheck/reset_xcheck_tb.sv"]]
+
+
+def sources(work, patch):
+    """The design's files, patched in a scratch copy where a patch is given."""
+    design = json.load(open("design.json"))
+    files = design["files"]
+    missing = [path for path in files if not os.path.isfile(path)]
+    if missing:
+        fail(f"missing sources: {', '.join(missing)}")
+    if patch:
+        copy = os.path.join(work, "patched")
+        shutil.rmtree(copy, ignore_errors=True)
+        for path in files:
+            os.makedirs(os.path.join(copy, os.path.dirname(path)), exist_ok=True)
+            shutil.copy(path, os.path.join(copy, path))
+        print(f"reset xcheck: applying {patch} to a copy in {copy}")
+        result = subprocess.run(["patch", "-p1", "-d", copy, "-i", os.path.abspath(patch)],
+                                capture_output=True, text=True)
+        print("\n".join("  " + line for line in result.stdout.splitlines()))
+        if result.returncode != 0:
+            fail(f"the patch does not apply: {result.stderr.strip()}")
+        files = [os.path.join(copy, path) for path in files]
+    models = sorted(glob.glob("model/macros/*.sv")) + sorted(glob.glob("model/cells/*.sv"))
+    return [os.path.abspath(path) for path in files + models + ["tb/xcheck/reset_xcheck_tb.sv"]]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--work", default="build/check/reset_xcheck")
+    parser.add_argument("--patch", help="RTL patch to apply to a scratch copy first")
+    parser.add_argument("--netlist", help="simulate this netlist in place of the RTL")
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    parser.add_argument("--seeds", default="1,2,3", help="one run a seed: clock phase and reset time")
+    parser.add_argument("--cycles", type=int, default=2000, help="core cycles checked after the reset")
+    parser.add_argument("--simulator", default=os.environ.get("SIMULATE", ""),
+                        help="four-state simulator command; the file list and top follow it")
+    args = parser.parse_args()
+
+    if not args.simulator.strip():
+        fail("no simulator command (set SIMULATE)")
+    os.makedirs(args.work, exist_ok=True)
+
+    # Write the file list
+    file_list = os.path.join(args.work, "files.f")
+    with open(file_list, "w") as out:
+        if args.netlist:
+            print(f"reset xcheck: netlist {args.netlist} with the kit's cell models")
+            files = netlist_sources(args.work, args.netlist, args.platform)
+        else:
+            print("reset xcheck: RTL of design.json with the memory and clock gate models")
+            files = sources(args.work, args.patch)
+        out.write("\n".join(files) + "\n")
+
+    # Run each seed
+    failed = []
+    for seed in args.seeds.split(","):
+        log_path = os.path.join(args.work, f"seed{seed}.log")
+        command = shlex.split(args.simulator) + ["-f", file_list, "--top", "reset_xcheck_tb",
+                                                 f"+seed={seed}", f"+cycles={args.cycles}"]
+        print(f"reset xcheck: seed {seed}, log in {log_path}")
+        with open(log_path, "w") as log:
+            log.write(" ".join(command) + "\n")
+            log.flush()
+            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+        lines = open(log_path).read().splitlines()
+        for line in lines:
+            if line.startswith(("reset xcheck:", "RESET XCHECK")):
+                print("  " + line)
+        passed = status == 0 and "RESET XCHECK PASS" in lines
+        if not passed:
+            if not any(line.startswith("RESET XCHECK") for line in lines):
+                print(f"  simulator exit {status}; the log's last lines:")
+                print("\n".join("    " + line for line in lines[-10:]))
+            failed.append(seed)
+
+    if failed:
+        print(f"reset xcheck: seeds {', '.join(failed)} failed")
+        print("RESET XCHECK FAIL")
+        sys.exit(1)
+    print("RESET XCHECK PASS")
+
+
+if __name__ == "__main__":
+    main()

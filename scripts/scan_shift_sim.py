@@ -1,0 +1,240 @@
+#!/usr/bin/env python3
+"""Scan shift simulation of a stitched netlist"""
+
+import argparse
+import os
+import re
+import shlex
+import subprocess
+import sys
+
+KIT_GROUPS = ["AO", "OA", "INVBUF", "SIMPLE", "SEQ"]
+THRESHOLDS = ["R", "L", "SL"]
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
+
+
+def fail(message):
+    print(f"scan shift: {message}")
+    print("SCAN SHIFT FAIL")
+    sys.exit(1)
+
+
+def net_name(text):
+    text = text.strip()
+    if text.startswith("\\"):
+        return text[1:].strip()
+    return re.sub(r"\s+", "", text)
+
+
+class Netlist:
+    """Cells, pins and nets of one flat module."""
+
+    def __init__(self, path):
+        self.cells = {}
+        self.pins = {}
+        self.drivers = {}
+        self.alias = {}
+        text = open(path).read()
+        text = re.sub(r"//[^\n]*", "", text)
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        body = text[text.index(";") + 1:]
+        for statement in self.statements(body):
+            self.read(statement)
+
+    @staticmethod
+    def statements(body):
+        # Split on semicolons outside escaped names, which end at white space
+        start = 0
+        index = 0
+        while index < len(body):
+            char = body[index]
+            if char == "\\":
+                while index < len(body) and not body[index].isspace():
+                    index += 1
+                continue
+            if char == ";":
+                yield body[start:index].strip()
+                start = index + 1
+            index += 1
+
+    def read(self, statement):
+        if not statement or statement.split()[0] in ("input", "output", "wire", "inout", "endmodule"):
+            return
+        if statement.startswith("assign"):
+            left, right = statement[len("assign"):].split("=", 1)
+            self.alias[net_name(left)] = net_name(right)
+            return
+        match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, re.S)
+        if not match:
+            return
+        cell, instance, connections = match.groups()
+        instance = net_name(instance)
+        self.cells[instance] = cell
+        pins = {}
+        for pin, net in re.findall(r"\.(\w+)\s*\(((?:\\\S+\s|[^()])*)\)", connections):
+            net = net.strip()
+            if not net or net.startswith("{"):
+                continue
+            pins[pin] = net_name(net)
+        self.pins[instance] = pins
+        for pin, net in pins.items():
+            if pin in OUTPUT_PINS:
+                self.drivers[net] = (instance, pin)
+
+    def resolve(self, net):
+        seen = set()
+        while net in self.alias and net not in seen:
+            seen.add(net)
+            net = self.alias[net]
+        return net
+
+
+def trace_chain(netlist, chain):
+    """Walk back from scan_out to scan_in: flops, polarity, lockup latches."""
+    net = netlist.resolve(f"scan_out[{chain}]")
+    target = f"scan_in[{chain}]"
+    flops = []
+    parity = 0
+    lockups = 0
+    seen = set()
+    while net != target:
+        if net in seen:
+            return None, f"loop at net {net}"
+        seen.add(net)
+        driver = netlist.drivers.get(net)
+        if driver is None:
+            return None, f"net {net} has no driver" + (f" after flop {flops[-1]}" if flops else "")
+        instance, pin = driver
+        cell = netlist.cells[instance]
+        if cell.startswith("SDFH") and pin == "QN":
+            flops.append(instance)
+            parity ^= 1
+            net = netlist.pins[instance].get("SI")
+        elif cell.startswith("DLL") and pin == "Q":
+            lockups += 1
+            net = netlist.pins[instance].get("D")
+        elif cell.startswith(("BUF", "HB")):
+            net = netlist.pins[instance].get("A")
+        elif cell.startswith("INV"):
+            parity ^= 1
+            net = netlist.pins[instance].get("A")
+        else:
+            return None, f"net {net} comes from {cell} {instance}, not from a scan flop" + \
+                (f" (loaded by flop {flops[-1]})" if flops else "")
+        if net is None:
+            return None, f"{instance} has an open scan input"
+        net = netlist.resolve(net)
+    flops.reverse()
+    return {"flops": flops, "parity": parity, "lockups": lockups}, None
+
+
+def kit_models(platform, work):
+    """The kit's cell models at every threshold, renamed from the RVT ones at run time."""
+    folder = os.path.join(platform, "verilog", "stdcell")
+    models = []
+    for group in KIT_GROUPS:
+        paths = [os.path.join(folder, name) for name in os.listdir(folder)
+                 if name.startswith(f"asap7sc7p5t_{group}_RVT_TT")]
+        if len(paths) != 1:
+            raise FileNotFoundError(f"no single RVT model of the {group} cells in {folder}")
+        source = open(paths[0]).read()
+        for vt in THRESHOLDS:
+            path = os.path.join(work, f"cells_{group}_{vt}.v")
+            with open(path, "w") as out:
+                out.write(re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{vt}", source))
+            models.append(path)
+    models.append(os.path.join(folder, "empty.v"))
+    return models
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", default="build/scan_stitch/coosa_brc.v")
+    parser.add_argument("--work", default="build/check/scan_shift")
+    parser.add_argument("--chains", type=int, default=16)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    parser.add_argument("--simulator", default=os.environ.get("SIMULATE", ""),
+                        help="simulator command; the file list and top follow it")
+    args = parser.parse_args()
+
+    if not args.simulator.strip():
+        fail("no simulator command (set SIMULATE)")
+    if not os.path.isfile(args.netlist):
+        fail(f"no netlist {args.netlist}")
+    os.makedirs(args.work, exist_ok=True)
+
+    # Trace every chain in the netlist
+    print(f"scan shift: reading {args.netlist}")
+    netlist = Netlist(args.netlist)
+    scan_flops = {name for name, cell in netlist.cells.items() if cell.startswith("SDFH")}
+    print(f"scan shift: {len(netlist.cells)} cells, {len(scan_flops)} scan flops")
+    chains = []
+    chained = set()
+    broken = 0
+    for chain in range(args.chains):
+        found, problem = trace_chain(netlist, chain)
+        chains.append(found)
+        if found is None:
+            broken += 1
+            print(f"scan shift: chain {chain:2d} broken: {problem}")
+            continue
+        chained.update(found["flops"])
+        print(f"scan shift: chain {chain:2d} traced, {len(found['flops'])} flops, "
+              f"{found['lockups']} lockup latches, {'inverted' if found['parity'] else 'true'}, "
+              f"head {found['flops'][0]}")
+    unchained = scan_flops - chained
+    if broken == 0 and unchained:
+        print(f"scan shift: {len(unchained)} scan flops on no chain, for example {sorted(unchained)[0]}")
+
+    # Check that every cell has a model
+    try:
+        models = kit_models(args.platform, args.work)
+    except OSError as error:
+        fail(str(error))
+    models += \
+        sorted(os.path.join("model", "macros", name) for name in os.listdir(os.path.join("model", "macros")))
+    defined = set()
+    for path in models:
+        defined.update(re.findall(r"^\s*module\s+(\w+)", open(path).read(), re.M))
+    missing = sorted(set(netlist.cells.values()) - defined)
+    if missing:
+        fail(f"no model for {', '.join(missing)}")
+
+    # Run the bench on the netlist
+    lengths = [len(found["flops"]) for found in chains if found]
+    cycles = max(lengths + [len(scan_flops) // args.chains]) * 5 // 4 + 128
+    file_list = os.path.join(args.work, "files.f")
+    with open(file_list, "w") as out:
+        for path in models + [args.netlist, os.path.join("tb", "scan", "scan_shift_tb.sv")]:
+            out.write(os.path.abspath(path) + "\n")
+    plusargs = [f"+cycles={cycles}", f"+seed={args.seed}"]
+    for chain, found in enumerate(chains):
+        if found:
+            plusargs += [f"+length{chain}={len(found['flops'])}", f"+parity{chain}={found['parity']}"]
+    command = shlex.split(args.simulator) + ["-f", file_list, "--top", "scan_shift_tb"] + plusargs
+    log_path = os.path.join(args.work, "scan_shift.log")
+    print(f"scan shift: simulating {cycles} shift cycles, log in {log_path}")
+    with open(log_path, "w") as log:
+        log.write(" ".join(command) + "\n")
+        log.flush()
+        status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+    results = [line.rstrip() for line in open(log_path) if line.startswith(("scan shift: chain", "SCAN SHIFT"))]
+    for line in results:
+        print(line)
+
+    # Judge
+    passed_chains = sum(1 for line in results if line.startswith("scan shift: chain") and line.endswith("PASS"))
+    verdict = status == 0 and any(line.startswith("SCAN SHIFT PASS") for line in results) and \
+        passed_chains == args.chains and broken == 0 and not unchained
+    if status != 0 and not any(line.startswith("SCAN SHIFT") for line in results):
+        print(f"scan shift: simulator exit {status}; the log's last lines:")
+        for line in open(log_path).read().splitlines()[-10:]:
+            print("  " + line)
+    print(f"scan shift: {passed_chains} of {args.chains} chains shift, {len(chained)} of {len(scan_flops)} flops chained")
+    print("SCAN SHIFT PASS" if verdict else "SCAN SHIFT FAIL")
+    sys.exit(0 if verdict else 1)
+
+
+if __name__ == "__main__":
+    main()

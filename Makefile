@@ -13,7 +13,9 @@ B = $(BUILD_DIR)
 STAGES = floorplan pdn taps scan_swap global_place scan_stitch detail_place
 LAYOUT_INPUTS = flow/common.tcl $(FUNC_SDC) constraints/shared.sdc
 
-.PHONY: all synth floorplan place $(BACKEND_STAGES) route gds handoff signoff ci-flow checks report equivalence early check-floorplan \
+CI_SIGNOFF_CHECKS ?= lock,design,bench
+
+.PHONY: ci all synth floorplan place $(BACKEND_STAGES) route gds handoff signoff ci-flow checks report equivalence early check-floorplan \
   check-floorplan-legal check-floorplan-fails checks-fail clean FORCE
 .DELETE_ON_ERROR:
 
@@ -213,3 +215,18 @@ clean:
 	rm -rf $(addprefix $(B)/,synth $(STAGES) $(BACKEND_STAGES) handoff report checks equivalence)
 
 FORCE:
+
+# The test command: each step runs, and the summary counts them
+CI_STEPS = ci-signoff ci-flow checks-fail check-floorplan-fails equivalence early check-reset project-checks-fails
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(B)/signoff/ci

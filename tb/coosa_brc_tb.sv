@@ -83,14 +83,31 @@ module coosa_brc_tb;
   longint cycle;
 
   // Random streams, own generator so that a simulator reseed changes nothing
-  longint unsigned test_random;
-  longint unsigned traffic_random;
+  class random_stream;
+    longint unsigned state;
 
-  function automatic int unsigned next_random(inout longint unsigned state);
-    state ^= state << 13;
-    state ^= state >> 7;
-    state ^= state << 17;
-    return state[47:16];
+    function new(longint unsigned seed);
+      state = seed;
+    endfunction
+
+    function int unsigned next();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[47:16];
+    endfunction
+  endclass
+
+  // The generator state stays in class objects. Held in module variables and updated
+  // through a function argument, it was turned into a temporary of each generated
+  // function by the simulator's split build, so every draw restarted from zero.
+  random_stream test_random;
+  random_stream traffic_random;
+
+  function automatic int unsigned next_random(random_stream stream);
+    if (stream.state == 0)
+      fail("bench: random stream stuck at zero");
+    return stream.next();
   endfunction
 
   function automatic int test_range(int low, int high);
@@ -663,8 +680,8 @@ module coosa_brc_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.889;
     reg_offset = 0.113 + 0.731 * real'(seed % 6);
-    test_random = 64'h9E3779B97F4A7C15 ^ longint'(seed);
-    traffic_random = 64'hD1B54A32D192ED03 ^ (longint'(seed) << 20);
+    test_random = new(64'h9E3779B97F4A7C15 ^ longint'(seed));
+    traffic_random = new(64'hD1B54A32D192ED03 ^ (longint'(seed) << 20));
     watchdog_cycles = 100000;
     for (int p = 0; p < 256; p++)
       cosine[p] = brc_model::cos_q14(p);

@@ -2,7 +2,6 @@
 
 include flow/settings.mk
 include tools/tools.mk
-include flow/checks.mk
 
 BUILD_DIR ?= build
 RTL_FILES ?= $(wildcard rtl/*.sv)
@@ -10,6 +9,7 @@ SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 export BUILD_DIR RTL_FILES
 
 B = $(BUILD_DIR)
+include flow/checks.mk
 STAGES = floorplan pdn taps scan_swap global_place scan_stitch detail_place
 LAYOUT_INPUTS = flow/common.tcl $(FUNC_SDC) constraints/shared.sdc
 

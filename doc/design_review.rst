@@ -25,9 +25,11 @@ reading of the corrected plan.
        weight memory unwritten, and their contents are swapped in.
      - Every gate enable is forced high while the synchronized core reset is
        asserted. The minimum reset length counts the gate's enable latch.
-     - Four-state simulation: no control output unknown after a
-       minimum-length reset. Bench run ``reset`` from random starts at the
-       minimum reset length, then a full update, bit-exact.
+     - The four-state reset check (RTL and final netlist): ``host_ack`` never
+       unknown after a minimum-length reset of both domains with the engine
+       idle. Bench run ``reset_traffic``: each reset at the minimum length in
+       traffic and mid-update, then a full update, bit-exact; gate-level
+       simulation from random starts.
    * - R2
      - high
      - The snapshot buffers and the quiet counter were behind the analyzer
@@ -54,8 +56,9 @@ reading of the corrected plan.
        190 updates.
      - The first update after a core reset, or after a change of bin
        settings, writes ``P`` into every bin. ``P`` saturates at 2^28 - 1.
-     - Bench runs from random and all-ones memory contents (gate-level
-       simulation from random starts), first update bit-exact.
+     - Bench runs ``workload`` and ``weights`` check the first update after
+       reset bit-exact; sign-off's gate-level simulation repeats every run
+       from random and all-ones memory contents.
    * - R5
      - medium
      - A core reset while ``host_req`` is still high after ``host_ack``: the
@@ -84,7 +87,7 @@ reading of the corrected plan.
        register, behind the same gate, missed the next edge and returned the
        previous word.
      - A host access holds the gate open for every edge it uses.
-     - Bench run ``host``: reads of every macro with the engine idle and
+     - Bench run ``macros``: reads of every macro with the engine idle and
        busy, against known contents.
    * - R8
      - medium
@@ -129,8 +132,8 @@ reading of the corrected plan.
      - An update enable, cleared by reset. Clearing it cancels the running
        update and a pending swap. The host changes base coefficients and
        basis entries only while it is clear.
-     - Bench run ``control``: the enable cleared mid-update cancels the
-       update and the pending swap; no update starts while it is clear.
+     - Bench run ``cancel``: the enable cleared mid-update cancels the
+       update and, in a second case, the pending swap.
    * - S2
      - high
      - After reset there was no filter until a dead time occurred. If the
@@ -139,7 +142,7 @@ reading of the corrected plan.
        coefficients.
      - A load command runs the synthesizer and the swap without a snapshot,
        with weight 0x8000 for every bin until the weight memory is written.
-     - Bench run ``control``: a load after reset with no dead time gives the
+     - Bench run ``load``: a load after reset with no dead time gives the
        equal-weight set; a load while busy or enabled is ignored.
    * - S3
      - medium
@@ -149,8 +152,8 @@ reading of the corrected plan.
      - The run is judged at the input register, and each band's write is
        delayed by its own input and deskew latency, so word k is the port
        word of run cycle k.
-     - Bench run ``quiet``: deskew 7 on one band, snapshot read back equal to
-       the port words of the run.
+     - Bench run ``alignment``: deskew 7 on one band, snapshot read back
+       equal to the port words of the run.
    * - S4
      - medium
      - With an integer average and a rounded correction, an average below

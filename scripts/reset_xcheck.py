@@ -5,12 +5,13 @@ import argparse
 import glob
 import json
 import os
+import re
 import shlex
 import shutil
 import subprocess
 import sys
 
-from scan_shift_sim import kit_models
+from scan_shift_sim import fill_models, kit_models
 
 
 def fail(message):
@@ -28,6 +29,17 @@ def netlist_sources(work, netlist, platform):
     except OSError as error:
         fail(str(error))
     models += sorted(glob.glob("model/macros/*.sv"))
+
+    # Give the netlist's fill and tap cells empty modules where the kit has none
+    defined = set()
+    for path in models:
+        defined.update(re.findall(r"^\s*module\s+(\w+)", open(path).read(), re.M))
+    used = set(re.findall(r"^\s*((?:FILLER|TAPCELL|DECAP)\w*)\s+\w+\s*\(", open(netlist).read(), re.M))
+    os.makedirs(work, exist_ok=True)
+    path, physical = fill_models(sorted(used - defined), work)
+    if path:
+        models.append(path)
+        print(f"reset xcheck: {len(physical)} fill and tap cell types modelled as empty modules")
     return [os.path.abspath(path) for path in models + [netlist, "tb/xcheck/reset_xcheck_tb.sv"]]
 
 

@@ -147,6 +147,18 @@ def kit_models(platform, work):
     return models
 
 
+def fill_models(missing, work):
+    """Empty modules for fill and tap cells, which have no pins in the netlist and no function."""
+    physical = [cell for cell in missing if re.match(r"(FILLER|TAPCELL|DECAP)", cell)]
+    if not physical:
+        return None, []
+    path = os.path.join(work, "physical_cells.v")
+    with open(path, "w") as out:
+        for cell in physical:
+            out.write(f"module {cell}();\nendmodule\n")
+    return path, physical
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", default="build/scan_stitch/coosa_brc.v")
@@ -198,6 +210,12 @@ def main():
     for path in models:
         defined.update(re.findall(r"^\s*module\s+(\w+)", open(path).read(), re.M))
     missing = sorted(set(netlist.cells.values()) - defined)
+
+    path, physical = fill_models(missing, args.work)
+    if path:
+        models.append(path)
+        print(f"scan shift: {len(physical)} fill and tap cell types modelled as empty modules")
+        missing = [cell for cell in missing if cell not in physical]
     if missing:
         fail(f"no model for {', '.join(missing)}")
 

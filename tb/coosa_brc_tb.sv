@@ -171,6 +171,7 @@ module coosa_brc_tb;
   longint skip_until;
   bit deskew_in_flight;
   longint checked_words;
+  longint nonzero_words;
   longint skipped_words;
   bit measure_on;
   longint measure_cycles;
@@ -258,6 +259,8 @@ module coosa_brc_tb;
       fail($sformatf("out_data in cycle %0d is %014h, expected %014h%s", c, seen, old_word,
                      candidate_valid ? $sformatf(" or %014h after the swap", new_word) : ""));
     checked_words++;
+    if (seen != 0)
+      nonzero_words++;
     if (measure_on)
       measure_samples += 4;
     if (candidate_valid) begin
@@ -722,6 +725,7 @@ module coosa_brc_tb;
     skip_until = 0;
     deskew_in_flight = 0;
     checked_words = 0;
+    nonzero_words = 0;
     skipped_words = 0;
     measure_on = 0;
     measure_cycles = 0;
@@ -778,8 +782,12 @@ module coosa_brc_tb;
     wait_core(16);
     if (checked_words == 0)
       fail("no output word was compared");
-    $display("  %0d output words compared, %0d skipped, %0d register accesses, %0d snapshots, %0d swaps seen",
-             checked_words, skipped_words, accesses, snapshots, transitions);
+
+    // A run whose output never leaves zero has tested no filtering
+    if (nonzero_words == 0)
+      fail("every compared output word is zero");
+    $display("  %0d output words compared (%0d not zero), %0d skipped, %0d register accesses, %0d snapshots, %0d swaps seen",
+             checked_words, nonzero_words, skipped_words, accesses, snapshots, transitions);
     $display("FIGURE cycles %0d", cycle);
     $display("BENCH PASS");
     $finish;

@@ -464,6 +464,13 @@ module coosa_brc_tb;
       end while (!host_ack);
       command_rdata = host_rdata;
       ack_cycle = cycle;
+
+      // Hold the request up to three cycles past the acknowledge, as the
+      // handshake allows; host_ack must stay high until it falls
+      repeat (accesses % 4) begin
+        @(posedge reg_clk);
+        #0.5;
+      end
       host_req = 0;
       waited = 0;
       do begin

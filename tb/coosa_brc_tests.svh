@@ -191,6 +191,14 @@
       check_snapshot_word(band, 62);
       check_snapshot_word(band, 63);
     end
+
+    // A run broken at cycle 40 keeps its partial words, and band 1's last
+    // eight are still in flight behind its deskew when the run breaks
+    $display("  run broken at cycle 40 with band 1 at deskew 7");
+    dead_time(40);
+    wait_core(32);
+    for (int word = 30; word < 40; word++)
+      check_snapshot_word(1, word);
   endtask
 
   // Weight extremes and the average shift at both ends

@@ -148,7 +148,7 @@ $(HANDOFF)/leakage.txt: $(output_finish)
 # command, then the project's own checks on the final database
 FINAL_CHECKS = SCAN_STAGE=finish VT_MIX_DESIGN=$(B)/finish/$(DESIGN).def PORT_TIMING_STAGE=finish
 signoff: handoff
-	@status=0; signoff run $(SIGNOFF_CONFIG) || status=1; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	exit $$status
@@ -230,3 +230,9 @@ ci:
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(B)/signoff/ci
+
+# Layout pictures for the documents, drawn by OpenROAD from the stages' DEF
+pictures: $(output_detail_place) $(output_finish)
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=detail_place PICTURE=doc/images/placed.png PICTURE_RESOLUTION=0.25 openroad -no_splash -exit flow/picture.tcl > $(B)/picture_placed.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=finish PICTURE=doc/images/routed.png PICTURE_RESOLUTION=0.4 openroad -no_splash -exit flow/picture.tcl > $(B)/picture_routed.log 2>&1

@@ -16,6 +16,6 @@ foreach macro $::env(MACROS) {
 read_def $build/$stage/$design.def
 
 # Draw cells, memories and pins, without the supply mesh that hides them
-save_image -resolution 0.25 \
+save_image -resolution $::env(PICTURE_RESOLUTION) \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(PICTURE)

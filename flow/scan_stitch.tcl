@@ -193,6 +193,7 @@ proc output_net {inst} {
 }
 
 set lockup_master [$db findMaster $::env(LOCKUP_CELL)]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
 set report [open $build/scan_stitch/chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lindex $chain_flops $chain]
@@ -254,7 +255,16 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     odb::dbInst_destroy [$term getInst]
   }
   $scan_out disconnect
-  $scan_out connect $previous
+
+  # Drive the scan output through a buffer of its own, because the tail flop
+  # also feeds logic and every port needs a buffer
+  set buffer [odb::dbInst_create $block $port_buffer_master "scan_out_buffer_$chain"]
+  $buffer setLocation {*}[$previous_inst getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
   if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
     odb::dbNet_destroy $old
   }

@@ -13,7 +13,7 @@ include flow/checks.mk
 STAGES = floorplan pdn taps scan_swap global_place scan_stitch detail_place
 LAYOUT_INPUTS = flow/common.tcl $(FUNC_SDC) constraints/shared.sdc
 
-CI_SIGNOFF_CHECKS ?= lock,design,bench
+CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: ci all synth floorplan place $(BACKEND_STAGES) route gds handoff signoff ci-flow checks report equivalence early check-floorplan \
   check-floorplan-legal check-floorplan-fails checks-fail clean FORCE

@@ -523,8 +523,11 @@ Floorplan
 The core is a 3:2 rectangle. Utilization is the area of the standard cells
 (taps, tree and repair buffers included, fill excluded) and of the macros over
 the core area, measured on the routed database, and must be 56%. The outline
-is derived from the routed database of the first full pass and fixed at RTL
-freeze. Until then the floorplan uses the estimate below.
+was derived from the routed database of the first full pass and fixed at RTL
+freeze. That pass, on a 163 x 108.5 um core, routed at 52.5% with 9,290 um2
+of cells and memories, so the core was set to 157.52 x 105.03 um (16,544 um2,
+3:2), inside a die of 161.84 x 109.35 um (17,697 um2). It routes at 55.9%.
+The estimate below sized the first floorplan.
 
 .. list-table:: Area estimate
    :header-rows: 1

@@ -48,3 +48,33 @@ file named in the last column.
      - not run
      - 9,060 (with memories)
      - first placement at eight taps
+   * - first full pass, 163 x 108.5 um
+     - 61efacf
+     - GDS, whole sign-off
+     - +16.5 (extracted)
+     - 0
+     - +13.7 (FF)
+     - 0
+     - 566
+     - 9,290 (with memories)
+     - first full pass to GDS
+   * - S1, 157.5 x 105 um
+     - 8530784
+     - GDS, whole sign-off
+     - +15.9 (extracted)
+     - 0
+     - +11.2 (FF)
+     - 0
+     - 1
+     - 9,253 (with memories)
+     - sign-off run S1
+   * - S2, 157.5 x 105 um, scan outputs buffered
+     - a5efd29
+     - GDS, whole sign-off
+     - +14.1 (extracted)
+     - 0
+     - +12.9 (FF)
+     - 0
+     - 2
+     - 9,259 (with memories)
+     - sign-off run S2

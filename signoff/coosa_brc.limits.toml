@@ -94,3 +94,8 @@ max = 10
 [[goal]]
 figure = "bench_max_update_cycles"
 max = 20000
+
+# outline fixed at RTL freeze: a 3:2 core at 56% utilization, die 161.84 x 109.35 um
+[[goal]]
+figure = "die_area_um2"
+max = 17700

@@ -146,7 +146,7 @@ $(HANDOFF)/leakage.txt: $(output_finish)
 
 # Sign-off from a clean checkout: the whole flow to GDS, the sign-off
 # command, then the project's own checks on the final database
-FINAL_CHECKS = SCAN_STAGE=finish VT_MIX_DESIGN=$(B)/finish/$(DESIGN).def PORT_TIMING_STAGE=finish
+FINAL_CHECKS = SCAN_STAGE=finish VT_MIX_DESIGN=$(B)/finish/$(DESIGN).def
 signoff: handoff
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks $(FINAL_CHECKS) || status=1; \

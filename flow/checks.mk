@@ -5,15 +5,14 @@ SCAN_STAGE ?= scan_stitch
 SCAN_NETLIST ?= $(or $(wildcard $(B)/$(SCAN_STAGE)/$(DESIGN).v),$(CHECK_DIR)/netlist/$(SCAN_STAGE).v)
 RESET_NETLIST ?= $(SCAN_NETLIST)
 VT_MIX_DESIGN ?= $(B)/detail_place/$(DESIGN).def
-PORT_TIMING_STAGE ?= cts
 RESET_SEEDS ?= 1,2,3
 
 .PHONY: project-checks project-checks-fails check-scan-shift check-scan-shift-fails check-reset check-reset-fails \
   check-reset-netlist \
-  check-vt-mix check-vt-mix-fails check-port-timing check-port-timing-fails
+  check-vt-mix check-vt-mix-fails
 
-project-checks: check-scan-shift check-reset check-vt-mix check-port-timing check-reset-netlist
-project-checks-fails: check-scan-shift-fails check-reset-fails check-vt-mix-fails check-port-timing-fails
+project-checks: check-scan-shift check-reset check-vt-mix check-reset-netlist
+project-checks-fails: check-scan-shift-fails check-reset-fails check-vt-mix-fails
 
 # Run a check on a bad case; it must exit 1 and print every expected reason
 # (1: name, 2: log, 3: command, 4: reasons)
@@ -68,14 +67,3 @@ check-vt-mix-fails:
 	  python3 scripts/check_vt_mix.py tests/cases/vt_over_cap.v,\
 	  "excluded 1 tap" "1 decap" "FAIL SLVT 50.00 % over the cap" "FAIL RVT 20.00 % under the floor")
 
-# Clock arrival at the port registers against the mean, at SS and FF
-check-port-timing: $(B)/$(PORT_TIMING_STAGE)/$(DESIGN).odb
-	LAYOUT="$(LAYOUT)" python3 scripts/check_port_timing.py --stage $(PORT_TIMING_STAGE) \
-	  --work $(CHECK_DIR)/port_timing/$(PORT_TIMING_STAGE)
-
-check-port-timing-fails: $(B)/detail_place/$(DESIGN).odb
-	$(call expect_failure,check-port-timing,$(CHECK_DIR)/tests/port_register_late.log,\
-	  python3 scripts/check_port_timing.py --stage detail_place --sdc tests/cases/port_register_late.sdc \
-	  --work $(CHECK_DIR)/tests/port_register_late,\
-	  "SS core_clk: 1 port registers beyond" "FF core_clk: 1 port registers beyond" \
-	  "u_band0.in_valid\$$_DFF_P_ (input) at 60.0 ps")

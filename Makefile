@@ -133,16 +133,23 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(output_finish) flow/views.tcl
 $(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/$(DESIGN)_SS.lib
 
 # Hand-off views for chip integration
-HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_FF.lib $(DESIGN).v $(DESIGN).spef \
-  $(DESIGN).func.sdc $(DESIGN).shift.sdc leakage.txt
+VIEW_CORNERS = SS FF TT
+HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN).v \
+  $(DESIGN).spef $(DESIGN).func.sdc $(DESIGN).shift.sdc leakage.txt
 handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 
 $(HANDOFF)/$(DESIGN).gds: $(B)/finish/$(DESIGN).gds
 	@mkdir -p $(@D) && cp $< $@
-$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN).func.sdc $(HANDOFF)/$(DESIGN).shift.sdc: $(HANDOFF)/%: $(output_finish)
+$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef: $(HANDOFF)/%: $(output_finish)
 	@mkdir -p $(@D) && cp $(B)/finish/$* $@
 $(HANDOFF)/leakage.txt: $(output_finish)
 	@mkdir -p $(@D) && cp $(B)/leakage/leakage.txt $@
+
+# Drop the library from each driving cell: write_sdc names the slow
+# corner's, which a session at any other corner does not have
+$(HANDOFF)/$(DESIGN).func.sdc $(HANDOFF)/$(DESIGN).shift.sdc: $(HANDOFF)/%: $(output_finish)
+	@mkdir -p $(@D)
+	@sed -e '/^# libraries: /d' -e 's/^\(set_driving_cell\) -library [^ ]* /\1 /' $(B)/finish/$* > $@
 
 # Sign-off from a clean checkout: the whole flow to GDS, the sign-off
 # command, then the project's own checks on the final database

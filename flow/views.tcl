@@ -6,6 +6,9 @@ source flow/backend.tcl
 # slow clock-to-output
 set view_corner $::env(VIEW_CORNER)
 set corners [list [string tolower $view_corner]]
+
+# Name the corner's libraries, since the flow's setup names only SS and FF
+set corner_name([lindex $corners 0]) $view_corner
 read_stage_corners finish
 set out $build/handoff
 file mkdir $out

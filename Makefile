@@ -15,7 +15,7 @@ LAYOUT_INPUTS = flow/common.tcl $(FUNC_SDC) constraints/shared.sdc
 
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: ci all synth floorplan place $(BACKEND_STAGES) route gds handoff signoff ci-flow checks report equivalence early check-floorplan \
+.PHONY: ci all synth floorplan place $(BACKEND_STAGES) route gds handoff check-views check-views-agreement-fails signoff ci-flow checks report equivalence early check-floorplan \
   check-floorplan-legal check-floorplan-fails checks-fail clean FORCE
 .DELETE_ON_ERROR:
 
@@ -132,11 +132,11 @@ $(HANDOFF)/$(DESIGN)_%.lib: $(output_finish) flow/views.tcl
 
 $(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/$(DESIGN)_SS.lib
 
-# Hand-off views for chip integration
+# Hand-off views for chip integration, checked as the last step
 VIEW_CORNERS = SS FF TT
 HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN).v \
   $(DESIGN).spef $(DESIGN).func.sdc $(DESIGN).shift.sdc leakage.txt
-handoff: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+handoff: check-views
 
 $(HANDOFF)/$(DESIGN).gds: $(B)/finish/$(DESIGN).gds
 	@mkdir -p $(@D) && cp $< $@
@@ -150,6 +150,19 @@ $(HANDOFF)/leakage.txt: $(output_finish)
 $(HANDOFF)/$(DESIGN).func.sdc $(HANDOFF)/$(DESIGN).shift.sdc: $(HANDOFF)/%: $(output_finish)
 	@mkdir -p $(@D)
 	@sed -e '/^# libraries: /d' -e 's/^\(set_driving_cell\) -library [^ ]* /\1 /' $(B)/finish/$* > $@
+
+check-views: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+	LAYOUT="$(LAYOUT)" python3 scripts/check_views.py --views $(HANDOFF) --routed $(B)/finish \
+	  --liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(HANDOFF)/$(DESIGN)_$(corner).lib) --work $(CHECK_DIR)/views
+
+# Show that the model's agreement fails on the fast model taken for the slow
+# one. It needs the routed database, which CI does not build, so CI leaves
+# it out.
+check-views-agreement-fails: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
+	$(call expect_failure,check-views,$(CHECK_DIR)/tests/views_wrong_corner.log,\
+	  LAYOUT="$(LAYOUT)" python3 scripts/check_views.py --parts agreement --views $(HANDOFF) --routed $(B)/finish \
+	  --liberty SS=$(HANDOFF)/$(DESIGN)_FF.lib --work $(CHECK_DIR)/tests/views_wrong_corner,\
+	  "FAIL SS setup: the model's slack at" "FAIL SS hold: the model's slack at" "ports beyond")
 
 # Sign-off from a clean checkout: the whole flow to GDS, the sign-off
 # command, then the project's own checks on the final database

@@ -9,10 +9,10 @@ RESET_SEEDS ?= 1,2,3
 
 .PHONY: project-checks project-checks-fails check-scan-shift check-scan-shift-fails check-reset check-reset-fails \
   check-reset-netlist \
-  check-vt-mix check-vt-mix-fails
+  check-vt-mix check-vt-mix-fails check-views-fails
 
 project-checks: check-scan-shift check-reset check-vt-mix check-reset-netlist
-project-checks-fails: check-scan-shift-fails check-reset-fails check-vt-mix-fails
+project-checks-fails: check-scan-shift-fails check-reset-fails check-vt-mix-fails check-views-fails
 
 # Run a check on a bad case; it must exit 1 and print every expected reason
 # (1: name, 2: log, 3: command, 4: reasons)
@@ -67,3 +67,28 @@ check-vt-mix-fails:
 	  python3 scripts/check_vt_mix.py tests/cases/vt_over_cap.v,\
 	  "excluded 1 tap" "1 decap" "FAIL SLVT 50.00 % over the cap" "FAIL RVT 20.00 % under the floor")
 
+# Hand-off views: an abstract with a moved pin, one shrunk to the core, a
+# model that misses the port budgets and bends too much between its table
+# points, and constraints that lean on other files. None needs the routed
+# database.
+check-views-fails:
+	$(call expect_failure,check-views,$(CHECK_DIR)/tests/views_moved_pin.log,\
+	  LAYOUT="$(LAYOUT)" python3 scripts/check_views.py --parts abstract --lef tests/cases/views_moved_pin.lef \
+	  --work $(CHECK_DIR)/tests/views_moved_pin,\
+	  "FAIL R0: pin quiet is on the north edge" "FAIL MY: pin quiet is on the north edge")
+	$(call expect_failure,check-views,$(CHECK_DIR)/tests/views_shrunk_outline.log,\
+	  LAYOUT="$(LAYOUT)" python3 scripts/check_views.py --parts abstract --lef tests/cases/views_shrunk_outline.lef \
+	  --work $(CHECK_DIR)/tests/views_shrunk_outline,\
+	  "FAIL outline: SIZE 157.518 x 105.03 um" "FAIL R0: the block covers 157.518 x 105.03 um" \
+	  "FAIL R0: pin out_data.0. is not on the die edge")
+	$(call expect_failure,check-views,$(CHECK_DIR)/tests/views_slow_ports.log,\
+	  LAYOUT="$(LAYOUT)" python3 scripts/check_views.py --parts abstract budgets --lef tests/cases/views_small.lef \
+	  --liberty SS=tests/cases/views_slow_ports.lib --work $(CHECK_DIR)/tests/views_slow_ports,\
+	  "inputs at input delay 355 ps: slack -316.5 ps" "outputs at output delay 0 ps: slack -79.6 ps" \
+	  "quiet inputs at input delay 445 ps: no path timed" "no ports for the clock reg_clk" \
+	  "21.15 ps on the delays" "beyond the 5 ps tolerance")
+	$(call expect_failure,check-views,$(CHECK_DIR)/tests/views_sourced.log,\
+	  python3 scripts/check_views.py --parts sdc --sdc func=tests/cases/views_sourced.sdc \
+	  --work $(CHECK_DIR)/tests/views_sourced,\
+	  "line 3 sources another file" "machine path /opt/signoff/sdc.tcl" "calls at_mean_arrival" \
+	  "names the library asap7sc7p5t_INVBUF_RVT_SS_nldm_211120")

@@ -1,0 +1,437 @@
+Coosa-BRC integration guide
+===========================
+
+Coosa-BRC is one hard block of the acquisition ASIC, and the chip holds four
+of them, one per input channel. Each block abuts its three band translators
+on the west edge and drives the acquisition memory from the east edge. The
+register port, the clocks, the resets, ``quiet`` and the scan ports are on the
+south edge, and the north edge has no pins. This guide gives what you need to
+place, power, clock and time the block from its hand-off views. The function
+and the ports are in the Coosa-BRC specification and the Coosa-BRC interface
+guide.
+
+Figures name the run that made them. Sign-off run S2 is the last whole
+sign-off, and its run record gives more of its figures. Figures of the view check come
+from the build of the working tree after commit 1aef854, for which there is
+no run record yet, and are marked "after 1aef854".
+
+Views
+-----
+
+``make handoff`` runs the whole flow to GDS, writes the views into
+build/handoff, and checks them as its last step (``make check-views``, see
+`How the views are checked`_). Every timing view is written in a session of
+its own corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``coosa_brc.gds``
+     - layout of the final database. The six memories are empty cells (the
+       kit has no layout for them), so you merge their layout yourself.
+   * - ``coosa_brc.lef``
+     - abstract: outline, pins, supply straps and obstructions
+   * - ``coosa_brc_SS.lib``, ``coosa_brc_FF.lib``, ``coosa_brc_TT.lib``
+     - timing models at SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.70 V,
+       25 C), extracted from the routed database with its parasitics
+   * - ``coosa_brc.v``
+     - final netlist, fill cells left out
+   * - ``coosa_brc.spef``
+     - parasitics of the final database (the kit has one RC set for every
+       corner)
+   * - ``coosa_brc.func.sdc``, ``coosa_brc.shift.sdc``
+     - constraints of the functional and the scan shift mode, as the timer
+       read them on the final database. Each reads alone, with the netlist,
+       at any corner.
+   * - ``leakage.txt``
+     - leakage at TT before and after leakage recovery, cells measured and
+       memories estimated
+
+The constraint views name a register's clock pin as the reference of every
+port budget (``-reference_pin``), so they serve for timing the block flat
+from its netlist. For the chip you time the block by its models. The folder
+also holds the logs of the model sessions and ``coosa_brc.views.sdc``, the
+functional constraints without driving cells from which the models were
+extracted.
+
+Outline and orientation
+-----------------------
+
+The abstract is 161.838 x 109.35 um, which is the specification's die of
+161.84 x 109.35 um. The core of 157.518 x 105.03 um sits 2.16 um inside every
+edge, so no cell of the block comes closer than that to its boundary.
+
+The block is meant to stand in R0, with the translators to the west. The view
+check places it in R0 and in MY in a test die of the specification's outline.
+In MY the band pins and ``out_data`` trade edges, and band 0 stays northmost.
+No other orientation was placed. A quarter turn (R90 or R270) would put the
+horizontal-layer pins on a vertical edge, and MX or R180 would move the
+south pins to the north edge and reverse the band order.
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.084 um stub at the die edge. The spans below
+are in R0 from the abstract after 1aef854. Within each band the data bits run
+from bit 0 at the south end to bit 39, with the valid bit northmost.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - span
+   * - west
+     - M4
+     - ``band0_data``, ``band0_valid``
+     - y 40.416 to 58.968 um
+   * - west
+     - M4
+     - ``band1_data``, ``band1_valid``
+     - y 21.408 to 39.960 um
+   * - west
+     - M4
+     - ``band2_data``, ``band2_valid``
+     - y 2.400 to 20.952 um
+   * - east
+     - M4
+     - ``out_data``
+     - y 2.640 to 58.680 um, below the basis memory
+   * - south
+     - M5
+     - ``quiet``, ``core_rst_n``, ``scan_en``, ``scan_in``, ``core_clk``
+     - x 2.832 to 28.440 um
+   * - south
+     - M5
+     - ``host_req``, ``host_we``, ``host_addr``, ``host_wdata``, ``host_ack``,
+       ``host_rdata``
+     - x 29.760 to 134.760 um
+   * - south
+     - M5
+     - ``reg_clk``, ``reg_rst_n``, ``scan_out``
+     - x 136.128 to 159.000 um
+   * - north
+     -
+     - none
+     -
+
+Supplies and the power grid
+---------------------------
+
+The block's grid has M1 rails with M2 rails over them, thin M7 straps that
+carry the rails' via stacks, and a mesh of 1.6 um straps at a 10.8 um pitch
+on M8 and M9. The M9
+straps are the supply pins: 14 of ``VDD`` and 15 of ``VSS``, running north to
+south over the core. Your grid joins them from above through V9.
+
+The specification allows a static drop of 3% per rail at full load. Sign-off
+run S2 measured the block's own drop with ideal supplies at its M9 straps, so
+your grid's drop down to those straps adds to it and must stay within what is
+left. The memories' power in that analysis is the specification's estimate
+(1.2 mW for each 64-word memory and 2.5 mW for the basis memory).
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - block's own drop (S2)
+     - limit
+     - left for your grid, at 0.7 V
+   * - ``VDD``
+     - 2.11% (14.7 mV)
+     - 3%
+     - 0.89% (6.2 mV)
+   * - ``VSS``
+     - 2.57% (18.0 mV)
+     - 3%
+     - 0.43% (3.0 mV)
+
+At the 48.08 mW of run S2 each block draws about 69 mA, so four blocks draw
+about 275 mA.
+
+Clocks
+------
+
+``core_clk`` runs at 1.125 GHz (889 ps) and ``reg_clk`` at 200 MHz (5 ns),
+and the two are asynchronous in functional mode. In scan shift the tester
+drives both at 200 MHz from one source, in phase, so your shift clocks must
+reach the two pins from one root.
+
+The block's port budgets count from the mean clock arrival at its registers.
+Each model gives the clock's insertion delay into the block as a range, its
+clock tree path (``min_clock_tree_path`` and ``max_clock_tree_path``), which
+your clock tree builder can read, and the mean register arrival of run S2
+lies inside it at every corner. Balance your tree so that the registers of
+the translators, the trigger block and the acquisition memory see the clock
+within that range after the block's clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``core_clk``
+     - ``reg_clk``
+     - run
+   * - mean register arrival, SS / TT / FF (ps)
+     - 191.6 / 143.1 / 116.4
+     - 92.8 / 70.1 / 57.5
+     - S2
+   * - clock tree path of the models, SS (ps)
+     - 168.1 to 226.6
+     - 80.2 to 93.7
+     - after 1aef854
+   * - clock tree path of the models, TT (ps)
+     - 128.0 to 176.4
+     - 62.4 to 73.0
+     - after 1aef854
+   * - clock tree path of the models, FF (ps)
+     - 105.8 to 148.4
+     - 51.9 to 60.8
+     - after 1aef854
+   * - port registers from the mean, SS / TT / FF (ps)
+     - 6.1 / 4.6 / 3.5
+     - 1.8 / 1.2 / 1.0
+     - S2
+
+The clock skew inside the block is 19.0 ps and the worst clock slew at a
+register is 23.5 ps at TT (S2). The block was closed with each clock pin
+driven by ``BUFx4_ASAP7_75t_R``, which the view check found to give 9.0 ps
+(FF) to 20.2 ps (SS) of slew at the pin (after 1aef854), and the clock tree
+paths above are read at those slews. In the SS models a slower edge at the
+pin adds about 0.15 to 0.3 ps of insertion delay for each ps of slew, up to
+80 ps. Keep the slew at the clock pins near 20 ps, or time the models at your
+own slew.
+
+Resets
+------
+
+Each reset is active low, asynchronous at the pin, and synchronized by two
+flops in its own domain. The block bounds the wire from each reset pin to the
+first synchronizer stage to one core period and checks no hold on it, so
+constrain both resets as asynchronous inputs (maximum delay, no hold check)
+and ignore the setup arcs that the models give them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - effect
+   * - ``core_rst_n``
+     - 40 ns, both clocks running
+     - clears the core domain, the coefficient sets and the engine. The
+       memories keep their contents. ``out_data`` is zero from the 12th core
+       cycle after the fall until the first swap.
+   * - ``reg_rst_n``
+     - 40 ns, both clocks running
+     - returns the register bridge to idle and drops ``host_ack``
+
+At power-up, assert both resets with both clocks running. The
+specification's reset table lets either reset act alone, so the order in
+which you release them is free. While either is asserted the register port
+takes no request.
+
+Port budgets
+------------
+
+The block was closed against the specification's budgets below, with every
+port driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF, 5% early and late
+derate, and the clock uncertainty of the specification (27 ps setup and 8 ps
+hold on ``core_clk``, 150 ps and 8 ps on ``reg_clk``). Each budget counts from
+the mean register arrival, and each minimum delay is 0, so a neighbour's data
+must not change before its own clock edge. The neighbouring blocks must meet
+these budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - budget at the neighbour
+     - model's slack, SS setup / SS hold / FF hold (ps)
+   * - ``band*`` (from the translators)
+     - ``core_clk``
+     - data at the pin at most 355 ps after the clock
+     - +280.1 / +40.3 / +13.4
+   * - ``quiet`` (from the trigger block)
+     - ``core_clk``
+     - at most 445 ps after the clock
+     - +218.5 / +46.4 / +16.6
+   * - ``out_data`` (to the acquisition memory)
+     - ``core_clk``
+     - wire and setup at most 445 ps, hold requirement at most 0
+     - +190.6 / +57.1 / +9.2
+   * - ``host_*`` inputs
+     - ``reg_clk``
+     - at most 2.25 ns after the clock
+     - +2420.5 / +45.9 / +17.1
+   * - ``host_*`` outputs
+     - ``reg_clk``
+     - wire and setup at most 2.25 ns
+     - +2287.6 / +128.6 / +55.9
+   * - ``scan_*``
+     - both, in shift
+     - 40% of the 5 ns shift period each way
+     -
+
+The slack is the view check's (after 1aef854), from the models timed
+against the budgets with the neighbours' registers clocked at whichever end
+of the models' clock tree path is worse for each check. The specification
+judges setup at SS and hold at SS and FF. In functional mode the block's own
+constraints time the scan ports at 356 ps (40% of the core period), but no
+budget of the specification covers them there.
+
+Time the models with the same 5% early and late derate on cell and net
+delays that the block's constraints use. The agreement with the routed
+database (see `How the views are checked`_) holds with that derate applied to
+the models.
+
+Inside the block, run S2 closed setup at +14.1 ps (functional mode, SS,
+extracted) and hold at +12.9 ps (FF, both modes).
+
+Scan
+----
+
+All flops are scan flops in 16 chains, from ``scan_in[i]`` to
+``scan_out[i]``. Run S2's scan shift check shifted all 16 chains, of 576 or
+577 flops each, within 5% of the mean length. Shift runs at 200 MHz with
+``scan_en`` high, which is also the test enable of every clock gate. In
+functional mode ``scan_en`` must be low. The lockup latch ``scan_lockup_15``
+joins the ``reg_clk`` flops to the end of chain 15, so ``scan_out[15]`` is
+timed on ``reg_clk`` and the other outputs on ``core_clk``. The scan flop has
+only an inverting output, so whether a chain inverts the data it shifts
+depends on its length and its buffers, and you take each chain's polarity
+from the netlist. In functional mode ``scan_out`` shows the last flop of each
+chain and carries no meaning.
+
+Power and leakage
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - run
+   * - power at the sustained workload (bench run ``workload``, TT)
+     - 48.08 mW
+     - S2
+   * - of which the memories (estimate)
+     - 20.45 mW
+     - S2
+   * - of which the cells: clock, sequential, combinational
+     - 4.75, 14.46 and 8.41 mW
+     - S2
+   * - cell leakage at TT, before and after leakage recovery
+     - 40.1 uW and 17.3 uW
+     - S2, leakage stage
+   * - memory leakage at TT (estimate)
+     - 773 uW
+     - S2, leakage stage
+
+The memories' power and leakage rest on their typical-only Liberty and the
+specification's memory power, so they are estimates. The leakage record in
+the views gives the figures of the build that wrote it.
+
+Keep-outs and routing
+---------------------
+
+The abstract obstructs every metal from M1 to M9 over the whole block, so
+route nothing over it. Only your power grid reaches it from above, through V9
+onto the M9 straps. The block needs no halo of its own, because its cells
+stay 2.16 um inside the die, so the translators and other blocks can abut it.
+Reach the pins from outside the edge, on M4 at the west and east edges and on
+M5 at the south edge.
+
+How the views are checked
+-------------------------
+
+``make check-views`` reads the abstract and the three models into a fresh
+session, places one block in a test die of the specification's outline, and
+reports each check as PASS or FAIL. It exits 1 on any failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - held to
+   * - outline
+     - the specification's die, to half of its last stated digit (5 nm)
+   * - pins, in R0 and MY
+     - the edge of the interface guide, the floorplan's layer for that edge,
+       and the band order
+   * - obstructions and supply pins
+     - one obstruction over the whole block on M1 to M7, the signal layers of
+       the specification, and supply straps on M9 alone
+   * - port budgets
+     - setup at SS, hold at SS and FF, as in `Port budgets`_
+   * - agreement with the routed database
+     - every port's setup and hold slack, model against routed database, at
+       SS, FF and TT, within 5 ps, and the models' own error bound within
+       the same 5 ps
+   * - routed geometry and port lists
+     - the routed die, the specification's core, every pin's place and layer,
+       the supply straps, and the same 296 ports in the abstract, each model,
+       the routed database and the interface guide
+   * - constraint views
+     - no ``source``, machine path, call of ``at_mean_arrival`` or library of
+       one corner, and each reads alone with the netlist and parasitics at
+       SS and FF without a message
+
+For the agreement both sides are timed with an ideal 30 ps edge at every
+port, 5 fF on every output, zero external delay and each port on its own
+clock at its pin. The model is extracted from the same parasitics at the
+same corner, so the difference comes from two sources. The first is the
+interpolation in the model's tables. The 30 ps edge lies midway between the
+tables' points at 20 and 40 ps, where the curvature of the setup and hold
+tables bounds the error at 0.53 ps at SS. On the output arcs the coarsest
+load axis (5.76 to 46.08 fF on some ``out_data`` pins) bounds it at 4.54 ps.
+The second is the wire between an input pin and its first cell, which the
+model cannot keep as an RC network. An Elmore-style stand-in for that wire
+overstates a distributed line's delay by up to a third (0.5 RC against the
+0.38 RC of its 50% point). The longest input wire is 11.6 ps at SS
+(``band2_data[3]``), which gives 3.86 ps, or 4.39 ps with the interpolation.
+The larger bound, 4.54 ps, sets the tolerance at 5 ps. These figures are
+after 1aef854. The check derives both bounds again at every corner, from the
+models and the routed database, and fails if either outgrows the tolerance
+(4.54 ps at SS, 4.42 ps at FF and 4.43 ps at TT after 1aef854). The largest
+difference measured was +2.80 ps at ``band2_data[3]`` (setup, SS) and
+-0.76 ps at ``host_rdata[6]`` (hold, SS).
+
+``make check-views-fails`` shows the check failing on small bad views that
+need no routed database: an abstract with ``quiet`` moved to the north edge,
+one shrunk to the core, a model that misses the port budgets and bends too
+much between its table points, and constraints that source other files and
+name one corner's library. CI runs
+it. ``make check-views-agreement-fails`` shows the agreement failing on the
+FF model given as the SS one. It needs the routed database, which CI does not
+build, so CI leaves it out.
+
+What was not checked
+--------------------
+
+- The GDS is copied from the final database and the view check does not read
+  it. In run S2 sign-off's DRC found two markers of rule V1.S.3, and the deck
+  ran on 38 of the die's 187 windows.
+- The abstract carries no antenna figures, and the kit has no antenna rules
+  (S2).
+- Whether your router reaches the pins through the obstruction that the
+  abstract draws over them on M4 and M5 was not tried.
+- Orientations other than R0 and MY were not placed.
+- The agreement drives every port with an ideal edge. With your driver, the
+  model's one pin capacitance stands in for the port net, which reaches
+  13.42 fF at ``band2_data[35]`` in the SS model (after 1aef854), and the
+  driver's delay into it was not compared.
+- The models leave out path exceptions with ``-through`` or ``-to``, as the
+  view sessions report. No port differed from the routed database beyond the
+  tolerance, and the reset inputs keep setup arcs that you ignore (see
+  `Resets`_).
+- The models are of functional mode only. Shift-mode timing of the block
+  uses the netlist with the shift constraints.
+- The TT model is compared with the routed database but not judged against
+  the budgets.
+- The leakage record is copied and not checked.
+- Memory power, leakage and their share of the drop are estimates.

@@ -118,9 +118,18 @@ module coosa_brc_tb;
     return low + int'(next_random(traffic_random) % (high - low + 1));
   endfunction
 
-  function automatic void fail(string message);
+  // A failure ends the run with exit status 1. The checks at the end of a run
+  // only record theirs, so that every one of them reports.
+  int failures;
+
+  function automatic void record_failure(string message);
     $display("BENCH FAIL %s (core cycle %0d, %0.3f ns)", message, cycle, $realtime);
-    $finish;
+    failures++;
+  endfunction
+
+  function automatic void fail(string message);
+    record_failure(message);
+    $fatal(1, "bench stopped");
   endfunction
 
   // Clocks
@@ -640,7 +649,7 @@ module coosa_brc_tb;
     end
   endtask
 
-  // Marker impulse on one band with the others zero; returns the latency seen on out_data
+  // Marker impulse on one band with the others zero; returns the latency seen on out_data, or -1
   task automatic impulse(int band, int value, output longint latency);
     zero_bands = 1;
     wait_core(24);
@@ -648,9 +657,7 @@ module coosa_brc_tb;
     impulse_value = value;
     impulse_request = 1;
     wait_core(24);
-    if (impulse_out_cycle < 0)
-      fail($sformatf("impulse on band %0d never reached out_data", band));
-    latency = impulse_out_cycle - impulse_cycle;
+    latency = impulse_out_cycle < 0 ? -1 : impulse_out_cycle - impulse_cycle;
     impulse_cycle = -1;
     zero_bands = 0;
   endtask
@@ -689,6 +696,7 @@ module coosa_brc_tb;
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.889;
+
     reg_offset = 0.113 + 0.731 * real'(seed % 6);
     test_random = new(64'h9E3779B97F4A7C15 ^ longint'(seed));
     traffic_random = new(64'hD1B54A32D192ED03 ^ (longint'(seed) << 20));
@@ -721,6 +729,7 @@ module coosa_brc_tb;
     impulse_cycle = -1;
     impulse_out_cycle = -1;
     zero_bands = 0;
+    failures = 0;
     tone_in_quiet = 0;
     invalid_rate = 0;
     noise_amp = '{0, 0, 0};
@@ -787,15 +796,17 @@ module coosa_brc_tb;
     endcase
 
     wait_core(16);
+    $display("  %0d output words compared (%0d not zero), %0d skipped, %0d register accesses, %0d snapshots, %0d swaps seen",
+             checked_words, nonzero_words, skipped_words, accesses, snapshots, transitions);
     if (checked_words == 0)
-      fail("no output word was compared");
+      record_failure("no output word was compared");
 
     // A run whose output never leaves zero has tested no filtering
     if (nonzero_words == 0)
-      fail("every compared output word is zero");
-    $display("  %0d output words compared (%0d not zero), %0d skipped, %0d register accesses, %0d snapshots, %0d swaps seen",
-             checked_words, nonzero_words, skipped_words, accesses, snapshots, transitions);
+      record_failure("every compared output word is zero");
     $display("FIGURE cycles %0d", cycle);
+    if (failures != 0)
+      $fatal(1, "%0d end-of-run checks failed", failures);
     $display("BENCH PASS");
     $finish;
   end

@@ -70,15 +70,20 @@
     host_write(A_DESKEW, 0);
     wait_core(30);
     impulse(0, 100, latency);
-    if (latency != 8)
-      fail($sformatf("latency is %0d cycles", latency));
 
-    if (max_update_measure < 0)
-      fail("no update was resolved on out_data");
+    // Only words that matched the model count, because a mismatch ends the
+    // run, and a skipped word counts as none. Every cycle must give four.
     samples_per_cycle = real'(measure_samples) / real'(measure_cycles);
+    $display("  measured window: %0d cycles, %0d samples matched", measure_cycles, measure_samples);
     $display("FIGURE out_samples_per_cycle %0.3f", samples_per_cycle);
     $display("FIGURE latency_cycles %0d", latency);
     $display("FIGURE update_cycles %0d", max_update_measure);
+    if (measure_samples != 4 * measure_cycles)
+      record_failure($sformatf("out_samples_per_cycle is %0.3f, below 4", samples_per_cycle));
+    if (latency != 8)
+      record_failure($sformatf("latency is %0d cycles", latency));
+    if (max_update_measure < 0)
+      record_failure("no update was resolved on out_data");
   endtask
 
   // Latency and deskew, every value on every band

@@ -9,11 +9,11 @@ PORT_TIMING_STAGE ?= cts
 RESET_SEEDS ?= 1,2,3
 
 .PHONY: project-checks project-checks-fails check-scan-shift check-scan-shift-fails check-reset check-reset-fails \
-  check-reset-netlist \
+  check-reset-netlist bench-fails \
   check-vt-mix check-vt-mix-fails check-port-timing check-port-timing-fails
 
 project-checks: check-scan-shift check-reset check-vt-mix check-port-timing check-reset-netlist
-project-checks-fails: check-scan-shift-fails check-reset-fails check-vt-mix-fails check-port-timing-fails
+project-checks-fails: check-scan-shift-fails check-reset-fails check-vt-mix-fails check-port-timing-fails bench-fails
 
 # Run a check on a bad case; it must exit 1 and print every expected reason
 # (1: name, 2: log, 3: command, 4: reasons)
@@ -58,6 +58,17 @@ check-reset-fails:
 	  SIMULATE="$(SIMULATE)" python3 scripts/reset_xcheck.py --seeds 1 --patch tests/cases/bridge_ack_no_reset.patch \
 	  --work $(CHECK_DIR)/tests/bridge_ack_no_reset,\
 	  "host_ack x at the end of the reset" "host_ack unknown in 2000 cycles")
+
+# The testbench's end-of-run checks on bad inputs to the workload: band inputs
+# held at zero, and a DESKEW write inside the measured window
+BENCH_SOURCES = $(wildcard model/macros/*.sv model/cells/*.sv) $(RTL_FILES) model/brc_model.sv tb/coosa_brc_tb.sv
+BENCH_WORKLOAD = $(SIMULATE) -Itb $(BENCH_SOURCES) --top coosa_brc_tb +test=workload +seed=1
+
+bench-fails:
+	$(call expect_failure,bench-fails,$(CHECK_DIR)/tests/bench_bands_zero.log,$(BENCH_WORKLOAD) +hold_bands_zero,\
+	  "BENCH FAIL every compared output word is zero" "BENCH FAIL no update was resolved on out_data")
+	$(call expect_failure,bench-fails,$(CHECK_DIR)/tests/bench_window_deskew.log,$(BENCH_WORKLOAD) +window_deskew_write,\
+	  "FIGURE out_samples_per_cycle 3.99" "BENCH FAIL out_samples_per_cycle is 3.99")
 
 # Threshold voltage mix against the specification's caps
 check-vt-mix: $(B)/detail_place/$(DESIGN).odb

@@ -160,6 +160,8 @@ module coosa_brc_tb;
   bit tone_in_quiet;
   int invalid_rate;
   bit zero_bands;
+  bit hold_bands_zero;
+  bit window_deskew_write;
   longint quiet_start;
   longint quiet_end;
   longint drop_cycle;
@@ -370,6 +372,8 @@ module coosa_brc_tb;
       impulse_out_cycle = -1;
       impulse_request = 0;
     end
+    if (hold_bands_zero)
+      word = '{default: '0};
     band0_valid <= next_valid[0];
     band1_valid <= next_valid[1];
     band2_valid <= next_valid[2];
@@ -697,6 +701,12 @@ module coosa_brc_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 0.889;
 
+    // Bad inputs for the failure cases of the end-of-run checks, never in a
+    // passing run: +hold_bands_zero holds every band input at zero, and
+    // +window_deskew_write adds a DESKEW write inside the workload's measured
+    // window, whose words the bench then cannot compare
+    hold_bands_zero = $test$plusargs("hold_bands_zero");
+    window_deskew_write = $test$plusargs("window_deskew_write");
     reg_offset = 0.113 + 0.731 * real'(seed % 6);
     test_random = new(64'h9E3779B97F4A7C15 ^ longint'(seed));
     traffic_random = new(64'hD1B54A32D192ED03 ^ (longint'(seed) << 20));

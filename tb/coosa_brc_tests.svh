@@ -63,6 +63,10 @@
       dead_time(test_range(40, 160));
       wait_idle();
       check_results(8);
+
+      // the failure case's DESKEW write, of the value already set
+      if (window_deskew_write && update == 0)
+        host_write(A_DESKEW, 32'h0201);
     end
     measure_on = 0;
 

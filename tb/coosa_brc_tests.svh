@@ -186,8 +186,9 @@
     end
   endtask
 
-  // Snapshot words line up with the port at deskew 7
+  // Snapshot words line up with the port at deskew 7, and in a run of one cycle
   task automatic test_alignment();
+    logic [39:0] previous;
     invalid_rate = 100;
     set_traffic(100, 100, 100, 60);
     bring_up(32'h0070, 4);
@@ -208,6 +209,22 @@
     wait_core(32);
     for (int word = 30; word < 40; word++)
       check_snapshot_word(1, word);
+
+    // A run of one cycle sets one delay stage at a time, so the analyzer gate
+    // has no other enable. Band 0 at deskew 1 launches its write from stage 2.
+    $display("  run of one cycle with band 0 at deskew 1");
+    host_write(A_CONTROL, 0);
+    host_write(A_DESKEW, 32'h0071);
+    host_write(A_CONTROL, 1);
+    wait_core(40);
+    previous = brc_model::snap[0][0];
+    dead_time(1);
+    $display("  quiet high in cycle %0d alone", quiet_start);
+    if (brc_model::snap[0][0] == previous)
+      fail("bench: the run of one cycle left word 0 of band 0 as it was");
+    wait_core(32);
+    for (int band = 0; band < 3; band++)
+      check_snapshot_word(band, 0);
   endtask
 
   // Weight extremes and the average shift at both ends

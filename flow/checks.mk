@@ -9,11 +9,12 @@ PORT_TIMING_STAGE ?= cts
 RESET_SEEDS ?= 1,2,3
 
 .PHONY: project-checks project-checks-fails check-scan-shift check-scan-shift-fails check-reset check-reset-fails \
-  check-reset-netlist bench-fails \
+  check-reset-netlist bench-fails formal formal-fails \
   check-vt-mix check-vt-mix-fails check-port-timing check-port-timing-fails
 
 project-checks: check-scan-shift check-reset check-vt-mix check-port-timing check-reset-netlist
-project-checks-fails: check-scan-shift-fails check-reset-fails check-vt-mix-fails check-port-timing-fails bench-fails
+project-checks-fails: check-scan-shift-fails check-reset-fails check-vt-mix-fails check-port-timing-fails bench-fails \
+  formal-fails
 
 # Run a check on a bad case; it must exit 1 and print every expected reason
 # (1: name, 2: log, 3: command, 4: reasons)
@@ -69,6 +70,32 @@ bench-fails:
 	  "BENCH FAIL every compared output word is zero" "BENCH FAIL no update was resolved on out_data")
 	$(call expect_failure,bench-fails,$(CHECK_DIR)/tests/bench_window_deskew.log,$(BENCH_WORKLOAD) +window_deskew_write,\
 	  "FIGURE out_samples_per_cycle 3.99" "BENCH FAIL out_samples_per_cycle is 3.99")
+
+# Proofs that the correlator's sum_pending mutant changes no output, with the
+# mutant written from the RTL into the build folder
+FORMAL_DIR = $(abspath $(B))/formal
+CORRELATOR_MUTANT = $(FORMAL_DIR)/brc_correlator_mutant.sv
+
+$(CORRELATOR_MUTANT): rtl/brc_correlator.sv
+	@mkdir -p $(@D)
+	@sed -e 's/^module brc_correlator (/module brc_correlator_mutant (/' \
+	  -e 's/end else if (post_state == POST_IDLE) begin/end else if (post_state != POST_IDLE) begin/' $< > $@.new
+	@test "$$(diff $< $@.new | grep -c '^>')" -eq 2 || { echo "formal: the sum_pending mutant was not written"; exit 1; }
+	@mv $@.new $@
+
+formal: $(CORRELATOR_MUTANT)
+	@cd formal && sby -f -d $(FORMAL_DIR)/host_stall host_stall.sby > $(FORMAL_DIR)/host_stall.log 2>&1; \
+	status=$$?; grep "DONE" $(FORMAL_DIR)/host_stall.log; exit $$status
+	@cd formal && FORMAL_WORK=$(FORMAL_DIR) sby -f --prefix $(FORMAL_DIR)/correlator_pending correlator_pending.sby design mutant \
+	  > $(FORMAL_DIR)/correlator_pending.log 2>&1; status=$$?; grep "DONE" $(FORMAL_DIR)/correlator_pending.log; exit $$status
+
+# Without the bound on noise memory stalls a pending sum meets a busy power unit
+formal-fails:
+	@mkdir -p $(FORMAL_DIR)
+	@cd formal && sby -f --prefix $(FORMAL_DIR)/correlator_pending correlator_pending.sby unbounded > $(FORMAL_DIR)/unbounded.log 2>&1; \
+	status=$$?; if [ $$status -ne 2 ]; then tail -20 $(FORMAL_DIR)/unbounded.log; echo "formal-fails: exit $$status on the unbounded stall, not 2"; exit 1; fi
+	@grep -q "failed assertion correlator_pending" $(FORMAL_DIR)/unbounded.log || { echo "formal-fails: no failed assertion"; exit 1; }
+	@echo "formal-fails: unbounded stall fails with '$$(grep -o 'failed assertion.*' $(FORMAL_DIR)/unbounded.log | head -1)'"
 
 # Threshold voltage mix against the specification's caps
 check-vt-mix: $(B)/detail_place/$(DESIGN).odb

@@ -39,7 +39,9 @@ reading of the corrected plan.
        analyzer gate opens while a run is in progress and while capture writes
        are in flight.
      - Bench run ``quiet``: a window of exactly 64 cycles gives a snapshot
-       equal to the model's.
+       equal to the model's. Bench run ``alignment``: a run of one cycle with
+       a band at deskew 1, whose write in flight is then the gate's only
+       enable, reads back equal to the port word.
    * - R3
      - medium
      - With ``quiet`` high for 100 cycles, the old plan armed at cycle 64 and

@@ -210,8 +210,9 @@
     for (int word = 30; word < 40; word++)
       check_snapshot_word(1, word);
 
-    // A run of one cycle sets one delay stage at a time, so the analyzer gate
-    // has no other enable. Band 0 at deskew 1 launches its write from stage 2.
+    // In a run of one cycle only one delay stage is set at a time, so while
+    // stage 2 launches the write of band 0 at deskew 1, that stage alone
+    // holds the analyzer gate open.
     $display("  run of one cycle with band 0 at deskew 1");
     host_write(A_CONTROL, 0);
     host_write(A_DESKEW, 32'h0071);

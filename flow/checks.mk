@@ -8,11 +8,12 @@ VT_MIX_DESIGN ?= $(B)/detail_place/$(DESIGN).def
 RESET_SEEDS ?= 1,2,3
 
 .PHONY: project-checks project-checks-fails check-scan-shift check-scan-shift-fails check-reset check-reset-fails \
-  check-reset-netlist \
+  check-reset-netlist bench-fails formal formal-fails \
   check-vt-mix check-vt-mix-fails check-views-fails
 
 project-checks: check-scan-shift check-reset check-vt-mix check-reset-netlist
-project-checks-fails: check-scan-shift-fails check-reset-fails check-vt-mix-fails check-views-fails
+project-checks-fails: check-scan-shift-fails check-reset-fails check-vt-mix-fails check-views-fails bench-fails \
+  formal-fails
 
 # Run a check on a bad case; it must exit 1 and print every expected reason
 # (1: name, 2: log, 3: command, 4: reasons)
@@ -57,6 +58,43 @@ check-reset-fails:
 	  SIMULATE="$(SIMULATE)" python3 scripts/reset_xcheck.py --seeds 1 --patch tests/cases/bridge_ack_no_reset.patch \
 	  --work $(CHECK_DIR)/tests/bridge_ack_no_reset,\
 	  "host_ack x at the end of the reset" "host_ack unknown in 2000 cycles")
+
+# The testbench's end-of-run checks on bad inputs to the workload: band inputs
+# held at zero, and a DESKEW write inside the measured window
+BENCH_SOURCES = $(wildcard model/macros/*.sv model/cells/*.sv) $(RTL_FILES) model/brc_model.sv tb/coosa_brc_tb.sv
+BENCH_WORKLOAD = $(SIMULATE) -Itb $(BENCH_SOURCES) --top coosa_brc_tb +test=workload +seed=1
+
+bench-fails:
+	$(call expect_failure,bench-fails,$(CHECK_DIR)/tests/bench_bands_zero.log,$(BENCH_WORKLOAD) +hold_bands_zero,\
+	  "BENCH FAIL every compared output word is zero" "BENCH FAIL no update was resolved on out_data")
+	$(call expect_failure,bench-fails,$(CHECK_DIR)/tests/bench_window_deskew.log,$(BENCH_WORKLOAD) +window_deskew_write,\
+	  "FIGURE out_samples_per_cycle 3.99" "BENCH FAIL out_samples_per_cycle is 3.99")
+
+# Proofs that the correlator's sum_pending mutant changes no output, with the
+# mutant written from the RTL into the build folder
+FORMAL_DIR = $(abspath $(B))/formal
+CORRELATOR_MUTANT = $(FORMAL_DIR)/brc_correlator_mutant.sv
+
+$(CORRELATOR_MUTANT): rtl/brc_correlator.sv
+	@mkdir -p $(@D)
+	@sed -e 's/^module brc_correlator (/module brc_correlator_mutant (/' \
+	  -e 's/end else if (post_state == POST_IDLE) begin/end else if (post_state != POST_IDLE) begin/' $< > $@.new
+	@test "$$(diff $< $@.new | grep -c '^>')" -eq 2 || { echo "formal: the sum_pending mutant was not written"; exit 1; }
+	@mv $@.new $@
+
+formal: $(CORRELATOR_MUTANT)
+	@cd formal && sby -f -d $(FORMAL_DIR)/host_stall host_stall.sby > $(FORMAL_DIR)/host_stall.log 2>&1; \
+	status=$$?; grep "DONE" $(FORMAL_DIR)/host_stall.log; exit $$status
+	@cd formal && FORMAL_WORK=$(FORMAL_DIR) sby -f --prefix $(FORMAL_DIR)/correlator_pending correlator_pending.sby design mutant \
+	  > $(FORMAL_DIR)/correlator_pending.log 2>&1; status=$$?; grep "DONE" $(FORMAL_DIR)/correlator_pending.log; exit $$status
+
+# Without the bound on noise memory stalls a pending sum meets a busy power unit
+formal-fails:
+	@mkdir -p $(FORMAL_DIR)
+	@cd formal && sby -f --prefix $(FORMAL_DIR)/correlator_pending correlator_pending.sby unbounded > $(FORMAL_DIR)/unbounded.log 2>&1; \
+	status=$$?; if [ $$status -ne 2 ]; then tail -20 $(FORMAL_DIR)/unbounded.log; echo "formal-fails: exit $$status on the unbounded stall, not 2"; exit 1; fi
+	@grep -q "failed assertion correlator_pending" $(FORMAL_DIR)/unbounded.log || { echo "formal-fails: no failed assertion"; exit 1; }
+	@echo "formal-fails: unbounded stall fails with '$$(grep -o 'failed assertion.*' $(FORMAL_DIR)/unbounded.log | head -1)'"
 
 # Threshold voltage mix against the specification's caps
 check-vt-mix: $(B)/detail_place/$(DESIGN).odb

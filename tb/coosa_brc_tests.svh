@@ -63,6 +63,10 @@
       dead_time(test_range(40, 160));
       wait_idle();
       check_results(8);
+
+      // the failure case's DESKEW write, of the value already set
+      if (window_deskew_write && update == 0)
+        host_write(A_DESKEW, 32'h0201);
     end
     measure_on = 0;
 
@@ -70,15 +74,20 @@
     host_write(A_DESKEW, 0);
     wait_core(30);
     impulse(0, 100, latency);
-    if (latency != 8)
-      fail($sformatf("latency is %0d cycles", latency));
 
-    if (max_update_measure < 0)
-      fail("no update was resolved on out_data");
+    // Only words that matched the model count, because a mismatch ends the
+    // run, and a skipped word counts as none. Every cycle must give four.
     samples_per_cycle = real'(measure_samples) / real'(measure_cycles);
+    $display("  measured window: %0d cycles, %0d samples matched", measure_cycles, measure_samples);
     $display("FIGURE out_samples_per_cycle %0.3f", samples_per_cycle);
     $display("FIGURE latency_cycles %0d", latency);
     $display("FIGURE update_cycles %0d", max_update_measure);
+    if (measure_samples != 4 * measure_cycles)
+      record_failure($sformatf("out_samples_per_cycle is %0.3f, below 4", samples_per_cycle));
+    if (latency != 8)
+      record_failure($sformatf("latency is %0d cycles", latency));
+    if (max_update_measure < 0)
+      record_failure("no update was resolved on out_data");
   endtask
 
   // Latency and deskew, every value on every band
@@ -177,8 +186,9 @@
     end
   endtask
 
-  // Snapshot words line up with the port at deskew 7
+  // Snapshot words line up with the port at deskew 7, and in a run of one cycle
   task automatic test_alignment();
+    logic [39:0] previous;
     invalid_rate = 100;
     set_traffic(100, 100, 100, 60);
     bring_up(32'h0070, 4);
@@ -199,6 +209,23 @@
     wait_core(32);
     for (int word = 30; word < 40; word++)
       check_snapshot_word(1, word);
+
+    // In a run of one cycle only one delay stage is set at a time, so while
+    // stage 2 launches the write of band 0 at deskew 1, that stage alone
+    // holds the analyzer gate open.
+    $display("  run of one cycle with band 0 at deskew 1");
+    host_write(A_CONTROL, 0);
+    host_write(A_DESKEW, 32'h0071);
+    host_write(A_CONTROL, 1);
+    wait_core(40);
+    previous = brc_model::snap[0][0];
+    dead_time(1);
+    $display("  quiet high in cycle %0d alone", quiet_start);
+    if (brc_model::snap[0][0] == previous)
+      fail("bench: the run of one cycle left word 0 of band 0 as it was");
+    wait_core(32);
+    for (int band = 0; band < 3; band++)
+      check_snapshot_word(band, 0);
   endtask
 
   // Weight extremes and the average shift at both ends

@@ -48,16 +48,21 @@ check-scan-shift-fails:
 check-reset:
 	SIMULATE="$(SIMULATE)" python3 scripts/reset_xcheck.py --seeds $(RESET_SEEDS) --work $(CHECK_DIR)/reset_xcheck
 
-# The same on the netlist, whose gates show unknowns that the RTL's if statements can hide
+# The same on the netlist, whose gates show unknowns that the RTL's if statements can hide,
+# with the scan outputs whose chain ends on a reset flop
 check-reset-netlist: $(B)/$(SCAN_STAGE)/$(DESIGN).odb $(RESET_NETLIST)
 	SIMULATE="$(SIMULATE)" python3 scripts/reset_xcheck.py --netlist $(RESET_NETLIST) --seeds $(RESET_SEEDS) \
-	  --work $(CHECK_DIR)/reset_xcheck_netlist
+	  --chains $(SCAN_CHAINS) --work $(CHECK_DIR)/reset_xcheck_netlist
 
 check-reset-fails:
 	$(call expect_failure,check-reset,$(CHECK_DIR)/tests/bridge_ack_no_reset.log,\
 	  SIMULATE="$(SIMULATE)" python3 scripts/reset_xcheck.py --seeds 1 --patch tests/cases/bridge_ack_no_reset.patch \
 	  --work $(CHECK_DIR)/tests/bridge_ack_no_reset,\
-	  "host_ack x at the end of the reset" "host_ack unknown in 2000 cycles")
+	  "host_ack x at the end of the reset" "host_ack unknown in 2000 cycles" "no acknowledge for the read of 0x000")
+	$(call expect_failure,check-reset,$(CHECK_DIR)/tests/bank_shift_no_reset.log,\
+	  SIMULATE="$(SIMULATE)" python3 scripts/reset_xcheck.py --seeds 1 --patch tests/cases/bank_shift_no_reset.patch \
+	  --work $(CHECK_DIR)/tests/bank_shift_no_reset,\
+	  "read of 0x005 gives 0000000x while host_ack is high" "18 done and 1 with bad data")
 
 # Threshold voltage mix against the specification's caps
 check-vt-mix: $(B)/detail_place/$(DESIGN).odb

@@ -11,7 +11,12 @@ import shutil
 import subprocess
 import sys
 
-from scan_shift_sim import fill_models, kit_models
+from scan_shift_sim import Netlist, fill_models, kit_models
+
+# A flop that a reset sets: a synchronous-reset cell of synthesis, or a stage
+# of a reset synchronizer, whose input is the reset itself
+RESET_CELL = re.compile(r"\$_SDFF")
+RESET_SYNCHRONIZER = re.compile(r"^u_(core|reg)_rst_sync\.sync_stage\d")
 
 
 def fail(message):
@@ -41,6 +46,47 @@ def netlist_sources(work, netlist, platform):
         models.append(path)
         print(f"reset xcheck: {len(physical)} fill and tap cell types modelled as empty modules")
     return [os.path.abspath(path) for path in models + [netlist, "tb/xcheck/reset_xcheck_tb.sv"]]
+
+
+def scan_tails(path, chains):
+    """Trace each scan output back to its chain's last flop and judge it by that flop."""
+    netlist = Netlist(path)
+    judged = 0
+    released = 0
+    for chain in range(chains):
+        net = netlist.resolve(f"scan_out[{chain}]")
+        inverted = 0
+        tail = None
+        for depth in range(32):
+            driver = netlist.drivers.get(net)
+            if driver is None:
+                fail(f"scan_out[{chain}]: net {net} has no driver")
+            instance, pin = driver
+            cell = netlist.cells[instance]
+            if cell.startswith("SDFH") and pin == "QN":
+                tail = instance
+                inverted ^= 1
+                break
+            if cell.startswith("INV"):
+                inverted ^= 1
+            elif not cell.startswith(("BUF", "HB")):
+                fail(f"scan_out[{chain}] comes from {cell} {instance}, not from a scan flop")
+            net = netlist.resolve(netlist.pins[instance].get("A", ""))
+        if tail is None:
+            fail(f"scan_out[{chain}] reaches no flop through 32 buffers")
+        polarity = "inverted" if inverted else "true"
+        if RESET_SYNCHRONIZER.search(tail):
+            judged |= 1 << chain
+            if inverted:
+                released |= 1 << chain
+            verdict = "a reset synchronizer stage, judged"
+        elif RESET_CELL.search(tail):
+            judged |= 1 << chain
+            verdict = "a reset flop, judged"
+        else:
+            verdict = "no reset, not judged"
+        print(f"reset xcheck: scan_out[{chain}] shows {tail} {polarity}: {verdict}")
+    return judged, released
 
 
 def sources(work, patch):
@@ -75,6 +121,7 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--seeds", default="1,2,3", help="one run a seed: clock phase and reset time")
     parser.add_argument("--cycles", type=int, default=2000, help="core cycles checked after the reset")
+    parser.add_argument("--chains", type=int, default=16, help="scan chains, one scan_out bit each")
     parser.add_argument("--simulator", default=os.environ.get("SIMULATE", ""),
                         help="four-state simulator command; the file list and top follow it")
     args = parser.parse_args()
@@ -83,14 +130,18 @@ def main():
         fail("no simulator command (set SIMULATE)")
     os.makedirs(args.work, exist_ok=True)
 
-    # Write the file list
+    # Write the file list, and pick the scan outputs to judge from the netlist
     file_list = os.path.join(args.work, "files.f")
+    judged = 0
+    released = 0
     with open(file_list, "w") as out:
         if args.netlist:
             print(f"reset xcheck: netlist {args.netlist} with the kit's cell models")
             files = netlist_sources(args.work, args.netlist, args.platform)
+            judged, released = scan_tails(args.netlist, args.chains)
         else:
             print("reset xcheck: RTL of design.json with the memory and clock gate models")
+            print("reset xcheck: scan_out not judged, because the RTL ties it to 0 until scan stitching")
             files = sources(args.work, args.patch)
         out.write("\n".join(files) + "\n")
 
@@ -99,7 +150,8 @@ def main():
     for seed in args.seeds.split(","):
         log_path = os.path.join(args.work, f"seed{seed}.log")
         command = shlex.split(args.simulator) + ["-f", file_list, "--top", "reset_xcheck_tb",
-                                                 f"+seed={seed}", f"+cycles={args.cycles}"]
+                                                 f"+seed={seed}", f"+cycles={args.cycles}",
+                                                 f"+scan_judged={judged:04x}", f"+scan_released={released:04x}"]
         print(f"reset xcheck: seed {seed}, log in {log_path}")
         with open(log_path, "w") as log:
             log.write(" ".join(command) + "\n")

@@ -392,8 +392,9 @@ module coosa_brc_tb;
       fail("host_ack fell while host_req was high");
     if (host_ack && !reg_rst_n && $realtime - reg_fall_time > 25.0)
       fail("host_ack high during the register reset");
-    if (host_ack && !core_rst_n && $realtime - core_fall_time > 25.0)
-      fail("host_ack high during the core reset");
+    // an acknowledge given before the core reset stays high until host_req falls
+    if (host_ack && !ack_before && !core_rst_n && $realtime - core_fall_time > 25.0)
+      fail("host_ack rose during the core reset");
     ack_before = host_ack;
   end
 
@@ -679,6 +680,7 @@ module coosa_brc_tb;
   endtask
 
   `include "coosa_brc_tests.svh"
+  `include "coosa_brc_resets.svh"
 
   // Sequence
   initial begin

@@ -593,4 +593,17 @@
     check_coefficients();
     wait_core(300);
 
+    $display("  both resets together in mid-update");
+    host_write(A_CONTROL, 1);
+    change_noise();
+    dead_time(64);
+    wait_core(test_range(500, 3000));
+    #0.29;
+    pulse_reset(1, 1);
+    check_read(A_STATUS);
+    check_reset_values();
+    program_base(-600, 900);
+    load_filter();
+    check_coefficients();
+    wait_core(300);
   endtask

@@ -25,9 +25,12 @@ reading of the corrected plan.
        weight memory unwritten, and their contents are swapped in.
      - Every gate enable is forced high while the synchronized core reset is
        asserted. The minimum reset length counts the gate's enable latch.
-     - The four-state reset check (RTL and final netlist): ``host_ack`` never
-       unknown after a minimum-length reset of both domains with the engine
-       idle. Bench run ``reset_traffic``: each reset at the minimum length in
+     - The four-state reset check (RTL and final netlist): after a
+       minimum-length reset of both domains with the engine idle,
+       ``host_ack`` is never unknown, 18 registers read from the first
+       register cycle give their reset values, ``out_data`` is zero, and on
+       the netlist each ``scan_out`` bit whose chain ends on a reset flop is
+       known. Bench run ``reset_traffic``: each reset at the minimum length in
        traffic and mid-update, then a full update, bit-exact; gate-level
        simulation from random starts.
    * - R2
@@ -68,9 +71,13 @@ reading of the corrected plan.
        ``host_req`` falls, takes a new request only with done low, and
        acknowledges nothing while the core is in reset. The read holding
        register has no reset, and no register has a read side effect.
-     - Bench run ``reset_sweep``: each reset at every cycle of a transfer, and
-       an access in the first cycle after each reset ends. Exactly one
-       acknowledge per transfer.
+     - Bench run ``reset_sweep``: the core reset and both resets falling in
+       steps of 0.4 ns through a write and a read, so in every core and
+       register cycle of the handshake, and the register reset in every
+       register cycle, each at the minimum length and followed by an access
+       in the first register cycle after it ends. Exactly one acknowledge per
+       transfer, none past the bridge's limit, and the outcome of the
+       specification's table for every access.
    * - R6
      - medium
      - ``Na = 0`` gives a weight of 1.0, which 16 bits cannot hold; ``Nb = 0``

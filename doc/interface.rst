@@ -118,8 +118,7 @@ Ports
      - 16
      - both
      - south
-     - scan chain outputs; in functional mode they show the last flop of
-       each chain and carry no meaning
+     - scan chain outputs; see Scan outputs in functional mode
 
 A band input is sampled in every core cycle. A word whose valid bit is low is
 taken as four zero samples and breaks a capture run. ``out_data`` changes in
@@ -141,8 +140,11 @@ The port uses a four-phase handshake on ``reg_clk``:
 
 One access takes about eight ``reg_clk`` cycles from request to acknowledge.
 While either reset is asserted, and while the core is in reset, no request is
-taken and no new acknowledge is given. ``reg_rst_n`` drops ``host_ack`` at
-once. An acknowledge already given when the core reset arrives stays high
+taken and no new acknowledge is given. Both resets reach the port through
+synchronizers, so an acknowledge can still rise for a few edges after a reset
+falls, and ``reg_rst_n`` drops ``host_ack`` a few edges after it falls. The
+Coosa-BRC specification, section Register bridge, gives these edges and the
+outcome of an access that meets a reset. An acknowledge already given when the core reset arrives stays high
 until you drop ``host_req``, so every transfer gets exactly one acknowledge. A
 request raised during a reset is served after the reset ends. Reads have no
 side effects.
@@ -326,5 +328,37 @@ that the order is free.
        write can take effect twice. Exactly one acknowledge is given.
    * - register port
      - register reset during an access
-     - The access may or may not take effect, and is not acknowledged. Repeat
-       it after the reset.
+     - The access may or may not take effect, and is not acknowledged once
+       the reset has reached the bridge. Repeat it after the reset.
+
+Scan outputs in functional mode
+-------------------------------
+
+With ``scan_en`` low every scan flop takes its functional input, and each
+``scan_out[i]`` shows the last flop of chain ``i`` through a buffer of its
+own. The buffer takes the flop's inverted output (QN), so the port reads the
+complement of the flop's value and changes at that flop's clock. Scan
+stitching orders the chains from the placement, so the last flop of a chain
+can change from one layout to the next. The chain report of scan stitching
+names it, and chain 15 always ends on a ``reg_clk`` flop. In functional mode
+``scan_out`` is only a copy of an internal flop and carries no function, so
+you must not use it.
+
+After reset a ``scan_out`` bit is defined only when its chain ends on a flop
+that a reset sets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - last flop of the chain
+     - ``scan_out`` after reset
+   * - a flop with a reset (``host_ack``, control and status flops)
+     - the complement of the flop's reset value, until the flop next changes
+   * - a stage of the core or register reset synchronizer
+     - 0 while that reset is asserted at the synchronizer, and 1 from the
+       second edge of its clock after the reset pin rises
+   * - any other flop (datapath, update engine, held request)
+     - not defined: unknown until the flop is loaded, then data-dependent
+
+The RTL ties ``scan_out`` to 0, and scan stitching connects the chains in the
+netlist.

@@ -426,6 +426,95 @@ no request is accepted. No register has a read side effect, so a repeated
 access is harmless, and the read holding register has no reset, so a read
 completed just before a core reset still returns its data.
 
+Register bridge
+~~~~~~~~~~~~~~~
+
+The bridge carries each access from ``reg_clk`` to ``core_clk`` and back as
+a four-phase handshake of two levels. On a new request the register side
+holds the access in registers and raises a request level. A two-flop
+synchronizer brings the level to the core side, which performs the access in
+the register bank (six core cycles) and raises a done level. Done returns
+through a two-flop synchronizer on ``reg_clk``, and the bridge then raises
+``host_ack``, takes the read data from the core's read holding register and
+drops the request level. The core side drops done when it sees the request
+level fall. A new request is taken only while done is seen low, so no
+completion is left over for it.
+
+The bridge sees the core reset through the core's own synchronizer and a
+second two-flop synchronizer on ``reg_clk``. While that view is set it takes
+no request and completes no access. The register reset reaches the bridge
+through its synchronizer on ``reg_clk``. At the register port this gives the
+edges below, which the testbench checks exactly.
+
+.. list-table:: Resets at the register port
+   :header-rows: 1
+
+   * - reset
+     - last edge at which ``host_ack`` can rise
+     - afterwards
+   * - ``core_rst_n`` falls
+     - the second ``reg_clk`` edge after the second ``core_clk`` edge that
+       follows the fall (at most 11.8 ns after it)
+     - No acknowledge rises until ``core_rst_n`` rises. An acknowledge that is
+       already high stays high until ``host_req`` falls.
+   * - ``reg_rst_n`` falls
+     - the second ``reg_clk`` edge after the fall
+     - ``host_ack`` is low from the next edge until ``reg_rst_n`` rises.
+
+An acknowledge that rises after a reset has fallen belongs to an access that
+the core performed before its reset. The outcome of an access that meets a
+reset of the minimum length is:
+
+.. list-table:: Outcome of an access met by a reset
+   :header-rows: 1
+
+   * - reset
+     - acknowledge
+     - write
+     - read
+   * - ``core_rst_n``
+     - before ``core_rst_n`` rises
+     - performed before the reset, which then clears the register
+     - the value from before the reset
+   * - ``core_rst_n``
+     - after ``core_rst_n`` rises
+     - performed after the reset, perhaps also before it, with the same result
+     - the value after the reset
+   * - ``reg_rst_n``
+     - before the reset
+     - performed
+     - the value from before the reset
+   * - ``reg_rst_n``
+     - none, the host abandons the access
+     - performed or not
+     - none
+   * - both
+     - before the resets, or none
+     - cleared by the core reset in either case
+     - the value from before the reset, if acknowledged
+
+Three guards of the bridge concern the resets. No completion while the core
+is seen in reset is the one that the ports show. Without it, an access that
+the core finished just before its reset is acknowledged one ``reg_clk`` edge
+after the limit above, and the testbench run ``reset_sweep`` fails on it.
+
+The other two guards cannot be shown at the ports at the specified reset
+length with both clocks running. They are the reset value of the done
+synchronizer, which starts at done seen high, and no new request while the
+core is seen in reset. The core-state synchronizer also resets to in reset,
+so for the two ``reg_clk`` edges after a register reset in which the done
+synchronizer refills, either guard alone keeps a done level left over from an
+abandoned access from acknowledging the next request. Such a level exists only
+if the core has not returned to idle by the end of the register reset. With
+both clocks running the core sees the request level fall and returns to idle
+within 11 core cycles (9.8 ns), well inside the 40 ns, so the guards matter
+only with ``core_clk`` stopped, or at a period above about 2.7 ns, during a
+register reset. During a core reset the hold-off of new requests changes no
+outcome either. A request taken then would wait in the request level, because
+the core reset holds the core's request synchronizer clear, and would be
+performed once after the reset, as it is now. It would only be acknowledged
+sooner.
+
 Modes
 ~~~~~
 
@@ -643,3 +732,10 @@ on the datapath and the update engine. The self-checking testbench compares
 every output word with the model, checks that every output word is formed
 from exactly one coefficient set, and reports the figures
 ``out_samples_per_cycle``, ``latency_cycles`` and ``update_cycles``.
+
+The four-state reset check simulates the RTL and the stitched netlist from an
+unknown start through both resets at their minimum length. It judges
+``host_ack``, the read data of 18 registers read from the first register cycle
+after the reset, ``out_data`` from the 12th core cycle after the fall, and, on
+the netlist, each ``scan_out`` bit that the interface guide defines after
+reset, which it finds by tracing the bit to the last flop of its chain.

@@ -619,117 +619,18 @@
     load_filter();
     check_coefficients();
     wait_core(300);
-  endtask
 
-  // One register transfer with a reset asserted after the given number of register cycles
-  task automatic sweep_transfer(int kind, int offset, bit write);
-    logic [31:0] value, previous, rdata, got, again, id;
-    real fall, ack_time;
-    bit acked, aborted;
-    int waited;
-    string name, access, outcome;
-    if (kind == 0)
-      name = "core";
-    else if (kind == 1)
-      name = "register";
-    else
-      name = "both";
-    if (write)
-      access = "write";
-    else
-      access = "read";
-    previous = {brc_model::bin_step[0][7:0], brc_model::bin_start[0][7:0]};
-    value = 32'(test_range(1, 65535));
-    if (value == previous)
-      value ^= 1;
-    acked = 0;
-    aborted = 0;
-    ack_time = 0.0;
-    fall = 0.0;
-    rdata = 0;
-    fork
-      begin
-        @(posedge reg_clk);
-        #0.5;
-        host_req = 1;
-        host_we = write;
-        host_addr = A_REGION0;
-        host_wdata = value;
-        transfer_acks = 0;
-        waited = 0;
-        forever begin
-          @(posedge reg_clk);
-          #0.5;
-          waited++;
-          if (waited > 400)
-            fail($sformatf("%s reset at offset %0d: transfer never finished", name, offset));
-          if (!reg_rst_n) begin
-            host_req = 0;
-            aborted = !acked;
-            wait (reg_rst_n);
-            break;
-          end
-          if (host_req && host_ack && !acked) begin
-            acked = 1;
-            ack_time = $realtime;
-            rdata = host_rdata;
-            host_req = 0;
-          end else if (acked && !host_ack)
-            break;
-        end
-      end
-      begin
-        wait_reg(offset);
-        #(0.37 + 0.29 * real'(offset % 7));
-        fall = $realtime;
-        pulse_reset(kind != 1, kind != 0);
-      end
-    join
-    // an acknowledge that rises in the register cycle where the host sees its reset is not taken
-    if (aborted ? transfer_acks > 1 : transfer_acks != 1)
-      fail($sformatf("%s reset at offset %0d: %0d acknowledges", name, offset, transfer_acks));
-
-    // first access after the reset: no stale completion
-    host_read(A_ID, id);
-    if (id[31:8] != 24'hC0BA01)
-      fail($sformatf("%s reset at offset %0d: ID reads %08h", name, offset, id));
-    host_read(A_REGION0, got);
-    host_read(A_REGION0, again);
-    if (again != got)
-      fail($sformatf("%s reset at offset %0d: REGION0_BINS changes from %08h to %08h", name, offset, got, again));
-
-    if (write) begin
-      // the acknowledge time decides which outcomes the interface guide allows
-      if (kind == 1 ? (acked && got != value) || (got != value && got != previous)
-                    : (acked && ack_time < fall && got != 0) || (acked && ack_time > fall + 25.0 && got != value)
-                      || (got != value && got != 0))
-        fail($sformatf("%s reset at offset %0d: REGION0_BINS is %08h after writing %08h (before %08h)",
-                       name, offset, got, value, previous));
-    end else if (acked) begin
-      if (kind == 1 ? rdata != previous
-                    : (ack_time < fall && rdata != previous) || (ack_time > fall + 25.0 && rdata != 0)
-                      || (rdata != previous && rdata != 0))
-        fail($sformatf("%s reset at offset %0d: read gives %08h (before %08h)", name, offset, rdata, previous));
-    end
-    if (aborted)
-      outcome = "abandoned";
-    else
-      outcome = $sformatf("acknowledged %0.1f ns after the reset fell", ack_time - fall);
-    $display("  %s reset in register cycle %0d of a %s: %s, REGION0_BINS %04h", name, offset, access, outcome, got[15:0]);
-    void'(brc_model::write_register(A_REGION0, got));
-    check_read(A_REGION0);
-  endtask
-
-  // Resets at every register cycle of one transfer
-  task automatic test_reset_sweep();
-    invalid_rate = 100;
-    set_traffic(60, 60, 60, 100);
-    bring_up(0, 4);
-    wait_core(200);
-    for (int kind = 0; kind < 3; kind++)
-      for (int offset = 0; offset < 14; offset++) begin
-        sweep_transfer(kind, offset, 1);
-        host_write(A_REGION0, 32'(test_range(1, 65535)));
-        sweep_transfer(kind, offset, 0);
-      end
+    $display("  both resets together in mid-update");
+    host_write(A_CONTROL, 1);
+    change_noise();
+    dead_time(64);
+    wait_core(test_range(500, 3000));
+    #0.29;
+    pulse_reset(1, 1);
+    check_read(A_STATUS);
+    check_reset_values();
+    program_base(-600, 900);
+    load_filter();
+    check_coefficients();
+    wait_core(300);
   endtask

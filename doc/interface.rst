@@ -147,6 +147,37 @@ until you drop ``host_req``, so every transfer gets exactly one acknowledge. A
 request raised during a reset is served after the reset ends. Reads have no
 side effects.
 
+Access timing
+~~~~~~~~~~~~~
+
+A request crosses into the ``core_clk`` domain through a two-flop
+synchronizer, and its completion crosses back through another. The bridge
+takes a request at ``R``, the second rising edge of ``reg_clk`` at which
+``host_req`` is high. A ``core_clk`` edge is named by the core cycle that it
+ends, and a band word is at its port in the cycle whose end edge samples it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - edge
+   * - the access acts (``E``)
+     - fifth or sixth rising edge of ``core_clk`` after ``R``
+   * - a read takes its value
+     - ``E + 4``
+   * - the access is done in the core domain
+     - ``E + 5``
+   * - ``host_ack`` rises
+     - third or fourth rising edge of ``reg_clk`` after ``E + 5``
+
+Each crossing is timed to one core period, so the first edge after a level
+changes may miss it, which gives the later edge of each pair. At 200 MHz and
+1.125 GHz a write therefore acts 8.6 to 10.3 ns after the first ``reg_clk``
+edge that sees ``host_req``, and it has acted before ``host_ack`` rises. A
+written register holds its new value from the cycle after ``E``. A ``CONTROL``
+write is judged on the state of the cycle that ends at ``E``: that cycle
+decides whether a load is taken and whether a swap is cancelled.
+
 Register map
 ------------
 
@@ -273,7 +304,9 @@ Access ordering
 
 Requests can meet on one address or resource in the cases below. Where the
 outcome depends on the order, the table says which order the block gives or
-that the order is free.
+that the order is free. ``E`` is the edge at which an access acts (Access
+timing), and ``S`` is the swap edge, the frame boundary at which the active set
+copies the shadow set. ``BUSY`` falls at ``S + 1``.
 
 .. list-table::
    :header-rows: 1
@@ -286,10 +319,21 @@ that the order is free.
      - The host goes first and the engine stalls for that cycle. The engine's
        results do not change.
    * - basis memory, ``BASE``
-     - host write while an update or load runs (``BUSY`` high)
+     - host write during a capture run
+     - The update that the run starts uses the new value, because the
+       synthesizer is the last step of an update.
+   * - basis memory, ``BASE``
+     - host write while an update or load runs (``BUSY`` high) and
+       ``SWAP_PENDING`` is low
      - Order free: the synthesizer uses the old or the new value, depending on
        whether it has read the entry yet, so the set it forms can mix old and
-       new entries. Write these only with ``BUSY`` low and ``UPDATE_EN`` clear.
+       new entries. A write early in an update comes before the synthesizer
+       and is used. Write these only with ``BUSY`` low and ``UPDATE_EN``
+       clear.
+   * - basis memory, ``BASE``
+     - host write while ``SWAP_PENDING`` is high
+     - The pending set is complete and does not take the write. The next
+       update or load uses it.
    * - ``REGIONn_BINS``, ``AVG_SHIFT``
      - host write while an update runs
      - The running update keeps its working copies. The new settings, with a
@@ -304,22 +348,42 @@ that the order is free.
      - host read while a capture writes the same word
      - Order free: the read returns the old or the new word.
    * - ``ACTIVE``
-     - host read in the cycle of a swap
-     - Order free: the read returns the old or the new coefficient.
+     - host read near a swap
+     - A read that takes its value at ``S`` or earlier returns the old
+       coefficient, and one that takes it at ``S + 1`` or later the new one.
+       Because the host knows neither ``S`` nor ``E`` to the cycle, the order
+       is free as seen from the host.
    * - shadow set
      - synthesizer write against a swap
      - Cannot meet: the swap is set pending only after the last shadow write.
    * - ``CONTROL``
-     - write clearing ``UPDATE_EN`` at the frame boundary where a pending swap
-       is due
-     - The swap takes place. A write one cycle earlier cancels it.
+     - write clearing ``UPDATE_EN`` while the swap of an update is pending
+     - Given by ``E`` in the table below.
    * - ``CONTROL``
      - ``LOAD`` while ``BUSY`` is high or ``UPDATE_EN`` is set
-     - The load is ignored.
+     - The load is ignored. Near the swap of a load, a ``LOAD`` that acts at
+       ``S + 1`` or earlier is ignored, and one that acts at ``S + 2`` or
+       later starts a new load.
    * - ``DESKEW``
-     - write during a capture run
-     - The run captures the words that the new alignment selects from the
-       write on. Set deskew with ``UPDATE_EN`` clear.
+     - write during a capture run, or while its capture writes are still in
+       flight (up to eight cycles after the snapshot end, when ``BUSY`` is
+       already high)
+     - For each band whose deskew changes from ``D`` to ``D'``, the snapshot
+       word of port cycle ``E - 1 - D'`` receives the port word of cycle
+       ``E - 1 - D``. If ``D'`` is less than ``D``, the words of port cycles
+       ``E - 1 - D`` to ``E - 2 - D'`` are not written and keep their earlier
+       contents. Words of other cycles are right, and the update uses the
+       snapshot as written. Set deskew with ``UPDATE_EN`` clear.
+   * - ``DESKEW``
+     - write at any time
+     - ``out_data`` keeps the old alignment up to cycle ``E + 7`` and has the
+       new one from cycle ``E + 10``. The two cycles between mix them.
+   * - ``quiet``
+     - held high across the end of an update
+     - The capture is armed again when ``BUSY`` falls. The run counts from zero
+       with port cycle ``S + 1`` as its cycle 0, so the next snapshot ends at
+       port cycle ``S + 64``. The quiet cycles during the update are not
+       counted.
    * - register port
      - core reset during an access
      - An access not yet acknowledged is performed after the reset ends, so a
@@ -328,3 +392,22 @@ that the order is free.
      - register reset during an access
      - The access may or may not take effect, and is not acknowledged. Repeat
        it after the reset.
+
+A write that clears ``UPDATE_EN`` while the swap of an update is pending has
+the outcome below, by the edge ``E`` at which it acts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``E``
+     - outcome
+   * - ``S - 1`` or earlier
+     - The swap is cancelled and the active set is unchanged. ``BUSY`` falls at
+       ``E + 2``, ``UPDATE_CYCLES`` keeps its value, and a restart that the
+       update took over is requested again.
+   * - ``S`` or ``S + 1``
+     - The swap takes place, but the update still ends as cancelled. ``BUSY``
+       falls at ``E + 2``, ``UPDATE_CYCLES`` keeps its value, and a restart
+       that the update took over is requested again.
+   * - ``S + 2`` or later
+     - The update has ended normally. The write only clears ``UPDATE_EN``.

@@ -426,6 +426,9 @@ module coosa_brc_tb;
   localparam int WRITE = 1;
   localparam int CHECK = 2;
 
+  // A raw write leaves its model step to the test, which knows the edge at which it acts
+  localparam int RAW_WRITE = 3;
+
   bit command_go;
   int command_kind;
   int command_addr;
@@ -449,7 +452,7 @@ module coosa_brc_tb;
       if (host_ack)
         fail("request raised before host_ack fell");
       host_req = 1;
-      host_we = command_kind == WRITE;
+      host_we = command_kind == WRITE || command_kind == RAW_WRITE;
       host_addr = command_addr[11:0];
       host_wdata = command_wdata;
       transfer_acks = 0;
@@ -773,13 +776,13 @@ module coosa_brc_tb;
 
     case (test_name)
       "workload": test_workload();
-      "deskew": test_deskew();
-      "quiet": test_quiet();
+      "deskew": begin test_deskew(); test_deskew_at_capture(); end
+      "quiet": begin test_quiet(); test_quiet_across_update(); end
       "alignment": test_alignment();
       "weights": test_weights();
       "restart": test_restart();
-      "cancel": test_cancel();
-      "load": test_load();
+      "cancel": begin test_cancel(); test_clear_at_swap(); end
+      "load": begin test_load(); test_load_at_swap(); end
       "macros": test_macros();
       "reset_traffic": test_reset_traffic();
       "reset_sweep": test_reset_sweep();

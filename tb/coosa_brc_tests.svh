@@ -706,3 +706,5 @@
         sweep_transfer(kind, offset, 0);
       end
   endtask
+
+  `include "coosa_brc_ordering.svh"

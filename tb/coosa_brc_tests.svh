@@ -634,3 +634,5 @@
     check_coefficients();
     wait_core(300);
   endtask
+
+  `include "coosa_brc_ordering.svh"

@@ -1,6 +1,6 @@
 // Coosa-BRC top-level testbench
 
-`timescale 1ns / 1ps
+`timescale 1ns / 100fs
 
 module coosa_brc_tb;
 
@@ -77,6 +77,7 @@ module coosa_brc_tb;
   int seed;
   real core_period;
   real reg_offset;
+  bit clocks_set;
   longint watchdog_cycles;
 
   // Core cycle count; the monitor logs cycle N at the rising edge that ends it
@@ -132,9 +133,10 @@ module coosa_brc_tb;
     $fatal(1, "bench stopped");
   endfunction
 
-  // Clocks
+  // Start both clocks once the sequence has read the period and the seed
   initial begin
     core_clk = 0;
+    wait (clocks_set);
     forever begin
       #(core_period / 2.0);
       core_clk = 1;
@@ -145,6 +147,7 @@ module coosa_brc_tb;
 
   initial begin
     reg_clk = 0;
+    wait (clocks_set);
     #(reg_offset);
     forever begin
       #2.5;
@@ -713,6 +716,7 @@ module coosa_brc_tb;
     hold_bands_zero = $test$plusargs("hold_bands_zero");
     window_deskew_write = $test$plusargs("window_deskew_write");
     reg_offset = 0.113 + 0.731 * real'(seed % 6);
+    clocks_set = 1;
     test_random = new(64'h9E3779B97F4A7C15 ^ longint'(seed));
     traffic_random = new(64'hD1B54A32D192ED03 ^ (longint'(seed) << 20));
     watchdog_cycles = 100000;

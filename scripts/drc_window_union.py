@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+"""DRC window union"""
+import argparse
+import collections
+import glob
+import os
+import sys
+
+import klayout.db as db
+
+
+def window_of(path, pitch_x, pitch_y):
+    # Take the grid square that holds the most small shapes; the window's
+    # clip keeps every shape near it whole, so large ones reach outside it
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    score = collections.Counter()
+    for layer in layout.layer_indexes():
+        shapes = top.begin_shapes_rec(layer)
+        while not shapes.at_end():
+            box = shapes.shape().dbbox().transformed(shapes.dtrans())
+            if box.width() < 3 and box.height() < 3:
+                centre = box.center()
+                score[(int(centre.x // pitch_x), int(centre.y // pitch_y))] += 1
+            shapes.next()
+    if not score:
+        return None
+    return score.most_common(1)[0][0]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--window", type=float, default=10.0)
+    parser.add_argument("--goal", type=float, default=90.0)
+    parser.add_argument("runs", nargs="+", help="output folders of 'signoff run --only drc'")
+    args = parser.parse_args()
+
+    # Split the die as the deck's sampler does: equal squares of at most the window size
+    columns = int(-(-args.die[0] // args.window))
+    lines = int(-(-args.die[1] // args.window))
+    pitch_x, pitch_y = args.die[0] / columns, args.die[1] / lines
+    total = columns * lines
+    union = set()
+    failed = False
+    for run in args.runs:
+        files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+        if not files:
+            print(f"drc windows: {run}: no window GDS FAIL")
+            failed = True
+            continue
+        windows = {window_of(path, pitch_x, pitch_y) for path in files}
+        if None in windows:
+            print(f"drc windows: {run}: a window with no shapes FAIL")
+            failed = True
+        union |= windows - {None}
+        print(f"drc windows: {run}: {len(files)} windows, union {len(union)} of {total}")
+
+    share = 100.0 * len(union) / total
+    missing = sorted(set((i, j) for i in range(columns) for j in range(lines)) - union)
+    print(f"drc windows: union {len(union)} of {total} = {share:.1f}% of the die")
+    print("drc windows: not drawn (column, line): " + " ".join(f"{i},{j}" for i, j in missing))
+    if share < args.goal:
+        print(f"drc windows: under {args.goal:.0f}% FAIL")
+        failed = True
+    sys.exit(1 if failed else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -78,3 +78,23 @@ file named in the last column.
      - 2
      - 9,259 (with memories)
      - sign-off run S2
+   * - M2 rails, DRC draws of 15 seeds
+     - 36aa2fb
+     - GDS, DRC, grid, IR, routing, LVS, slack and clocks checks
+     - +14.1 (extracted)
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0 in 155 of 187 windows
+     - 9,257 (with memories)
+     - DRC V1.S.3 and the M2 rails
+   * - S3, M2 rails, clean clone
+     - e498908
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +14.1 (extracted)
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 9,257 (with memories)
+     - sign-off run S3

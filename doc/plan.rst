@@ -662,7 +662,11 @@ west toward the synthesizer, so the engine band is about 48 um deep (the basis
 memory with a 5 um halo). The output pins take the east edge below it.
 
 Signals route on M1 to M7. The power mesh is on M8 and M9, with the block's
-supply pins on M9, and joins the M1 rails through via stacks. Static IR drop
+supply pins on M9. The cell rails are on M1 with M2 rails over them, joined
+along their length, and via stacks join the M2 rails to thin M7 straps under
+the mesh. The M2 rail gives every V1 cut of the grid an M2 end-cap, which the
+kit's V1 corner-spacing rule needs beside a signal via at a line end, and
+which the router's rules do not check. Static IR drop
 is at most 3% per rail at full load, with 1.2 mW for each 64-word memory and
 2.5 mW for the basis memory (estimates).
 

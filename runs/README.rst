@@ -98,3 +98,13 @@ file named in the last column.
      - 0
      - 9,257 (with memories)
      - sign-off run S3
+   * - release 1.0, ``--release`` on S3's database
+     - e498908
+     - release sign-off, SIGNOFF PASS
+     - +14.1 (extracted)
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 9,257 (with memories)
+     - release 1.0

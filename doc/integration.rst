@@ -10,10 +10,11 @@ place, power, clock and time the block from its hand-off views. The function
 and the ports are in the Coosa-BRC specification and the Coosa-BRC interface
 guide.
 
-Figures name the run that made them. Sign-off run S2 is the last whole
-sign-off, and its run record gives more of its figures. Figures of the view check come
-from the build of the working tree after commit 1aef854, for which there is
-no run record yet, and are marked "after 1aef854".
+Figures name the run that made them. They come from sign-off run S3, the
+run of commit e498908, whose database is released as 1.0. That run built the
+database, wrote the hand-off views and checked them, and ran the sign-off
+command on the same database. Its run record, "Sign-off run S3", gives more
+of its figures.
 
 Views
 -----
@@ -59,9 +60,10 @@ extracted.
 Outline and orientation
 -----------------------
 
-The abstract is 161.838 x 109.35 um, which is the specification's die of
-161.84 x 109.35 um. The core of 157.518 x 105.03 um sits 2.16 um inside every
-edge, so no cell of the block comes closer than that to its boundary.
+The abstract of run S3 is 161.838 x 109.35 um, which is the specification's
+die of 161.84 x 109.35 um. The core of 157.518 x 105.03 um sits 2.16 um
+inside every edge, so no cell of the block comes closer than that to its
+boundary.
 
 The block is meant to stand in R0, with the translators to the west. The view
 check places it in R0 and in MY in a test die of the specification's outline.
@@ -74,7 +76,7 @@ Pins
 ----
 
 Every signal pin is a 0.024 x 0.084 um stub at the die edge. The spans below
-are in R0 from the abstract after 1aef854. Within each band the data bits run
+are in R0 from the abstract of run S3. Within each band the data bits run
 from bit 0 at the south end to bit 39, with the valid bit northmost.
 
 .. list-table::
@@ -128,29 +130,30 @@ straps are the supply pins: 14 of ``VDD`` and 15 of ``VSS``, running north to
 south over the core. Your grid joins them from above through V9.
 
 The specification allows a static drop of 3% per rail at full load. Sign-off
-run S2 measured the block's own drop with ideal supplies at its M9 straps, so
+run S3 measured the block's own drop with ideal supplies at its M9 straps, so
 your grid's drop down to those straps adds to it and must stay within what is
-left. The memories' power in that analysis is the specification's estimate
-(1.2 mW for each 64-word memory and 2.5 mW for the basis memory).
+left. In that analysis each memory draws what its typical-only Liberty gives
+at the workload plus the specification's estimate (1.2 mW for each 64-word
+memory and 2.5 mW for the basis memory), 20.40 mW for the six in run S3.
 
 .. list-table::
    :header-rows: 1
 
    * - rail
-     - block's own drop (S2)
+     - block's own drop (S3)
      - limit
      - left for your grid, at 0.7 V
    * - ``VDD``
-     - 2.11% (14.7 mV)
+     - 0.99% (6.95 mV)
      - 3%
-     - 0.89% (6.2 mV)
+     - 2.01% (14.1 mV)
    * - ``VSS``
-     - 2.57% (18.0 mV)
+     - 1.17% (8.17 mV)
      - 3%
-     - 0.43% (3.0 mV)
+     - 1.83% (12.8 mV)
 
-At the 48.08 mW of run S2 each block draws about 69 mA, so four blocks draw
-about 275 mA.
+At the 48.42 mW of run S3 each block draws about 69 mA, so four blocks draw
+about 277 mA.
 
 Clocks
 ------
@@ -163,7 +166,7 @@ reach the two pins from one root.
 The block's port budgets count from the mean clock arrival at its registers.
 Each model gives the clock's insertion delay into the block as a range, its
 clock tree path (``min_clock_tree_path`` and ``max_clock_tree_path``), which
-your clock tree builder can read, and the mean register arrival of run S2
+your clock tree builder can read, and the mean register arrival of run S3
 lies inside it at every corner. Balance your tree so that the registers of
 the translators, the trigger block and the acquisition memory see the clock
 within that range after the block's clock pin.
@@ -176,34 +179,34 @@ within that range after the block's clock pin.
      - ``reg_clk``
      - run
    * - mean register arrival, SS / TT / FF (ps)
-     - 191.6 / 143.1 / 116.4
-     - 92.8 / 70.1 / 57.5
-     - S2
+     - 193.3 / 144.4 / 117.6
+     - 92.1 / 69.7 / 57.2
+     - S3
    * - clock tree path of the models, SS (ps)
      - 168.1 to 226.6
      - 80.2 to 93.7
-     - after 1aef854
+     - S3
    * - clock tree path of the models, TT (ps)
      - 128.0 to 176.4
      - 62.4 to 73.0
-     - after 1aef854
+     - S3
    * - clock tree path of the models, FF (ps)
      - 105.8 to 148.4
      - 51.9 to 60.8
-     - after 1aef854
+     - S3
    * - port registers from the mean, SS / TT / FF (ps)
-     - 6.1 / 4.6 / 3.5
-     - 1.8 / 1.2 / 1.0
-     - S2
+     - 5.7 / 4.3 / 3.3
+     - 1.6 / 1.1 / 0.9
+     - S3
 
-The clock skew inside the block is 19.0 ps and the worst clock slew at a
-register is 23.5 ps at TT (S2). The block was closed with each clock pin
-driven by ``BUFx4_ASAP7_75t_R``, which the view check found to give 9.0 ps
-(FF) to 20.2 ps (SS) of slew at the pin (after 1aef854), and the clock tree
-paths above are read at those slews. In the SS models a slower edge at the
-pin adds about 0.15 to 0.3 ps of insertion delay for each ps of slew, up to
-80 ps. Keep the slew at the clock pins near 20 ps, or time the models at your
-own slew.
+The clock skew inside the block is 19.1 ps and the worst clock slew at a
+register is 23.8 ps at TT (S3). The block was closed with each clock pin
+driven by ``BUFx4_ASAP7_75t_R``, which the view check of run S3 found to give
+9.0 to 20.2 ps of slew at ``core_clk`` and 9.1 to 20.6 ps at ``reg_clk``,
+over the three corners,, and the clock tree paths above are read at those slews. In the
+SS models a slower edge at the pin adds about 0.15 to 0.3 ps of insertion
+delay for each ps of slew, up to 80 ps. Keep the slew at the clock pins near
+20 ps, or time the models at your own slew.
 
 Resets
 ------
@@ -277,7 +280,7 @@ these budgets.
      - 40% of the 5 ns shift period each way
      -
 
-The slack is the view check's (after 1aef854), from the models timed
+The slack is the view check's in run S3, from the models timed
 against the budgets with the neighbours' registers clocked at whichever end
 of the models' clock tree path is worse for each check. The specification
 judges setup at SS and hold at SS and FF. In functional mode the block's own
@@ -289,15 +292,16 @@ delays that the block's constraints use. The agreement with the routed
 database (see `How the views are checked`_) holds with that derate applied to
 the models.
 
-Inside the block, run S2 closed setup at +14.1 ps (functional mode, SS,
-extracted) and hold at +12.9 ps (FF, both modes).
+Inside the block, run S3 closed setup at +14.1 ps (functional mode, SS,
+extracted) and hold at +12.0 ps in functional mode and +11.8 ps in shift
+mode (both at FF).
 
 Scan
 ----
 
 All flops are scan flops in 16 chains, from ``scan_in[i]`` to
-``scan_out[i]``. Run S2's scan shift check shifted all 16 chains, of 576 or
-577 flops each, within 5% of the mean length. Shift runs at 200 MHz with
+``scan_out[i]``. The scan shift check of run S3 shifted all 16 chains, of 576
+or 577 flops each, within 5% of the mean length. Shift runs at 200 MHz with
 ``scan_en`` high, which is also the test enable of every clock gate. In
 functional mode ``scan_en`` must be low. The lockup latch ``scan_lockup_15``
 joins the ``reg_clk`` flops to the end of chain 15, so ``scan_out[15]`` is
@@ -317,20 +321,20 @@ Power and leakage
      - value
      - run
    * - power at the sustained workload (bench run ``workload``, TT)
-     - 48.08 mW
-     - S2
+     - 48.42 mW
+     - S3
    * - of which the memories (estimate)
-     - 20.45 mW
-     - S2
+     - 20.40 mW
+     - S3
    * - of which the cells: clock, sequential, combinational
-     - 4.75, 14.46 and 8.41 mW
-     - S2
+     - 4.83, 14.52 and 8.66 mW
+     - S3
    * - cell leakage at TT, before and after leakage recovery
-     - 40.1 uW and 17.3 uW
-     - S2, leakage stage
+     - 40.12 uW and 17.42 uW
+     - S3, leakage stage
    * - memory leakage at TT (estimate)
      - 773 uW
-     - S2, leakage stage
+     - S3, leakage stage
 
 The memories' power and leakage rest on their typical-only Liberty and the
 specification's memory power, so they are estimates. The leakage record in
@@ -394,12 +398,12 @@ model cannot keep as an RC network. An Elmore-style stand-in for that wire
 overstates a distributed line's delay by up to a third (0.5 RC against the
 0.38 RC of its 50% point). The longest input wire is 11.6 ps at SS
 (``band2_data[3]``), which gives 3.86 ps, or 4.39 ps with the interpolation.
-The larger bound, 4.54 ps, sets the tolerance at 5 ps. These figures are
-after 1aef854. The check derives both bounds again at every corner, from the
-models and the routed database, and fails if either outgrows the tolerance
-(4.54 ps at SS, 4.42 ps at FF and 4.43 ps at TT after 1aef854). The largest
-difference measured was +2.80 ps at ``band2_data[3]`` (setup, SS) and
--0.76 ps at ``host_rdata[6]`` (hold, SS).
+The larger bound, 4.54 ps, sets the tolerance at 5 ps. These figures are of
+run S3. The check derives both bounds again at every corner, from the models
+and the routed database, and fails if either outgrows the tolerance. In run
+S3 the bound was 4.54 ps at SS, 4.42 ps at FF and 4.43 ps at TT, and the
+largest difference measured was +2.80 ps at ``band2_data[3]`` (setup, SS)
+and -0.76 ps at ``host_rdata[6]`` (hold, SS).
 
 ``make check-views-fails`` shows the check failing on small bad views that
 need no routed database: an abstract with ``quiet`` moved to the north edge,
@@ -414,16 +418,23 @@ What was not checked
 --------------------
 
 - The GDS is copied from the final database and the view check does not read
-  it. In run S2 sign-off's DRC found two markers of rule V1.S.3, and the deck
-  ran on 38 of the die's 187 windows.
+  it. In run S3 the DRC deck of the sign-off command judged 38 of the die's
+  187 windows and passed, with no marker of V1.S.3. That draw and 14 draws
+  with other seeds on the same database judged 159 of the 187 windows
+  (85.0%), with no marker of a judged rule in any draw. The other 28 windows
+  were never judged. They lie along the memory row at the north edge, in the
+  east strip below the basis memory and in corner and edge strips, and the
+  record "DRC V1.S.3 and the M2 rails" lists them under "DRC draws". Markers
+  of the 14 rules that stock blocks break too are not judged (20,986 in run
+  S3).
 - The abstract carries no antenna figures, and the kit has no antenna rules
-  (S2).
+  (S3).
 - Whether your router reaches the pins through the obstruction that the
   abstract draws over them on M4 and M5 was not tried.
 - Orientations other than R0 and MY were not placed.
 - The agreement drives every port with an ideal edge. With your driver, the
   model's one pin capacitance stands in for the port net, which reaches
-  13.42 fF at ``band2_data[35]`` in the SS model (after 1aef854), and the
+  13.42 fF at ``band2_data[35]`` in the SS model of run S3, and the
   driver's delay into it was not compared.
 - The models leave out path exceptions with ``-through`` or ``-to``, as the
   view sessions report. No port differed from the routed database beyond the

@@ -71,5 +71,5 @@ What is open
 ------------
 
 Nothing stands in signoff/pending. The README's known gaps list what was
-checked less than fully, among them the DRC deck's coverage of 155 of 187
-windows over 15 draws and the two surviving control mutants.
+checked less than fully, among them the DRC deck's coverage of 159 of 187
+windows over 17 draws and the two surviving control mutants.

@@ -202,9 +202,9 @@ within that range after the block's clock pin.
 The clock skew inside the block is 19.1 ps and the worst clock slew at a
 register is 23.8 ps at TT (S3). The block was closed with each clock pin
 driven by ``BUFx4_ASAP7_75t_R``, which the view check of run S3 found to give
-9.0 to 20.2 ps of slew at ``core_clk`` and 9.1 to 20.6 ps at ``reg_clk``,
-over the three corners,, and the clock tree paths above are read at those slews. In the
-SS models a slower edge at the pin adds about 0.15 to 0.3 ps of insertion
+9.0 to 20.2 ps of slew at ``core_clk`` and 9.1 to 20.6 ps at ``reg_clk``
+over the three corners, and the clock tree paths above are read at those
+slews. In the SS models a slower edge at the pin adds about 0.15 to 0.3 ps of insertion
 delay for each ps of slew, up to 80 ps. Keep the slew at the clock pins near
 20 ps, or time the models at your own slew.
 

@@ -612,10 +612,11 @@ Floorplan
 The core is a 3:2 rectangle. Utilization is the area of the standard cells
 (taps, tree and repair buffers included, fill excluded) and of the macros over
 the core area, measured on the routed database, and must be 56%. The outline
-was derived from the routed database of the first full pass and fixed at RTL
-freeze. That pass, on a 163 x 108.5 um core, routed at 52.5% with 9,290 um2
-of cells and memories, so the core was set to 157.52 x 105.03 um (16,544 um2,
-3:2), inside a die of 161.84 x 109.35 um (17,697 um2). It routes at 55.9%.
+was derived from the routed database of the first full pass (files of
+commit 61efacf) and fixed at RTL freeze. That pass, on a 163 x 108.5 um core,
+routed at 52.5% with 9,290 um2 of cells and memories, so the core was set to
+157.52 x 105.03 um (16,544 um2, 3:2), inside a die of 161.84 x 109.35 um
+(17,697 um2). It routes at 55.95% in sign-off run S3 (commit e498908).
 The estimate below sized the first floorplan.
 
 .. list-table:: Area estimate
@@ -710,7 +711,7 @@ Sizes
 was chosen after the first synthesis as the value whose cell count lies
 nearest 50,000:
 
-.. list-table:: Synthesized cells by tap count (six macros included)
+.. list-table:: Synthesized cells by tap count (six macros included), from the synthesis runs at 4, 6 and 8 taps on commit a2d0a16
    :header-rows: 1
 
    * - ``TAPS``

@@ -419,9 +419,9 @@ What was not checked
 
 - The GDS is copied from the final database and the view check does not read
   it. In run S3 the DRC deck of the sign-off command judged 38 of the die's
-  187 windows and passed, with no marker of V1.S.3. That draw and 14 draws
-  with other seeds on the same database judged 159 of the 187 windows
-  (85.0%), with no marker of a judged rule in any draw. The other 28 windows
+  187 windows and passed, with no marker of V1.S.3. That draw and 23 draws
+  with other seeds on the same database judged 161 of the 187 windows
+  (86.1%), with no marker of a judged rule in any draw. The other 26 windows
   were never judged. They lie along the memory row at the north edge, in the
   east strip below the basis memory and in corner and edge strips, and the
   record "DRC V1.S.3 and the M2 rails" lists them under "DRC draws". Markers

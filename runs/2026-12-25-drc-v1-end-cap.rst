@@ -185,18 +185,54 @@ grid square that holds most of its small shapes, and forms the union.
      - 0
      - 0
      - 159
+   * - seed 17
+     - pass
+     - 0
+     - 0
+     - 159
+   * - seed 18
+     - pass
+     - 0
+     - 0
+     - 160
+   * - seed 19
+     - pass
+     - 0
+     - 0
+     - 161
+   * - seed 20
+     - pass
+     - 0
+     - 0
+     - 161
+   * - seed 21
+     - pass
+     - 0
+     - 0
+     - 161
+   * - seed 22
+     - pass
+     - 0
+     - 0
+     - 161
+   * - seed 23
+     - pass
+     - 0
+     - 0
+     - 161
 
-The union of these 17 draws is 159 of 187 windows, 85.0% of the die, short
-of the 90% target. No draw showed a marker of a rule that stock
+The union of these 24 draws is 161 of 187 windows, 86.1% of the die, short
+of the 90% target, so it stands in signoff/pending under the own script's
+key ``drc_window_union``. No draw showed a marker of a rule that stock
 blocks do not break. Every draw also passed the deck's comparison of the GDS
 with the database (wires and cells).
 
 The sampler weights each window by the signal wires in it, so windows with
-few signal wires come up rarely, and the last eight draws added one to
-four windows each. The 28 windows never drawn (column, line, counted from the
+few signal wires come up rarely, and the last seven draws added two
+windows in all. The 26 windows never drawn (column, line, counted from the
 south-west corner) are::
 
-   0,0 0,8 0,9 0,10 1,0 2,9 2,10 4,9 4,10 5,8 5,9 5,10 6,10 7,10 8,10 9,10 10,8 10,9 12,0 14,10 15,0 16,1 16,2 16,6 16,7 16,8 16,9 16,10
+   0,0 0,8 0,9 0,10 1,0 2,9 2,10 4,9 5,8 5,9 5,10 6,10 7,10 8,10 9,10 10,9 12,0 14,10 15,0 16,1 16,2 16,6 16,7 16,8 16,9 16,10
 
 They are the memory row along the north edge (lines 8 to 10, over the six
 memories and their channels), the east strip below the basis memory
@@ -204,9 +240,9 @@ memories and their channels), the east strip below the basis memory
 hold mostly memory black boxes, grid straps and rails, and few signal
 wires. They were not judged by the deck in any draw.
 
-Each draw took 11 to 20 minutes on 3 to 7 cores. The union comes from::
+Each draw took 11 to 28 minutes on 2 to 7 cores. The union comes from::
 
-   scripts/drc_window_union.py --die 161.838 109.35 OUT_DEFAULT OUT_SEED1 ... OUT_SEED16
+   scripts/drc_window_union.py --die 161.838 109.35 OUT_DEFAULT OUT_SEED1 ... OUT_SEED23
 
 which prints ``under 90% FAIL`` and exits 1 on this union, and also fails on
 a folder that holds no window GDS.

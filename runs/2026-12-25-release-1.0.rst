@@ -70,6 +70,9 @@ extracted figure for the same database is +14.1 ps.
 What is open
 ------------
 
-Nothing stands in signoff/pending. The README's known gaps list what was
-checked less than fully, among them the DRC deck's coverage of 159 of 187
-windows over 17 draws and the two surviving control mutants.
+signoff/pending holds one row of the project's own script
+(``drc_window_union``): the DRC deck's 24 draws judged 161 of the 187
+windows, short of the 90% target. The sign-off verdict does not read such a
+row. The README's known gaps list what was
+checked less than fully, among them the DRC deck's coverage of 161 of 187
+windows over 24 draws and the two surviving control mutants.

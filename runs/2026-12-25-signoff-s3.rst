@@ -119,7 +119,7 @@ DRC coverage
 ------------
 
 The default draw of this run judged the same 38 windows as the default draw
-of the DRC record. Over the default draw and seeds 1 to 16, run on the same
-database, the union is 159 of the die's 187 windows (85.0%), with no marker
+of the DRC record. Over the default draw and seeds 1 to 23, run on the same
+database, the union is 161 of the die's 187 windows (86.1%), with no marker
 of a non-stock rule in any draw. That is short of 90%. The record "DRC V1.S.3
 and the M2 rails" lists the windows never drawn and the cause.

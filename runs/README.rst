@@ -78,14 +78,14 @@ file named in the last column.
      - 2
      - 9,259 (with memories)
      - sign-off run S2
-   * - M2 rails, DRC draws of the default and 16 seeds
+   * - M2 rails, DRC draws of the default and 23 seeds
      - 36aa2fb
      - GDS, DRC, grid, IR, routing, LVS, slack and clocks checks
      - +14.1 (extracted)
      - 0
      - +11.8 (FF)
      - 0
-     - 0 in 159 of 187 windows
+     - 0 in 161 of 187 windows
      - 9,257 (with memories)
      - DRC V1.S.3 and the M2 rails
    * - S3, M2 rails, clean clone

@@ -614,9 +614,10 @@ The core is a 3:2 rectangle. Utilization is the area of the standard cells
 the core area, measured on the routed database, and must be 56%. The outline
 was derived from the routed database of the first full pass (files of
 commit 61efacf) and fixed at RTL freeze. That pass, on a 163 x 108.5 um core,
-routed at 52.5% with 9,290 um2 of cells and memories, so the core was set to
-157.52 x 105.03 um (16,544 um2, 3:2), inside a die of 161.84 x 109.35 um
-(17,697 um2). It routes at 55.95% in sign-off run S3 (commit e498908).
+routed at 52.5% with 9,290 um2 of cells and memories, so the
+core was set to 157.52 x 105.03 um (16,544 um2, 3:2), inside a die of
+161.84 x 109.35 um (17,697 um2). It routes at 55.95% in sign-off run S3
+(commit e498908).
 The estimate below sized the first floorplan.
 
 .. list-table:: Area estimate

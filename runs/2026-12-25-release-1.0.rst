@@ -17,7 +17,11 @@ Sign-off
    signoff run signoff/coosa_brc.toml --release
    SIGNOFF PASS coosa_brc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The release run took 19 minutes. Its record check compared the release
+The release run took 19 minutes. It was repeated, in a folder of its own and
+on the same build, at commit d1cf15e, which adds the own row for the DRC
+window coverage to signoff/pending and changes only documents and records
+besides. It gave the same line, ``SIGNOFF PASS coosa_brc: 28 passed``, with
+the same figures, so the own row does not hold the release up. Its record check compared the release
 run's figures with S3's in runs/signoff.csv and passed (19 of 19 items). As
 in S3, the lock check is N/A in the clone, and ``signoff lock`` in the
 working checkout passed. The release run's notes match S3's, among them the

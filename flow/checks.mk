@@ -87,19 +87,35 @@ $(CORRELATOR_MUTANT): rtl/brc_correlator.sv
 	@test "$$(diff $< $@.new | grep -c '^>')" -eq 2 || { echo "formal: the sum_pending mutant was not written"; exit 1; }
 	@mv $@.new $@
 
+# A register bank that releases the analyzer gate one edge early
+HOST_HOLD_EARLY = $(FORMAL_DIR)/brc_reg_bank_early.sv
+
+$(HOST_HOLD_EARLY): rtl/brc_reg_bank.sv
+	@mkdir -p $(@D)
+	@sed -e 's/end else if (phase\[3\]) begin/end else if (phase[2]) begin/' $< > $@.new
+	@test "$$(diff $< $@.new | grep -c '^>')" -eq 1 || { echo "formal: the early gate release was not written"; exit 1; }
+	@mv $@.new $@
+
 formal: $(CORRELATOR_MUTANT)
-	@cd formal && sby -f -d $(FORMAL_DIR)/host_stall host_stall.sby > $(FORMAL_DIR)/host_stall.log 2>&1; \
+	@cd formal && sby -f --prefix $(FORMAL_DIR)/host_stall host_stall.sby design > $(FORMAL_DIR)/host_stall.log 2>&1; \
 	status=$$?; grep "DONE" $(FORMAL_DIR)/host_stall.log; exit $$status
 	@cd formal && FORMAL_WORK=$(FORMAL_DIR) sby -f --prefix $(FORMAL_DIR)/correlator_pending correlator_pending.sby design mutant \
 	  > $(FORMAL_DIR)/correlator_pending.log 2>&1; status=$$?; grep "DONE" $(FORMAL_DIR)/correlator_pending.log; exit $$status
 
-# Without the bound on noise memory stalls a pending sum meets a busy power unit
-formal-fails:
+# Without the bound on noise memory stalls a pending sum meets a busy power unit,
+# and a register bank that drops its hold early leaves a read register behind a
+# closed gate
+formal-fails: $(HOST_HOLD_EARLY)
 	@mkdir -p $(FORMAL_DIR)
 	@cd formal && sby -f --prefix $(FORMAL_DIR)/correlator_pending correlator_pending.sby unbounded > $(FORMAL_DIR)/unbounded.log 2>&1; \
 	status=$$?; if [ $$status -ne 2 ]; then tail -20 $(FORMAL_DIR)/unbounded.log; echo "formal-fails: exit $$status on the unbounded stall, not 2"; exit 1; fi
 	@grep -q "failed assertion correlator_pending" $(FORMAL_DIR)/unbounded.log || { echo "formal-fails: no failed assertion"; exit 1; }
 	@echo "formal-fails: unbounded stall fails with '$$(grep -o 'failed assertion.*' $(FORMAL_DIR)/unbounded.log | head -1)'"
+	@cd formal && FORMAL_WORK=$(FORMAL_DIR) sby -f --prefix $(FORMAL_DIR)/host_stall host_stall.sby early_release \
+	  > $(FORMAL_DIR)/early_release.log 2>&1; status=$$?; if [ $$status -ne 2 ]; then tail -20 $(FORMAL_DIR)/early_release.log; \
+	  echo "formal-fails: exit $$status on the early gate release, not 2"; exit 1; fi
+	@grep -q "failed assertion host_stall" $(FORMAL_DIR)/early_release.log || { echo "formal-fails: no failed assertion"; exit 1; }
+	@echo "formal-fails: early gate release fails with '$$(grep -o 'failed assertion.*' $(FORMAL_DIR)/early_release.log | head -1)'"
 
 # Threshold voltage mix against the specification's caps
 check-vt-mix: $(B)/detail_place/$(DESIGN).odb

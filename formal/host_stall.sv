@@ -22,6 +22,10 @@ module host_stall (
   logic        noise_host_en;
   logic [2:0]  snap_host_re;
   logic        noise_before;
+  logic        host_ana_hold;
+  logic        request;
+  logic [2:1]  request_before;
+  logic [2:1]  reset_before;
   logic        started;
 
   brc_reg_bridge u_bridge (
@@ -92,7 +96,7 @@ module host_stall (
     .snap0_rdata      (64'd0),
     .snap1_rdata      (64'd0),
     .snap2_rdata      (64'd0),
-    .host_ana_hold    (),
+    .host_ana_hold    (host_ana_hold),
     .host_wgt_hold    (),
     .host_syn_hold    ()
   );
@@ -100,10 +104,16 @@ module host_stall (
 
   // start from both resets
   initial started = 1'b0;
+  initial request_before = '0;
+  initial reset_before = '0;
   always_ff @(posedge core_clk) begin
     started <= 1'b1;
     noise_before <= noise_host_en;
+    request_before <= {request_before[1], request};
+    reset_before <= {reset_before[1], rst};
   end
+
+  assign request = (|snap_host_re) | noise_host_en;
 
   always_comb begin
     if (!started) begin
@@ -115,6 +125,17 @@ module host_stall (
   always_comb begin
     if (started) begin
       assert (!(noise_host_en && noise_before));
+    end
+  end
+
+  // The analyzer gate is held for the edges that load the wrapper's input
+  // flops, clock the macro and load the read register. A core reset cuts
+  // the access short.
+  always_comb begin
+    if (started) begin
+      assert (!request || host_ana_hold);
+      assert (!(request_before[1] && !reset_before[1]) || host_ana_hold);
+      assert (!(request_before[2] && !reset_before[2] && !reset_before[1]) || host_ana_hold);
     end
   end
 

@@ -2,7 +2,9 @@
 """DRC window union"""
 import argparse
 import collections
+import functools
 import glob
+import multiprocessing
 import os
 import sys
 
@@ -34,6 +36,7 @@ def main():
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
     parser.add_argument("--window", type=float, default=10.0)
     parser.add_argument("--goal", type=float, default=90.0)
+    parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("runs", nargs="+", help="output folders of 'signoff run --only drc'")
     args = parser.parse_args()
 
@@ -44,13 +47,15 @@ def main():
     total = columns * lines
     union = set()
     failed = False
+    locate = functools.partial(window_of, pitch_x=pitch_x, pitch_y=pitch_y)
+    pool = multiprocessing.Pool(args.jobs)
     for run in args.runs:
         files = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
         if not files:
             print(f"drc windows: {run}: no window GDS FAIL")
             failed = True
             continue
-        windows = {window_of(path, pitch_x, pitch_y) for path in files}
+        windows = set(pool.map(locate, files))
         if None in windows:
             print(f"drc windows: {run}: a window with no shapes FAIL")
             failed = True

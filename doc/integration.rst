@@ -419,14 +419,14 @@ What was not checked
 
 - The GDS is copied from the final database and the view check does not read
   it. In run S3 the DRC deck of the sign-off command judged 38 of the die's
-  187 windows and passed, with no marker of V1.S.3. That draw and 23 draws
-  with other seeds on the same database judged 161 of the 187 windows
-  (86.1%), with no marker of a judged rule in any draw. The other 26 windows
-  were never judged. They lie along the memory row at the north edge, in the
-  east strip below the basis memory and in corner and edge strips, and the
-  record "DRC V1.S.3 and the M2 rails" lists them under "DRC draws". Markers
-  of the 14 rules that stock blocks break too are not judged (20,986 in run
-  S3).
+  187 windows and passed, with no marker of V1.S.3. That draw and 55 draws
+  with other seeds on the same database judged 171 of the 187 windows
+  (91.4%), with no marker of a judged rule in any draw. The other 16 windows
+  were never judged. They lie over the snapshot buffers and the noise memory
+  at the north edge, in the east column over the basis memory and at the
+  south-west corner, and the record "DRC window coverage: seeds 24 to 55"
+  lists them. Markers of the 14 rules that stock blocks break too are not
+  judged (20,986 in run S3).
 - The abstract carries no antenna figures, and the kit has no antenna rules
   (S3).
 - Whether your router reaches the pins through the obstruction that the

@@ -246,3 +246,6 @@ Each draw took 11 to 28 minutes on 2 to 7 cores. The union comes from::
 
 which prints ``under 90% FAIL`` and exits 1 on this union, and also fails on
 a folder that holds no window GDS.
+
+Seeds 24 to 55 followed on the same database and brought the union to 171
+windows, 91.4%, with no marker (record DRC window coverage: seeds 24 to 55).

@@ -108,3 +108,23 @@ file named in the last column.
      - 0
      - 9,257 (with memories)
      - release 1.0
+   * - DRC draws, seeds 24 to 55
+     - database of S3 (e498908)
+     - DRC only
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 in 171 of 187 windows (all 56 draws)
+     - 9,257 (with memories)
+     - DRC window coverage: seeds 24 to 55
+   * - S4, clean clone, no pending row
+     - 53266a3
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +14.1 (extracted)
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 9,257 (with memories)
+     - sign-off run S4

@@ -71,12 +71,27 @@ From the leakage stage of S3 (build/leakage/leakage.txt)::
 The slack lines are the flow's own timing at the leakage stage. Sign-off's
 extracted figure for the same database is +14.1 ps.
 
+Release run on S4
+-----------------
+
+Run S4 (``make signoff`` in a clean clone of commit 53266a3, after the DRC
+window coverage was met and its row removed from signoff/pending) rebuilt
+the same database byte for byte, and its view check again ended in ``VIEW
+CHECK PASS`` with 47 PASS lines and no FAIL. The release run was repeated on
+that build, in a folder of its own, with signoff/pending absent::
+
+   signoff run signoff/coosa_brc.toml --release
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS coosa_brc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+It took 18 minutes. The leakage stage of S4 gave the same figures as the
+table above (40.12 uW before and 17.42 uW after recovery at TT).
+
 What is open
 ------------
 
-signoff/pending holds one row of the project's own script
-(``drc_window_union``): the DRC deck's 24 draws judged 161 of the 187
-windows, short of the 90% target. The sign-off verdict does not read such a
-row. The README's known gaps list what was
-checked less than fully, among them the DRC deck's coverage of 161 of 187
-windows over 24 draws and the two surviving control mutants.
+Nothing stands in signoff/pending. The DRC deck's draws on the released
+database judged 171 of the 187 windows (91.4%, record "DRC window coverage:
+seeds 24 to 55") with no marker. The README's known gaps list what was
+checked less than fully, among them the two surviving control mutants and
+the 16 windows that no draw judged.

@@ -128,3 +128,13 @@ file named in the last column.
      - 0
      - 9,257 (with memories)
      - sign-off run S4
+   * - release 1.0, ``--release`` on S4's database
+     - 53266a3
+     - release sign-off, SIGNOFF PASS
+     - +14.1 (extracted)
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 9,257 (with memories)
+     - release 1.0

@@ -237,7 +237,7 @@ clean:
 FORCE:
 
 # The test command: each step runs, and the summary counts them
-CI_STEPS = ci-signoff ci-flow checks-fail check-floorplan-fails equivalence early check-reset formal project-checks-fails
+CI_STEPS = ci-signoff ci-flow checks-fail check-floorplan-fails equivalence early check-reset formal unit project-checks-fails
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -9,11 +9,11 @@ RESET_SEEDS ?= 1,2,3
 
 .PHONY: project-checks project-checks-fails check-scan-shift check-scan-shift-fails check-reset check-reset-fails \
   check-reset-netlist bench-fails formal formal-fails \
-  check-vt-mix check-vt-mix-fails check-views-fails
+  check-vt-mix check-vt-mix-fails check-views-fails unit unit-fails
 
 project-checks: check-scan-shift check-reset check-vt-mix check-reset-netlist
 project-checks-fails: check-scan-shift-fails check-reset-fails check-vt-mix-fails check-views-fails bench-fails \
-  formal-fails
+  formal-fails unit-fails
 
 # Run a check on a bad case; it must exit 1 and print every expected reason
 # (1: name, 2: log, 3: command, 4: reasons)
@@ -116,6 +116,17 @@ formal-fails: $(HOST_HOLD_EARLY)
 	  echo "formal-fails: exit $$status on the early gate release, not 2"; exit 1; fi
 	@grep -q "failed assertion host_stall" $(FORMAL_DIR)/early_release.log || { echo "formal-fails: no failed assertion"; exit 1; }
 	@echo "formal-fails: early gate release fails with '$$(grep -o 'failed assertion.*' $(FORMAL_DIR)/early_release.log | head -1)'"
+
+# Unit testbenches of the filter, synthesizer, bridge and engine, and a band
+# sum that rounds ties up, which the filter bench must catch
+unit:
+	SIMULATE="$(SIMULATE)" python3 scripts/unit_benches.py --taps $(TAPS) --work $(CHECK_DIR)/unit
+
+unit-fails:
+	$(call expect_failure,unit,$(CHECK_DIR)/tests/band_sum_ties_up.log,\
+	  SIMULATE="$(SIMULATE)" python3 scripts/unit_benches.py --taps $(TAPS) --benches brc_fir_band_tb \
+	  --patch tests/cases/band_sum_ties_up.patch --work $(CHECK_DIR)/tests/band_sum_ties_up,\
+	  "FAIL: " "UNIT BENCHES FAIL")
 
 # Threshold voltage mix against the specification's caps
 check-vt-mix: $(B)/detail_place/$(DESIGN).odb

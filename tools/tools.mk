@@ -41,3 +41,25 @@ comma = ,
 
 # Routing stages may take more threads than the rest of the flow
 LAYOUT_ROUTE = laypnr -threads $(ROUTE_THREADS) -no_splash -exit
+
+# Register inputs whose logic differs between the released and the changed
+# synthesized netlists (1: released, 2: changed, 3: list), registers paired by name
+define eco_compare
+	rm -rf $(ECO_COMPARE_DIR) && mkdir -p $(ECO_COMPARE_DIR)/in
+	cp $(1) $(ECO_COMPARE_DIR)/in/released.v
+	cp $(2) $(ECO_COMPARE_DIR)/in/changed.v
+	{ echo "input_paths: ['in/released.v', 'in/changed.v']"; \
+	  echo "verilog_design1_top: '$(DESIGN)'"; \
+	  echo "verilog_design2_top: '$(DESIGN)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(strip $(EQ_LIBS) $(MACRO_LIBS)))]"; \
+	  echo "registers: paired"; \
+	  echo "clock: ['core_clk', 'reg_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "max_reported_differences: 10000"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: 'report.json'"; } > $(ECO_COMPARE_DIR)/job.yaml
+	cd $$(realpath $(ECO_COMPARE_DIR)) && $(EQUIVALENCE) job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; \
+	  test $$status -le 1
+	python3 tools/eqcheck_points.py $(ECO_COMPARE_DIR)/report.json $(3)
+endef

@@ -43,7 +43,8 @@ comma = ,
 LAYOUT_ROUTE = laypnr -threads $(ROUTE_THREADS) -no_splash -exit
 
 # Register inputs whose logic differs between the released and the changed
-# synthesized netlists (1: released, 2: changed, 3: list), registers paired by name
+# synthesized netlists (1: released, 2: changed, 3: list), registers paired by
+# name. One sweep lists the points left, so the check ends inconclusive (2).
 define eco_compare
 	rm -rf $(ECO_COMPARE_DIR) && mkdir -p $(ECO_COMPARE_DIR)/in
 	cp $(1) $(ECO_COMPARE_DIR)/in/released.v
@@ -55,11 +56,11 @@ define eco_compare
 	  echo "registers: paired"; \
 	  echo "clock: ['core_clk', 'reg_clk']"; \
 	  echo "control_rule: off"; \
-	  echo "max_reported_differences: 10000"; \
+	  echo "search: points"; \
 	  echo "budget_wall_s: 1800"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "report_json: 'report.json'"; } > $(ECO_COMPARE_DIR)/job.yaml
-	cd $$(realpath $(ECO_COMPARE_DIR)) && $(EQUIVALENCE) job.yaml > eqcheck.log 2>&1; status=$$?; tail -3 eqcheck.log; \
-	  test $$status -le 1
+	cd $$(realpath $(ECO_COMPARE_DIR)) && $(EQUIVALENCE) job.yaml > eqcheck.log 2>&1; status=$$?; tail -1 eqcheck.log; \
+	  test $$status -eq 2
 	python3 tools/eqcheck_points.py $(ECO_COMPARE_DIR)/report.json $(3)
 endef

@@ -123,12 +123,16 @@ $(B)/finish/$(DESIGN).gds: $(output_finish) flow/gds.py
 	@mv $(@D)/partial.gds $@
 	@tail -1 $(@D)/gds.log
 
-# Timing views, each corner in a session of its own, and the abstract
+# Timing views, each corner in a session of its own, and the abstract, from
+# the final stage: release 1.1's ECO database
+FINAL_STAGE ?= eco_finish
+FINAL = $(B)/$(FINAL_STAGE)
 HANDOFF = $(B)/handoff
-$(HANDOFF)/$(DESIGN)_%.lib: $(output_finish) flow/views.tcl
+$(HANDOFF)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl
 	@mkdir -p $(@D)
 	@echo "layout: views $*"
-	@VIEW_CORNER=$* $(LAYOUT) -log $(@D)/views_$*.log flow/views.tcl > /dev/null 2>&1 || { tail -30 $(@D)/views_$*.log; exit 1; }
+	@VIEW_STAGE=$(FINAL_STAGE) VIEW_CORNER=$* $(LAYOUT) -log $(@D)/views_$*.log flow/views.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(@D)/views_$*.log; exit 1; }
 
 $(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/$(DESIGN)_SS.lib
 
@@ -138,21 +142,21 @@ HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(D
   $(DESIGN).spef $(DESIGN).func.sdc $(DESIGN).shift.sdc leakage.txt
 handoff: check-views
 
-$(HANDOFF)/$(DESIGN).gds: $(B)/finish/$(DESIGN).gds
+$(HANDOFF)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
 	@mkdir -p $(@D) && cp $< $@
-$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef: $(HANDOFF)/%: $(output_finish)
-	@mkdir -p $(@D) && cp $(B)/finish/$* $@
-$(HANDOFF)/leakage.txt: $(output_finish)
-	@mkdir -p $(@D) && cp $(B)/leakage/leakage.txt $@
+$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef: $(HANDOFF)/%: $(FINAL)/$(DESIGN).odb
+	@mkdir -p $(@D) && cp $(FINAL)/$* $@
+$(HANDOFF)/leakage.txt: $(B)/eco_leakage/leakage.txt
+	@mkdir -p $(@D) && cp $< $@
 
 # Drop the library from each driving cell: write_sdc names the slow
 # corner's, which a session at any other corner does not have
-$(HANDOFF)/$(DESIGN).func.sdc $(HANDOFF)/$(DESIGN).shift.sdc: $(HANDOFF)/%: $(output_finish)
+$(HANDOFF)/$(DESIGN).func.sdc $(HANDOFF)/$(DESIGN).shift.sdc: $(HANDOFF)/%: $(FINAL)/$(DESIGN).odb
 	@mkdir -p $(@D)
-	@sed -e '/^# libraries: /d' -e 's/^\(set_driving_cell\) -library [^ ]* /\1 /' $(B)/finish/$* > $@
+	@sed -e '/^# libraries: /d' -e 's/^\(set_driving_cell\) -library [^ ]* /\1 /' $(FINAL)/$* > $@
 
 check-views: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
-	LAYOUT="$(LAYOUT)" python3 scripts/check_views.py --views $(HANDOFF) --routed $(B)/finish \
+	LAYOUT="$(LAYOUT)" python3 scripts/check_views.py --views $(HANDOFF) --routed $(FINAL) \
 	  --liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(HANDOFF)/$(DESIGN)_$(corner).lib) --work $(CHECK_DIR)/views
 
 # Show that the model's agreement fails on the fast model taken for the slow
@@ -160,21 +164,21 @@ check-views: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 # it out.
 check-views-agreement-fails: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	$(call expect_failure,check-views,$(CHECK_DIR)/tests/views_wrong_corner.log,\
-	  LAYOUT="$(LAYOUT)" python3 scripts/check_views.py --parts agreement --views $(HANDOFF) --routed $(B)/finish \
+	  LAYOUT="$(LAYOUT)" python3 scripts/check_views.py --parts agreement --views $(HANDOFF) --routed $(FINAL) \
 	  --liberty SS=$(HANDOFF)/$(DESIGN)_FF.lib --work $(CHECK_DIR)/tests/views_wrong_corner,\
 	  "FAIL SS setup: the model's slack at" "FAIL SS hold: the model's slack at" "ports beyond")
 
 # Sign-off from a clean checkout: the whole flow to GDS, the sign-off
 # command, then the project's own checks on the final database
-FINAL_CHECKS = SCAN_STAGE=finish VT_MIX_DESIGN=$(B)/finish/$(DESIGN).def
+FINAL_CHECKS = SCAN_STAGE=$(FINAL_STAGE) VT_MIX_DESIGN=$(FINAL)/$(DESIGN).def
 signoff: handoff
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	exit $$status
 
-check-floorplan-final: $(output_finish)
-	python3 scripts/check_floorplan.py --legal --routed --def $(B)/finish/$(DESIGN).def --settings flow/settings.mk
+check-floorplan-final: $(FINAL)/$(DESIGN).odb
+	python3 scripts/check_floorplan.py --legal --routed --def $(FINAL)/$(DESIGN).def --settings flow/settings.mk
 
 # Checks on the first placement, as run in CI
 checks: $(B)/checks/passed
@@ -248,7 +252,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-signoff:
+ci-signoff: eco-source
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(B)/signoff/ci
 
 # Layout pictures for the documents, drawn by OpenROAD from the stages' DEF
@@ -256,3 +260,118 @@ pictures: $(output_detail_place) $(output_finish)
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=detail_place PICTURE=doc/images/placed.png PICTURE_RESOLUTION=0.25 openroad -no_splash -exit flow/picture.tcl > $(B)/picture_placed.log 2>&1
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=finish PICTURE=doc/images/routed.png PICTURE_RESOLUTION=0.4 openroad -no_splash -exit flow/picture.tcl > $(B)/picture_routed.log 2>&1
+
+# Release 1.1: a functional ECO on release 1.0's routed database. The RTL and
+# test changes stand as patches in eco/, applied to a copy of the sources.
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_SOURCE = $(B)/eco_source
+ECO_SOURCE_FILES = $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/*/*.sv model/*.sv model/*/*.sv)
+ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
+ECO_COMPARE_DIR = $(B)/eco_diff/compare
+ECO_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+ECO_STAGE_INPUTS = flow/common.tcl flow/backend.tcl $(FUNC_SDC) $(SHIFT_SDC) constraints/shared.sdc
+ECO_START_STAGE = finish
+export ECO_START_STAGE
+
+.PHONY: eco-source eco-synth eco-diff eco-route eco-repair eco-finish eco-gds
+
+# Copy the sources and apply the patches
+eco-source: $(ECO_SOURCE)/applied
+
+$(ECO_SOURCE)/inputs.sha: FORCE
+	$(call record_inputs,$(ECO_SOURCE_FILES) $(ECO_PATCHES),)
+
+$(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs.sha
+	@rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model
+	@cp -r rtl tb model $(ECO_SOURCE)/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch"; \
+	  patch -d $(ECO_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@touch $@
+
+# Synthesis of the changed RTL, with the release's settings
+eco-synth: $(B)/eco_synth/$(DESIGN).v
+
+$(B)/eco_synth/inputs.sha: $(ECO_SOURCE)/applied FORCE
+	$(call record_inputs,$(ECO_RTL_FILES) tools/synth.tcl $(FUNC_SDC) constraints/shared.sdc,DESIGN TAPS MACROS PLATFORM_DIR)
+
+$(B)/eco_synth/$(DESIGN).v: $(B)/eco_synth/inputs.sha
+	@echo "eco: synthesis of the changed RTL"
+	@SYNTH_DIR=$(@D) SYNTH_SDC=$(FUNC_SDC) RTL_FILES="$(ECO_RTL_FILES)" $(SYNTHESIZE) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/vt_count.txt
+
+# The netlist difference: register inputs whose logic changed, then the cells
+# to add, the pins to move and the cells left without a load
+eco-diff: $(B)/eco_diff/edits.txt
+
+$(B)/eco_diff/inputs.sha: $(B)/eco_synth/inputs.sha $(B)/finish/inputs.sha FORCE
+	$(call record_inputs,scripts/eco_netlist_diff.py tools/eqcheck_points.py tools/tools.mk $(B)/eco_synth/inputs.sha $(B)/finish/inputs.sha,)
+
+$(B)/eco_diff/edits.txt: $(B)/eco_diff/inputs.sha | $(B)/eco_synth/$(DESIGN).v $(output_finish)
+	@echo "eco: netlist difference"
+	$(call eco_compare,$(B)/synth/$(DESIGN).v,$(B)/eco_synth/$(DESIGN).v,$(B)/eco_diff/points.txt)
+	python3 scripts/eco_netlist_diff.py --released $(B)/synth/$(DESIGN).v --changed $(B)/eco_synth/$(DESIGN).v \
+	  --layout $(B)/finish/$(DESIGN).v --lef $(ECO_LEFS) --points $(B)/eco_diff/points.txt \
+	  --edits $@.new --report $(@D)/report.json > $(@D)/diff.log 2>&1 || { cat $(@D)/diff.log; exit 1; }
+	@grep -v "eco diff: changed" $(@D)/diff.log
+	@mv $@.new $@
+
+# Edits, placement and routing on the release's routed database
+eco-route: $(B)/eco_route/$(DESIGN).odb
+
+$(B)/eco_route/inputs.sha: $(B)/eco_diff/inputs.sha FORCE
+	$(call record_inputs,flow/eco_route.tcl flow/eco_edit.tcl flow/eco_common.tcl $(ECO_STAGE_INPUTS) $<,$(FLOW_SETTINGS) $(BACKEND_SETTINGS) ECO_START_STAGE)
+
+$(B)/eco_route/$(DESIGN).odb: $(B)/eco_route/inputs.sha | $(B)/eco_diff/edits.txt
+	@echo "layout: eco_route"
+	@start=$$(date +%s); \
+	ECO_EDITS=$(B)/eco_diff/edits.txt $(LAYOUT_ROUTE) -log $(@D)/eco_route.log flow/eco_route.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(@D)/eco_route.log; exit 1; }; \
+	echo "layout: eco_route took $$(( $$(date +%s) - start )) s"
+	@cat $(@D)/figures.txt
+
+# Setup and hold repair of what the change made critical
+eco-repair: $(B)/eco_repair/$(DESIGN).odb
+
+$(B)/eco_repair/inputs.sha: $(B)/eco_route/inputs.sha FORCE
+	$(call record_inputs,flow/eco_repair.tcl flow/eco_common.tcl $(ECO_STAGE_INPUTS) $<,$(FLOW_SETTINGS) $(BACKEND_SETTINGS))
+
+$(B)/eco_repair/$(DESIGN).odb: $(B)/eco_repair/inputs.sha | $(B)/eco_route/$(DESIGN).odb
+	@echo "layout: eco_repair"
+	@start=$$(date +%s); \
+	$(LAYOUT_ROUTE) -log $(@D)/eco_repair.log flow/eco_repair.tcl > /dev/null 2>&1 || { tail -30 $(@D)/eco_repair.log; exit 1; }; \
+	echo "layout: eco_repair took $$(( $$(date +%s) - start )) s"
+	@cat $(@D)/figures.txt
+
+# Fill, and the final database, netlist, constraints and parasitics
+eco-finish: $(B)/eco_finish/$(DESIGN).odb
+
+$(B)/eco_finish/inputs.sha: $(B)/eco_repair/inputs.sha FORCE
+	$(call record_inputs,flow/eco_finish.tcl $(ECO_STAGE_INPUTS) $<,$(FLOW_SETTINGS) $(BACKEND_SETTINGS))
+
+$(B)/eco_finish/$(DESIGN).odb: $(B)/eco_finish/inputs.sha | $(B)/eco_repair/$(DESIGN).odb
+	@echo "layout: eco_finish"
+	@start=$$(date +%s); \
+	$(LAYOUT) -log $(@D)/eco_finish.log flow/eco_finish.tcl > /dev/null 2>&1 || { tail -30 $(@D)/eco_finish.log; exit 1; }; \
+	echo "layout: eco_finish took $$(( $$(date +%s) - start )) s"
+	@cat $(@D)/figures.txt
+
+eco-gds: $(B)/eco_finish/$(DESIGN).gds
+
+$(B)/eco_finish/$(DESIGN).gds: $(B)/eco_finish/$(DESIGN).odb flow/gds.py
+	@echo "layout: eco gds"
+	@$(PYTHON_EXE) flow/gds.py --def $(B)/eco_finish/$(DESIGN).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(CELL_LEFS) --gds $(CELL_GDS) --allow-empty 'fake.*' --top $(DESIGN) --out $(@D)/partial.gds > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; exit 1; }
+	@mv $(@D)/partial.gds $@
+	@tail -1 $(@D)/gds.log
+
+# Leakage of the ECO's final database at the typical corner, beside the release's
+$(B)/eco_leakage/leakage.txt: $(B)/eco_finish/$(DESIGN).odb flow/eco_leakage.tcl
+	@mkdir -p $(@D)
+	@echo "layout: eco_leakage"
+	@$(LAYOUT) -log $(@D)/eco_leakage.log flow/eco_leakage.tcl > /dev/null 2>&1 || { tail -30 $(@D)/eco_leakage.log; exit 1; }
+	@cat $@

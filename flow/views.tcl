@@ -9,13 +9,18 @@ set corners [list [string tolower $view_corner]]
 
 # Name the corner's libraries, since the flow's setup names only SS and FF
 set corner_name([lindex $corners 0]) $view_corner
-read_stage_corners finish
+# Release 1.1 takes its views from the ECO's final database
+set view_stage finish
+if {[info exists ::env(VIEW_STAGE)]} {
+  set view_stage $::env(VIEW_STAGE)
+}
+read_stage_corners $view_stage
 set out $build/handoff
 file mkdir $out
 
 # Time the block from its functional constraints without the ports' driving
 # cell, which the model would otherwise count into every input arc
-set source [open $build/finish/$design.func.sdc]
+set source [open $build/$view_stage/$design.func.sdc]
 set sdc [open $out/$design.views.sdc w]
 puts $sdc "# Functional constraints for the block views, without set_driving_cell, written by the flow"
 foreach line [split [read $source] \n] {
@@ -27,7 +32,7 @@ close $source
 close $sdc
 source $platform/setRC.tcl
 read_sdc $out/$design.views.sdc
-read_spef $build/finish/$design.spef
+read_spef $build/$view_stage/$design.spef
 
 write_timing_model -library_name ${design}_$view_corner $out/${design}_$view_corner.lib
 puts "views: wrote ${design}_$view_corner.lib"

@@ -175,6 +175,8 @@ signoff: handoff
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
+	$(MAKE) --no-print-directory eco-drc || status=1; \
+	$(MAKE) --no-print-directory eco-fails || status=1; \
 	exit $$status
 
 check-floorplan-final: $(FINAL)/$(DESIGN).odb
@@ -256,10 +258,13 @@ ci-signoff: eco-source
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(B)/signoff/ci
 
 # Layout pictures for the documents, drawn by OpenROAD from the stages' DEF
-pictures: $(output_detail_place) $(output_finish)
+# The ECO picture selects cells, which takes the graphical mode
+pictures: $(output_detail_place) $(FINAL)/$(DESIGN).odb
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=detail_place PICTURE=doc/images/placed.png PICTURE_RESOLUTION=0.25 openroad -no_splash -exit flow/picture.tcl > $(B)/picture_placed.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=finish PICTURE=doc/images/routed.png PICTURE_RESOLUTION=0.4 openroad -no_splash -exit flow/picture.tcl > $(B)/picture_routed.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(FINAL_STAGE) PICTURE=doc/images/routed.png PICTURE_RESOLUTION=0.4 openroad -no_splash -exit flow/picture.tcl > $(B)/picture_routed.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(FINAL_STAGE) PICTURE=doc/images/eco.png PICTURE_RESOLUTION=0.08 PICTURE_AREA="50 55 100 95" \
+	  PICTURE_SELECT="eco_*" PICTURE_CELLS_ONLY=1 openroad -gui -no_splash -exit flow/picture.tcl > $(B)/picture_eco.log 2>&1
 
 # Release 1.1: a functional ECO on release 1.0's routed database. The RTL and
 # test changes stand as patches in eco/, applied to a copy of the sources.
@@ -274,7 +279,7 @@ ECO_STAGE_INPUTS = flow/common.tcl flow/backend.tcl $(FUNC_SDC) $(SHIFT_SDC) con
 ECO_START_STAGE = finish
 export ECO_START_STAGE
 
-.PHONY: eco-source eco-synth eco-diff eco-route eco-repair eco-finish eco-gds
+.PHONY: eco-source eco-synth eco-diff eco-route eco-repair eco-finish eco-gds eco-windows eco-drc eco-fails
 
 # Copy the sources and apply the patches
 eco-source: $(ECO_SOURCE)/applied
@@ -375,3 +380,48 @@ $(B)/eco_leakage/leakage.txt: $(B)/eco_finish/$(DESIGN).odb flow/eco_leakage.tcl
 	@echo "layout: eco_leakage"
 	@$(LAYOUT) -log $(@D)/eco_leakage.log flow/eco_leakage.tcl > /dev/null 2>&1 || { tail -30 $(@D)/eco_leakage.log; exit 1; }
 	@cat $@
+
+# DRC windows that the ECO touched: cells placed anew and new wires
+eco-windows: $(B)/eco_finish/windows.txt
+
+$(B)/eco_finish/windows.txt: $(B)/eco_finish/$(DESIGN).odb scripts/eco_windows.py
+	python3 scripts/eco_windows.py --start $(B)/finish/$(DESIGN).def --final $(B)/eco_finish/$(DESIGN).def \
+	  --die $(DIE_SIZE) --out $@
+
+# Draws of the DRC deck that judge every window the ECO touched. The seeds
+# are those whose draws on release 1.0's layout took these windows; the union
+# check fails if the ECO's layout draws them elsewhere.
+ECO_DRC_SEEDS = 37 18 13
+DIE_SIZE = 161.84 109.35
+ECO_DRC_RUNS = $(foreach seed,$(ECO_DRC_SEEDS),$(B)/signoff/drc_seed$(seed))
+eco-drc: $(B)/eco_finish/windows.txt $(B)/eco_finish/$(DESIGN).gds
+	@for seed in $(ECO_DRC_SEEDS); do \
+	  echo "eco: DRC draw with seed $$seed"; \
+	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out $(B)/signoff/drc_seed$$seed -j 4 \
+	    > $(B)/signoff/drc_seed$$seed.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(ECO_DRC_SEEDS); do tail -1 $(B)/signoff/drc_seed$$seed.log; done; \
+	python3 scripts/drc_window_union.py --die $(DIE_SIZE) --goal 0 --need $(B)/eco_finish/windows.txt \
+	  $(B)/signoff/$(DESIGN) $(ECO_DRC_RUNS) || status=1; \
+	exit $$status
+
+# Show that the ECO's own checks fail on bad inputs: the DRC union without the
+# seeded draws, a register whose gates synthesis left as they were named as
+# changed, and two databases with no change between them
+eco-fails: $(B)/eco_finish/windows.txt $(B)/eco_diff/edits.txt
+	$(call expect_failure,eco-fails,$(CHECK_DIR)/tests/eco_drc_default_only.log,\
+	  python3 scripts/drc_window_union.py --die $(DIE_SIZE) --goal 0 --need $(B)/eco_finish/windows.txt $(B)/signoff/$(DESIGN),\
+	  "windows in" "not judged (column, line):")
+	@mkdir -p $(CHECK_DIR)/tests
+	@{ cat $(B)/eco_diff/points.txt; echo 'u_band0.port_data[0]$$_DFF_P_ D'; } > $(CHECK_DIR)/tests/eco_unchanged_point.txt
+	$(call expect_failure,eco-fails,$(CHECK_DIR)/tests/eco_unchanged_point.log,\
+	  python3 scripts/eco_netlist_diff.py --released $(B)/synth/$(DESIGN).v --changed $(B)/eco_synth/$(DESIGN).v \
+	  --layout $(B)/finish/$(DESIGN).v --lef $(ECO_LEFS) --points $(CHECK_DIR)/tests/eco_unchanged_point.txt \
+	  --edits $(CHECK_DIR)/tests/eco_unchanged_point.edits --report $(CHECK_DIR)/tests/eco_unchanged_point.json,\
+	  "has the same gates in both netlists")
+	$(call expect_failure,eco-fails,$(CHECK_DIR)/tests/eco_no_change.log,\
+	  python3 scripts/eco_windows.py --start $(B)/finish/$(DESIGN).def --final $(B)/finish/$(DESIGN).def \
+	  --die $(DIE_SIZE) --out $(CHECK_DIR)/tests/eco_no_change.txt,\
+	  "the two DEFs have the same cells and wires")

@@ -45,7 +45,7 @@ check-scan-shift-fails:
 	  "chain  2 length    2 inverted PASS" "chain 15 length    2 true PASS" "15 of 16 chains shift")
 
 # Four-state reset of both domains for their minimum length, from an unknown start
-check-reset:
+check-reset: eco-source
 	SIMULATE="$(SIMULATE)" python3 scripts/reset_xcheck.py --seeds $(RESET_SEEDS) --work $(CHECK_DIR)/reset_xcheck
 
 # The same on the netlist, whose gates show unknowns that the RTL's if statements can hide,
@@ -54,7 +54,7 @@ check-reset-netlist: $(B)/$(SCAN_STAGE)/$(DESIGN).odb $(RESET_NETLIST)
 	SIMULATE="$(SIMULATE)" python3 scripts/reset_xcheck.py --netlist $(RESET_NETLIST) --seeds $(RESET_SEEDS) \
 	  --chains $(SCAN_CHAINS) --work $(CHECK_DIR)/reset_xcheck_netlist
 
-check-reset-fails:
+check-reset-fails: eco-source
 	$(call expect_failure,check-reset,$(CHECK_DIR)/tests/bridge_ack_no_reset.log,\
 	  SIMULATE="$(SIMULATE)" python3 scripts/reset_xcheck.py --seeds 1 --patch tests/cases/bridge_ack_no_reset.patch \
 	  --work $(CHECK_DIR)/tests/bridge_ack_no_reset,\
@@ -66,10 +66,13 @@ check-reset-fails:
 
 # The testbench's end-of-run checks on bad inputs to the workload: band inputs
 # held at zero, and a DESKEW write inside the measured window
-BENCH_SOURCES = $(wildcard model/macros/*.sv model/cells/*.sv) $(RTL_FILES) model/brc_model.sv tb/coosa_brc_tb.sv
-BENCH_WORKLOAD = $(SIMULATE) -Itb $(BENCH_SOURCES) --top coosa_brc_tb +test=workload +seed=1
+# The bench of release 1.1 runs on the patched copy of the sources
+SOURCE_ROOT = $(ECO_SOURCE)
+BENCH_SOURCES = $(addprefix $(SOURCE_ROOT)/,$(wildcard model/macros/*.sv model/cells/*.sv) $(RTL_FILES) model/brc_model.sv \
+  tb/coosa_brc_tb.sv)
+BENCH_WORKLOAD = $(SIMULATE) -I$(SOURCE_ROOT)/tb $(BENCH_SOURCES) --top coosa_brc_tb +test=workload +seed=1
 
-bench-fails:
+bench-fails: eco-source
 	$(call expect_failure,bench-fails,$(CHECK_DIR)/tests/bench_bands_zero.log,$(BENCH_WORKLOAD) +hold_bands_zero,\
 	  "BENCH FAIL every compared output word is zero" "BENCH FAIL no update was resolved on out_data")
 	$(call expect_failure,bench-fails,$(CHECK_DIR)/tests/bench_window_deskew.log,$(BENCH_WORKLOAD) +window_deskew_write,\
@@ -119,10 +122,10 @@ formal-fails: $(HOST_HOLD_EARLY)
 
 # Unit testbenches of the filter, synthesizer, bridge and engine, and a band
 # sum that rounds ties up, which the filter bench must catch
-unit:
+unit: eco-source
 	SIMULATE="$(SIMULATE)" python3 scripts/unit_benches.py --taps $(TAPS) --work $(CHECK_DIR)/unit
 
-unit-fails:
+unit-fails: eco-source
 	$(call expect_failure,unit,$(CHECK_DIR)/tests/band_sum_ties_up.log,\
 	  SIMULATE="$(SIMULATE)" python3 scripts/unit_benches.py --taps $(TAPS) --benches brc_fir_band_tb \
 	  --patch tests/cases/band_sum_ties_up.patch --work $(CHECK_DIR)/tests/band_sum_ties_up,\

@@ -37,6 +37,7 @@ def main():
     parser.add_argument("--window", type=float, default=10.0)
     parser.add_argument("--goal", type=float, default=90.0)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--need", help="windows that must all be judged, one 'column,line' a line")
     parser.add_argument("runs", nargs="+", help="output folders of 'signoff run --only drc'")
     args = parser.parse_args()
 
@@ -69,6 +70,20 @@ def main():
     if share < args.goal:
         print(f"drc windows: under {args.goal:.0f}% FAIL")
         failed = True
+    if args.need:
+        needed = set()
+        for line in open(args.need):
+            if line.strip() and not line.startswith("#"):
+                column, row = line.split()[0].split(",")
+                needed.add((int(column), int(row)))
+        if not needed:
+            print(f"drc windows: {args.need} lists no window FAIL")
+            failed = True
+        left = sorted(needed - union)
+        print(f"drc windows: {len(needed) - len(left)} of the {len(needed)} windows in {args.need} judged")
+        if left:
+            print("drc windows: not judged (column, line): " + " ".join(f"{i},{j}" for i, j in left) + " FAIL")
+            failed = True
     sys.exit(1 if failed else 0)
 
 

@@ -25,6 +25,14 @@ def fail(message):
     sys.exit(1)
 
 
+
+def source_root(files):
+    """The folder that holds rtl/: the checkout, or the patched copy of the sources that design.json names."""
+    folders = {os.path.dirname(os.path.dirname(path)) for path in files}
+    if len(folders) != 1:
+        fail(f"the design's files lie in more than one source folder: {', '.join(sorted(folders))}")
+    return folders.pop()
+
 def netlist_sources(work, netlist, platform):
     """A netlist with the kit's cell models and the memory models."""
     if not os.path.isfile(netlist):
@@ -103,14 +111,15 @@ def sources(work, patch):
             os.makedirs(os.path.join(copy, os.path.dirname(path)), exist_ok=True)
             shutil.copy(path, os.path.join(copy, path))
         print(f"reset xcheck: applying {patch} to a copy in {copy}")
-        result = subprocess.run(["patch", "-p1", "-d", copy, "-i", os.path.abspath(patch)],
+        result = subprocess.run(["patch", "-p1", "-d", os.path.join(copy, source_root(files)), "-i", os.path.abspath(patch)],
                                 capture_output=True, text=True)
         print("\n".join("  " + line for line in result.stdout.splitlines()))
         if result.returncode != 0:
             fail(f"the patch does not apply: {result.stderr.strip()}")
         files = [os.path.join(copy, path) for path in files]
-    models = sorted(glob.glob("model/macros/*.sv")) + sorted(glob.glob("model/cells/*.sv"))
-    return [os.path.abspath(path) for path in files + models + ["tb/xcheck/reset_xcheck_tb.sv"]]
+    root = source_root(design["files"])
+    models = sorted(glob.glob(os.path.join(root, "model/macros/*.sv"))) + sorted(glob.glob(os.path.join(root, "model/cells/*.sv")))
+    return [os.path.abspath(path) for path in files + models + [os.path.join(root, "tb/xcheck/reset_xcheck_tb.sv")]]
 
 
 def main():

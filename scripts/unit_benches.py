@@ -19,6 +19,14 @@ def fail(message):
     sys.exit(1)
 
 
+
+def source_root(files):
+    """The folder that holds rtl/: the checkout, or the patched copy of the sources that design.json names."""
+    folders = {os.path.dirname(os.path.dirname(path)) for path in files}
+    if len(folders) != 1:
+        fail(f"the design's files lie in more than one source folder: {', '.join(sorted(folders))}")
+    return folders.pop()
+
 def rtl_files(work, patch):
     files = json.load(open("design.json"))["files"]
     if not patch:
@@ -31,7 +39,7 @@ def rtl_files(work, patch):
         os.makedirs(os.path.join(copy, os.path.dirname(path)), exist_ok=True)
         shutil.copy(path, os.path.join(copy, path))
     print(f"unit benches: applying {patch} to a copy in {copy}")
-    result = subprocess.run(["patch", "-p1", "-d", copy, "-i", os.path.abspath(patch)], capture_output=True, text=True)
+    result = subprocess.run(["patch", "-p1", "-d", os.path.join(copy, source_root(files)), "-i", os.path.abspath(patch)], capture_output=True, text=True)
     if result.returncode != 0:
         fail(f"the patch does not apply: {result.stderr.strip() or result.stdout.strip()}")
     return [os.path.join(copy, path) for path in files]
@@ -51,11 +59,16 @@ def main():
         fail("no simulator command (set SIMULATE)")
     os.makedirs(args.work, exist_ok=True)
     rtl = rtl_files(args.work, args.patch)
-    models = sorted(glob.glob("model/macros/*.sv")) + sorted(glob.glob("model/cells/*.sv")) + ["model/brc_model.sv"]
+
+    # Models and benches come from the same source folder as the RTL
+    root = source_root(json.load(open("design.json"))["files"])
+    models = (sorted(glob.glob(os.path.join(root, "model/macros/*.sv"))) + sorted(glob.glob(os.path.join(root, "model/cells/*.sv")))
+              + [os.path.join(root, "model/brc_model.sv")])
+    print(f"unit benches: sources from {root or 'the checkout'}")
 
     failed = []
     for bench in args.benches.split(","):
-        source = f"tb/unit/{bench}.sv"
+        source = os.path.join(root, f"tb/unit/{bench}.sv")
         if not os.path.exists(source):
             fail(f"no bench {source}")
         file_list = os.path.join(args.work, f"{bench}.f")

@@ -391,13 +391,13 @@ $(B)/eco_finish/windows.txt: $(B)/eco_finish/$(DESIGN).odb scripts/eco_windows.p
 # Draws of the DRC deck that judge every window the ECO touched. The seeds
 # are those whose draws on release 1.0's layout took these windows; the union
 # check fails if the ECO's layout draws them elsewhere.
-ECO_DRC_SEEDS = 37 18 13
+ECO_DRC_SEEDS = 37 18 13 42
 DIE_SIZE = 161.84 109.35
 ECO_DRC_RUNS = $(foreach seed,$(ECO_DRC_SEEDS),$(B)/signoff/drc_seed$(seed))
 eco-drc: $(B)/eco_finish/windows.txt $(B)/eco_finish/$(DESIGN).gds
 	@for seed in $(ECO_DRC_SEEDS); do \
 	  echo "eco: DRC draw with seed $$seed"; \
-	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out $(B)/signoff/drc_seed$$seed -j 4 \
+	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out $(B)/signoff/drc_seed$$seed -j 3 \
 	    > $(B)/signoff/drc_seed$$seed.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \

@@ -6,7 +6,7 @@ against the floorplan, timing budgets across boundaries and corners, clocks,
 power, and the design's own hazards. Each fault below was shown with its
 failing case, the plan was corrected, and the test or run named in the last
 column covers it. R1 to R11 come from the first review, S1 to S5 from a second
-reading of the corrected plan.
+reading of the corrected plan, and F1 is a fault of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -141,8 +141,10 @@ reading of the corrected plan.
      - An update enable, cleared by reset. Clearing it cancels the running
        update and a pending swap. The host changes base coefficients and
        basis entries only while it is clear.
-     - Bench run ``cancel``: the enable cleared mid-update cancels the
-       update and, in a second case, the pending swap.
+     - Bench run ``cancel``: the enable cleared in each step of an update
+       and of a load cancels it. Bench run ``clear_at_swap``: the enable
+       cleared one to three edges before the swap edge cancels the pending
+       swap.
    * - S2
      - high
      - After reset there was no filter until a dead time occurred. If the
@@ -182,3 +184,24 @@ reading of the corrected plan.
        update requests the restart again.
      - Bench run ``restart``: settings written mid-update; the running update
        keeps the old settings, the next restarts every bin.
+   * - F1
+     - medium
+     - A write clearing ``UPDATE_EN`` that acted at the swap edge ``S`` or at
+       ``S + 1`` let the swap take place, yet the update ended as cancelled.
+       ``UPDATE_CYCLES`` kept its old value, a restart that the update had
+       taken over was requested again, and ``BUSY`` fell at ``E + 2``. A
+       cancel acting at the edge that sets the weights-valid flag left the
+       flag unset, so after a core reset a later load used equal weights
+       although all 32 weights were written.
+     - The sequencer no longer cancels once the swap is due or done, so a
+       clear at ``S`` or later lets the update or load complete. The flag is
+       set at the end of the weight phase even when a cancel acts in that
+       cycle. The specification gives the engine's edges from the snapshot
+       end exactly.
+     - Bench run ``clear_at_swap``: the enable cleared at each edge from
+       ``S - 3`` to ``S + 3``, with two swaps set pending one edge before a
+       frame boundary and at one, and ``STATUS`` read at the edge that sets
+       the swap pending and at the next. Bench run ``cancel``: clears at the
+       edge before and at the edge that sets the flag, in the weight writes
+       and in a load. The engine's unit bench clears one cycle before the
+       swap is due, with it due and with it done.

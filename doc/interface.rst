@@ -285,7 +285,8 @@ set by the core reset and by every write of ``REGION0_BINS`` or
 ``SEQ`` is the update sequence number, incremented at each snapshot end.
 
 A write of ``CONTROL`` that clears ``UPDATE_EN`` while it is set cancels the
-update in progress and a pending swap. ``LOAD`` is taken only while
+update or load in progress and a pending swap, unless the swap has already
+taken place (Access ordering). ``LOAD`` is taken only while
 ``UPDATE_EN`` is clear (in the value being written too) and ``BUSY`` is low.
 
 Typical use
@@ -295,7 +296,7 @@ Typical use
 2. Write ``BASE`` and the basis table, with ``UPDATE_EN`` clear.
 3. Write ``CONTROL`` = 2 (``LOAD``) and poll ``STATUS`` until ``BUSY`` is low.
    The filter now runs with equal weights (0x8000) in every bin, or with the
-   weights of the last update if ``WEIGHTS_VALID`` is set.
+   weights in the weight memory if ``WEIGHTS_VALID`` is set.
 4. Write ``CONTROL`` = 1. Each dead time of at least 64 cycles then updates the
    coefficients.
 5. To change ``BASE`` or the basis table later, write ``CONTROL`` = 0, make
@@ -395,8 +396,10 @@ copies the shadow set. ``BUSY`` falls at ``S + 1``.
      - The access may or may not take effect, and is not acknowledged once
        the reset has reached the bridge. Repeat it after the reset.
 
-A write that clears ``UPDATE_EN`` while the swap of an update is pending has
-the outcome below, by the edge ``E`` at which it acts.
+A write that clears ``UPDATE_EN`` while an update's swap is pending has the
+outcome below, by the edge ``E`` at which it acts. Once the swap has taken
+place, the update counts as completed, so every field agrees with the active
+set.
 
 .. list-table::
    :header-rows: 1
@@ -404,15 +407,24 @@ the outcome below, by the edge ``E`` at which it acts.
    * - ``E``
      - outcome
    * - ``S - 1`` or earlier
-     - The swap is cancelled and the active set is unchanged. ``BUSY`` falls at
-       ``E + 2``, ``UPDATE_CYCLES`` keeps its value, and a restart that the
-       update took over is requested again.
-   * - ``S`` or ``S + 1``
-     - The swap takes place, but the update still ends as cancelled. ``BUSY``
-       falls at ``E + 2``, ``UPDATE_CYCLES`` keeps its value, and a restart
-       that the update took over is requested again.
-   * - ``S + 2`` or later
-     - The update has ended normally. The write only clears ``UPDATE_EN``.
+     - The update is cancelled. The swap does not take place and the active
+       set is unchanged. ``SWAP_PENDING`` reads 0 from the cycle after ``E``
+       and ``BUSY`` falls at ``E + 2``. ``UPDATE_CYCLES`` keeps its value, and
+       a restart that the update took over is requested again.
+       ``WEIGHTS_VALID`` is set, because the weights were complete before the
+       swap was set pending.
+   * - ``S`` or later
+     - The swap takes place at ``S`` and the update completes as if the write
+       had not come. ``BUSY`` falls at ``S + 1``, ``UPDATE_CYCLES`` takes the
+       update's count, ``RESTART_REQ`` stays clear unless the host has written
+       the bin settings since the snapshot end, and ``WEIGHTS_VALID`` is set.
+       The write only clears ``UPDATE_EN``.
+
+In both cases ``SEQ`` keeps the value that the snapshot end gave it. A write
+that clears ``UPDATE_EN`` during a load and acts at ``S - 1`` or earlier
+cancels the load and leaves the active set unchanged, and one that acts at
+``S`` or later lets the load complete. A load changes neither
+``UPDATE_CYCLES`` nor ``WEIGHTS_VALID``.
 
 Scan outputs in functional mode
 -------------------------------

@@ -181,7 +181,8 @@ coefficients copy the shadow set at the next frame boundary, and the swap is
 no longer pending. So consecutive swaps lie a multiple of 256 cycles apart.
 The synthesizer is the only writer of the shadow set, and it sets the swap
 pending only after its last shadow write, so a shadow write never meets a
-swap. Clearing the update enable cancels a pending swap.
+swap. Clearing the update enable before the swap edge cancels a pending
+swap (Update sequence).
 
 Both sets are cleared by the core reset. With an all-zero active set the
 output is zero, whatever the band inputs.
@@ -295,8 +296,17 @@ a weight of exactly 1.0. The weight memory word ``r * 16 + i`` holds ``w`` in
 bits 15:0 and the update sequence tag in bits 20:16. A sequential divider
 with a 29-bit divisor forms each quotient.
 
-The weights-valid flag is cleared by the core reset and set when an update has
-written all 32 weights.
+The weights-valid flag is cleared by the core reset and set when the weight
+unit of an update has finished, with all 32 weights in the weight memory, at
+edge ``P + 5059`` of the timing in Update sequence, three edges after the last
+weight write. Nothing else changes it, and a cancel never clears it. An update
+cancelled before its first weight write leaves the flag and the memory as they
+were. One cancelled during the 32 writes leaves the flag as it was, and the
+memory holds the new weights of the bins already written and the earlier ones
+of the rest, so a later load uses that mix. A cancel that acts after the last
+weight write and before ``P + 5059`` also leaves the flag as it was, with all
+32 new weights written. One that acts at ``P + 5059`` or later finds the flag
+set. A load writes no weight and never changes the flag.
 
 Coefficient synthesizer
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -336,11 +346,46 @@ Update sequence
 An update runs the correlator over all 64 bins with the averages, then the
 weight unit over all 32 region bins, then the synthesizer, then waits for the
 frame boundary and swaps. At snapshot end the 8-bit update sequence number is
-incremented; its low five bits tag the weights written by that update. The
-update counter register holds the number of core cycles of the last completed
-update, counted from the snapshot end to the swap. The engine takes about
-6,000 cycles, plus up to 255 cycles of waiting for the boundary, against the
-limit of 20,000.
+incremented; its low five bits tag the weights written by that update.
+
+While the host accesses no macro during an update, each step takes a fixed
+number of cycles. The table gives the edges of an update, named as in the
+interface guide. ``P`` is the snapshot end, the run cycle numbered 63, so edge
+``P`` samples the last word of the run, and ``J`` is the number of unique
+coefficients.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+   * - ``P + 12``
+     - The correlator starts. The capture writes still in flight drain first
+       through the nine-stage delay line, which takes the same time at every
+       deskew setting.
+   * - ``P + 4222``
+     - The correlator has finished, with all 64 averages written.
+   * - ``P + 4250 + 26k``
+     - The weight of region bin ``k = r * 16 + i`` (0 to 31) is written to the
+       weight memory.
+   * - ``P + 5059``
+     - The weights-valid flag is set and the synthesizer starts.
+   * - ``P + 5071 + 64J``
+     - The swap is set pending (``P + 5327`` at eight taps).
+   * - ``S``
+     - The swap, at the first frame boundary after the edge that sets it
+       pending (``P + 5328`` to ``P + 5583`` at eight taps).
+   * - ``S + 1``
+     - ``BUSY`` falls and the update counter takes ``S - P - 1``.
+
+The update counter register therefore holds ``S - P - 1`` for the last
+completed update, 5,327 to 5,582 cycles at eight taps, against the limit of
+20,000. A load that acts at edge ``L`` starts the synthesizer at ``L`` and
+sets the swap pending at ``L + 12 + 64J`` (``L + 268`` at eight taps). A host
+access to a macro during an update or a load stalls the engine (Host access
+against the engine), which delays the steps after it, so the figures hold only
+without such accesses. A clear of the update enable that acts at edge ``E``
+stops the engine, but its memory writes up to edge ``E + 2`` still take place.
 
 A load command runs the synthesizer and the swap without a snapshot. It is
 accepted only while the update enable is clear and no update or load is
@@ -349,9 +394,12 @@ reset without a dead time, and apply new base coefficients when dead times
 are short.
 
 Clearing the update enable (a write that changes it from 1 to 0) cancels an
-update in progress at any step, and a pending swap. The active set is then
-unchanged. Averages and weights already written by the cancelled update stay
-in their memories.
+update or load in progress at any step up to the swap, and a pending swap. The
+active set is then unchanged. Averages and weights already written by the
+cancelled update stay in their memories. A clear that acts at the swap edge or
+later comes too late. The new set is then active and the update or load
+completes as if the write had not come, so an update records its count and
+requests no restart again.
 
 Host access against the engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -737,7 +785,10 @@ The reference model in model/ is written from this document and is bit-exact
 on the datapath and the update engine. The self-checking testbench compares
 every output word with the model, checks that every output word is formed
 from exactly one coefficient set, and reports the figures
-``out_samples_per_cycle``, ``latency_cycles`` and ``update_cycles``.
+``out_samples_per_cycle``, ``latency_cycles`` and ``update_cycles``. Once a
+swap on the output has shown the frame phase, each later swap that the output
+pins to one edge is checked against Update sequence, for every update or load
+during which the host accessed no macro.
 
 The four-state reset check simulates the RTL and the stitched netlist from an
 unknown start through both resets at their minimum length. It judges

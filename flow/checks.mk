@@ -9,11 +9,11 @@ RESET_SEEDS ?= 1,2,3
 
 .PHONY: project-checks project-checks-fails check-scan-shift check-scan-shift-fails check-reset check-reset-fails \
   check-reset-netlist bench-fails formal formal-fails \
-  check-vt-mix check-vt-mix-fails check-views-fails unit unit-fails
+  check-vt-mix check-vt-mix-fails check-views-fails unit unit-fails bench-release-fails
 
 project-checks: check-scan-shift check-reset check-vt-mix check-reset-netlist
 project-checks-fails: check-scan-shift-fails check-reset-fails check-vt-mix-fails check-views-fails bench-fails \
-  formal-fails unit-fails
+  formal-fails unit-fails bench-release-fails
 
 # Run a check on a bad case; it must exit 1 and print every expected reason
 # (1: name, 2: log, 3: command, 4: reasons)
@@ -77,6 +77,22 @@ bench-fails: eco-source
 	  "BENCH FAIL every compared output word is zero" "BENCH FAIL no update was resolved on out_data")
 	$(call expect_failure,bench-fails,$(CHECK_DIR)/tests/bench_window_deskew.log,$(BENCH_WORKLOAD) +window_deskew_write,\
 	  "FIGURE out_samples_per_cycle 3.99" "BENCH FAIL out_samples_per_cycle is 3.99")
+
+# Release 1.1's bench on release 1.0's RTL, which must fail where the fault
+# shows: a clear at the swap edge, and a cancel at the edge that sets the
+# weights-valid flag
+RELEASE_BENCH = $(SIMULATE) -I$(SOURCE_ROOT)/tb $(addprefix $(SOURCE_ROOT)/,$(wildcard model/macros/*.sv model/cells/*.sv)) \
+  $(RTL_FILES) $(SOURCE_ROOT)/model/brc_model.sv $(SOURCE_ROOT)/tb/coosa_brc_tb.sv --top coosa_brc_tb
+
+bench-release-fails: eco-source
+	$(call expect_failure,bench-release-fails,$(CHECK_DIR)/tests/release_clear_at_swap.log,\
+	  $(RELEASE_BENCH) +test=clear_at_swap +seed=12,\
+	  "BENCH FAIL UPDATE_CYCLES is 0 after UPDATE_EN cleared at the swap edge S" "expected 5327" \
+	  "RESTART_REQ 1")
+	$(call expect_failure,bench-release-fails,$(CHECK_DIR)/tests/release_cancel.log,\
+	  $(RELEASE_BENCH) +test=cancel +seed=7,\
+	  "BENCH FAIL STATUS reads 00000408 after UPDATE_EN cleared 5059 edges after the snapshot end" \
+	  "expected 0000040c: WEIGHTS_VALID 0")
 
 # Proofs that the correlator's sum_pending mutant changes no output, with the
 # mutant written from the RTL into the build folder

@@ -10,11 +10,48 @@ place, power, clock and time the block from its hand-off views. The function
 and the ports are in the Coosa-BRC specification and the Coosa-BRC interface
 guide.
 
-Figures name the run that made them. They come from sign-off run S3, the
-run of commit e498908, whose database is released as 1.0. That run built the
-database, wrote the hand-off views and checked them, and ran the sign-off
-command on the same database. Its run record, "Sign-off run S3", gives more
-of its figures.
+Figures name the run that made them. Release 1.1 is sign-off run S5's
+database, and release 1.0 that of runs S3 and S4. Figures that the ECO of
+release 1.1 left as they were still name run S3, whose run record, "Sign-off
+run S3", gives more of them.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the function in one case. A write that clears
+``UPDATE_EN`` at the swap edge or later now lets the update complete, where
+release 1.0 took the swap but ended the update as cancelled. The Coosa-BRC
+interface guide, section Access ordering, gives the outcome. Nothing else in
+the function changes.
+
+The change was made as a functional ECO on release 1.0's routed database.
+Every release cell stays where it was, and the pins, their order, the outline
+and the clock tree are unchanged, which sign-off's frozen check confirms on
+the release 1.1 database (run S5). The ECO adds 101 cells beside the update
+sequencer and deletes 73. For you the views compare with release 1.0's as
+follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.1 against 1.0
+   * - ``coosa_brc.lef``
+     - byte for byte the same
+   * - ``coosa_brc.func.sdc``, ``coosa_brc.shift.sdc``
+     - byte for byte the same
+   * - ``coosa_brc_SS.lib``, ``_FF.lib``, ``_TT.lib``
+     - new, written from the ECO's database. The cell area rises from
+       9,157.8 to 9,160.9 um2, and 20, 15 and 18 table values differ, by at
+       most 0.08 ps (SS), 0.02 ps (FF) and 0.01 ps (TT).
+   * - ``coosa_brc.gds``, ``coosa_brc.v``, ``coosa_brc.spef``
+     - new, with the changed logic of the update sequencer
+   * - ``leakage.txt``
+     - a third column with release 1.1's leakage at TT beside release 1.0's
+       before and after recovery
+
+So you can keep the chip's floorplan, pin assignment and abstract, and
+replace the layout, netlist, parasitics and timing models.
 
 Views
 -----
@@ -418,7 +455,8 @@ What was not checked
 --------------------
 
 - The GDS is copied from the final database and the view check does not read
-  it. In run S3 the DRC deck of the sign-off command judged 38 of the die's
+  it. In run S5 the DRC deck judged the 17 windows that release 1.1's ECO
+  touched, in its default draw and four seeded draws, and passed. In run S3 the DRC deck of the sign-off command judged 38 of the die's
   187 windows and passed, with no marker of V1.S.3. That draw and 55 draws
   with other seeds on the same database judged 171 of the 187 windows
   (91.4%), with no marker of a judged rule in any draw. The other 16 windows

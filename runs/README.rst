@@ -138,3 +138,43 @@ file named in the last column.
      - 0
      - 9,257 (with memories)
      - release 1.0
+   * - ECO attempt 1, whole nets rerouted
+     - uncommitted first version of d95359d's ECO stages
+     - release 1.0's database, ECO to GDS, sign-off layout checks
+     - +14.1 (extracted)
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0 (router)
+     - 9,261 (with memories)
+     - Release 1.1: functional ECO of the update cancel
+   * - ECO attempt 3, release 1.1's layout
+     - 3302ae7
+     - ECO to GDS, DRC draws of seeds 37, 18, 13 and 42
+     - +9.9 (flow, extracted)
+     - 0
+     - +12.4 (FF, flow)
+     - 0
+     - 0 in the 17 windows the ECO touched
+     - 9,261 (with memories)
+     - Release 1.1: functional ECO of the update cancel
+   * - S5, release 1.1, clean clone
+     - 3302ae7
+     - release 1.0 rebuilt, ECO to GDS, whole sign-off with the frozen check, SIGNOFF PASS
+     - +14.1 (extracted)
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0 (default draw and seeds 37, 18, 13, 42)
+     - 9,261 (with memories)
+     - sign-off run S5
+   * - release 1.1, ``--release`` on S5's database
+     - 3302ae7
+     - release sign-off
+     - +14.1 (extracted)
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 9,261 (with memories)
+     - release 1.1

@@ -9,11 +9,11 @@ RESET_SEEDS ?= 1,2,3
 
 .PHONY: project-checks project-checks-fails check-scan-shift check-scan-shift-fails check-reset check-reset-fails \
   check-reset-netlist bench-fails formal formal-fails \
-  check-vt-mix check-vt-mix-fails check-views-fails unit unit-fails bench-release-fails
+  check-vt-mix check-vt-mix-fails check-views-fails unit unit-fails bench-release-fails engine-length-fails
 
 project-checks: check-scan-shift check-reset check-vt-mix check-reset-netlist
 project-checks-fails: check-scan-shift-fails check-reset-fails check-vt-mix-fails check-views-fails bench-fails \
-  formal-fails unit-fails bench-release-fails
+  formal-fails unit-fails bench-release-fails engine-length-fails
 
 # Run a check on a bad case; it must exit 1 and print every expected reason
 # (1: name, 2: log, 3: command, 4: reasons)
@@ -93,6 +93,23 @@ bench-release-fails: eco-source
 	  $(RELEASE_BENCH) +test=cancel +seed=7,\
 	  "BENCH FAIL STATUS reads 00000408 after UPDATE_EN cleared 5059 edges after the snapshot end" \
 	  "expected 0000040c: WEIGHTS_VALID 0")
+
+# Release 1.1's bench on an engine one cycle longer and one cycle shorter than
+# the specification's length, patched into a scratch copy of the RTL: the
+# swap lands a frame away from where the bench puts it
+ENGINE_COPY = $(CHECK_DIR)/tests/engine
+engine_bench = $(SIMULATE) -I$(SOURCE_ROOT)/tb $(subst $(SOURCE_ROOT)/rtl/,$(ENGINE_COPY)_$(1)/rtl/,$(BENCH_SOURCES)) \
+  --top coosa_brc_tb +test=clear_at_swap +seed=12
+
+engine-length-fails: eco-source
+	@for length in longer shorter; do \
+	  rm -rf $(ENGINE_COPY)_$$length && mkdir -p $(ENGINE_COPY)_$$length && cp -r $(SOURCE_ROOT)/rtl $(ENGINE_COPY)_$$length/ && \
+	  patch -d $(ENGINE_COPY)_$$length -p1 --quiet < tests/cases/engine_one_cycle_$$length.patch || exit 1; \
+	done
+	$(call expect_failure,engine-length-fails,$(CHECK_DIR)/tests/engine_longer.log,$(call engine_bench,longer),\
+	  "BENCH FAIL no swap at edge")
+	$(call expect_failure,engine-length-fails,$(CHECK_DIR)/tests/engine_shorter.log,$(call engine_bench,shorter),\
+	  "BENCH FAIL swap at edge" "where the engine's length puts it")
 
 # Proofs that the correlator's sum_pending mutant changes no output, with the
 # mutant written from the RTL into the build folder

@@ -154,7 +154,8 @@ the default draw of the sign-off run, and fails if a window is left out.
 What was not done
 -----------------
 
-- Gate-level simulation of the ECO netlist rests on sign-off's gatesim check
-  in run S5. No other simulation of the netlist was run.
+- The ECO's netlist was simulated by sign-off's gatesim check (the bench's
+  runs) and by the own scan shift and four-state reset checks, all in run
+  S5. No other simulation of it was run.
 - The two buffers of the repair are the repair's own choice. The register
   read path keeps 9.9 ps of flow slack where it had more in the release.

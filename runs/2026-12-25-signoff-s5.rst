@@ -113,7 +113,8 @@ What was not run or not checked
 -------------------------------
 
 - The lock check is N/A in the clone, as in S3 and S4.
-- Gate-level simulation rests on sign-off's gatesim check. No other netlist
-  simulation was run.
+- The ECO's netlist was simulated by sign-off's gatesim check and by the own
+  scan shift and four-state reset checks. No other netlist simulation was
+  run.
 - Windows that the ECO did not touch keep release 1.0's DRC coverage and
   were not drawn again beyond the five draws of this run.

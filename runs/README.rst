@@ -149,7 +149,7 @@ file named in the last column.
      - 9,261 (with memories)
      - Release 1.1: functional ECO of the update cancel
    * - ECO attempt 3, release 1.1's layout
-     - 3302ae7
+     - d95359d
      - ECO to GDS, DRC draws of seeds 37, 18, 13 and 42
      - +9.9 (flow, extracted)
      - 0

@@ -9,6 +9,14 @@ SIGNOFF_CONFIG = signoff/$(DESIGN).toml
 export BUILD_DIR RTL_FILES
 
 B = $(BUILD_DIR)
+
+# The layout flow builds release 1.0's database, which later releases change
+# by ECO stages, from release 1.0's RTL: the RTL of record with the reverse
+# patch in eco/ applied to a copy. CI sets LAYOUT_RTL_FILES to the RTL of
+# record, to place and prove the shipped RTL.
+RELEASE_1_0_SOURCE = $(B)/release_1_0
+RELEASE_1_0_RTL_FILES = $(patsubst rtl/%,$(RELEASE_1_0_SOURCE)/rtl/%,$(RTL_FILES))
+LAYOUT_RTL_FILES ?= $(RELEASE_1_0_RTL_FILES)
 include flow/checks.mk
 STAGES = floorplan pdn taps scan_swap global_place scan_stitch detail_place
 LAYOUT_INPUTS = flow/common.tcl $(FUNC_SDC) constraints/shared.sdc
@@ -31,13 +39,13 @@ endef
 # Synthesis
 synth: $(B)/synth/$(DESIGN).v
 
-$(B)/synth/inputs.sha: FORCE
-	$(call record_inputs,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) constraints/shared.sdc,DESIGN TAPS MACROS PLATFORM_DIR RTL_FILES)
+$(B)/synth/inputs.sha: FORCE | $(RELEASE_1_0_SOURCE)/applied
+	$(call record_inputs,$(LAYOUT_RTL_FILES) tools/synth.tcl $(FUNC_SDC) constraints/shared.sdc,DESIGN TAPS MACROS PLATFORM_DIR LAYOUT_RTL_FILES)
 
 $(B)/synth/$(DESIGN).v: $(B)/synth/inputs.sha
 	@echo "synthesis: TAPS=$(TAPS)"
 	@start=$$(date +%s); \
-	SYNTH_DIR=$(@D) SYNTH_SDC=$(FUNC_SDC) $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }; \
+	SYNTH_DIR=$(@D) SYNTH_SDC=$(FUNC_SDC) RTL_FILES="$(LAYOUT_RTL_FILES)" $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }; \
 	echo "synthesis: took $$(( $$(date +%s) - start )) s"
 	@cat $(@D)/vt_count.txt
 
@@ -228,9 +236,9 @@ equivalence: $(B)/equivalence/passed
 
 $(B)/equivalence/passed: EQ_DIR = $(B)/equivalence
 $(B)/equivalence/passed: EQ_NETLIST = $(B)/scan_stitch/$(DESIGN).v
-$(B)/equivalence/passed: $(B)/scan_stitch/$(DESIGN).odb $(RTL_FILES)
+$(B)/equivalence/passed: $(B)/scan_stitch/$(DESIGN).odb $(LAYOUT_RTL_FILES)
 	@rm -rf $(@D) && mkdir -p $(@D)
-	$(run_equivalence)
+	$(call run_equivalence,$(LAYOUT_RTL_FILES))
 	@touch $@
 
 # Constraints and taps of the placed design
@@ -248,13 +256,13 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$step LAYOUT_RTL_FILES="$(RTL_FILES)"; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-signoff: eco-source
+ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(B)/signoff/ci
 
 # Layout pictures for the documents, drawn by OpenROAD from the stages' DEF
@@ -266,45 +274,41 @@ pictures: $(output_detail_place) $(FINAL)/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(FINAL_STAGE) PICTURE=doc/images/eco.png PICTURE_RESOLUTION=0.08 PICTURE_AREA="50 55 100 95" \
 	  PICTURE_SELECT="eco_*" PICTURE_CELLS_ONLY=1 openroad -gui -no_splash -exit flow/picture.tcl > $(B)/picture_eco.log 2>&1
 
-# Release 1.1: a functional ECO on release 1.0's routed database. The RTL and
-# test changes stand as patches in eco/, applied to a copy of the sources.
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_SOURCE = $(B)/eco_source
-ECO_SOURCE_FILES = $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/*/*.sv model/*.sv model/*/*.sv)
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_SOURCE)/rtl/%,$(RTL_FILES))
-ECO_COMPARE_DIR = $(B)/eco_diff/compare
+# Release 1.0's RTL, for the layout flow: a copy of the RTL of record with
+# the reverse patch applied
+RELEASE_1_0_PATCH = eco/release_1_0_rtl.patch
+
+.PHONY: release-1.0-source eco-synth eco-diff eco-route eco-repair eco-finish eco-gds eco-windows eco-drc eco-fails
+release-1.0-source: $(RELEASE_1_0_SOURCE)/applied
+
+$(RELEASE_1_0_SOURCE)/inputs.sha: FORCE
+	$(call record_inputs,$(RTL_FILES) $(RELEASE_1_0_PATCH),)
+
+$(RELEASE_1_0_SOURCE)/applied: $(RELEASE_1_0_SOURCE)/inputs.sha
+	@rm -rf $(RELEASE_1_0_SOURCE)/rtl
+	@cp -r rtl $(RELEASE_1_0_SOURCE)/
+	@echo "release 1.0: applying $(RELEASE_1_0_PATCH)"
+	@patch -d $(RELEASE_1_0_SOURCE) -p1 --quiet --no-backup-if-mismatch < $(RELEASE_1_0_PATCH)
+	@touch $@
+
+# Release 1.1: a functional ECO on release 1.0's routed database, from the
+# RTL of record
 ECO_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+ECO_COMPARE_DIR = $(B)/eco_diff/compare
 ECO_STAGE_INPUTS = flow/common.tcl flow/backend.tcl $(FUNC_SDC) $(SHIFT_SDC) constraints/shared.sdc
 ECO_START_STAGE = finish
 export ECO_START_STAGE
 
-.PHONY: eco-source eco-synth eco-diff eco-route eco-repair eco-finish eco-gds eco-windows eco-drc eco-fails
-
-# Copy the sources and apply the patches
-eco-source: $(ECO_SOURCE)/applied
-
-$(ECO_SOURCE)/inputs.sha: FORCE
-	$(call record_inputs,$(ECO_SOURCE_FILES) $(ECO_PATCHES),)
-
-$(ECO_SOURCE)/applied: $(ECO_SOURCE)/inputs.sha
-	@rm -rf $(ECO_SOURCE)/rtl $(ECO_SOURCE)/tb $(ECO_SOURCE)/model
-	@cp -r rtl tb model $(ECO_SOURCE)/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch"; \
-	  patch -d $(ECO_SOURCE) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	@touch $@
-
 # Synthesis of the changed RTL, with the release's settings
 eco-synth: $(B)/eco_synth/$(DESIGN).v
 
-$(B)/eco_synth/inputs.sha: $(ECO_SOURCE)/applied FORCE
-	$(call record_inputs,$(ECO_RTL_FILES) tools/synth.tcl $(FUNC_SDC) constraints/shared.sdc,DESIGN TAPS MACROS PLATFORM_DIR)
+$(B)/eco_synth/inputs.sha: FORCE
+	$(call record_inputs,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) constraints/shared.sdc,DESIGN TAPS MACROS PLATFORM_DIR)
 
 $(B)/eco_synth/$(DESIGN).v: $(B)/eco_synth/inputs.sha
 	@echo "eco: synthesis of the changed RTL"
-	@SYNTH_DIR=$(@D) SYNTH_SDC=$(FUNC_SDC) RTL_FILES="$(ECO_RTL_FILES)" $(SYNTHESIZE) > $(@D)/synth.log 2>&1 \
+	@SYNTH_DIR=$(@D) SYNTH_SDC=$(FUNC_SDC) $(SYNTHESIZE) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/vt_count.txt
 

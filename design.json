@@ -1,27 +1,27 @@
 {
   "top": "coosa_brc",
   "files": [
-    "build/eco_source/rtl/brc_sync.sv",
-    "build/eco_source/rtl/brc_clock_gate.sv",
-    "build/eco_source/rtl/brc_band_input.sv",
-    "build/eco_source/rtl/brc_booth_mult.sv",
-    "build/eco_source/rtl/brc_csa_tree.sv",
-    "build/eco_source/rtl/brc_fir_band.sv",
-    "build/eco_source/rtl/brc_band_sum.sv",
-    "build/eco_source/rtl/brc_coef_bank.sv",
-    "build/eco_source/rtl/brc_snap_ram.sv",
-    "build/eco_source/rtl/brc_noise_ram.sv",
-    "build/eco_source/rtl/brc_weight_ram.sv",
-    "build/eco_source/rtl/brc_basis_ram.sv",
-    "build/eco_source/rtl/brc_capture.sv",
-    "build/eco_source/rtl/brc_cos_table.sv",
-    "build/eco_source/rtl/brc_correlator.sv",
-    "build/eco_source/rtl/brc_weight_unit.sv",
-    "build/eco_source/rtl/brc_coef_synth.sv",
-    "build/eco_source/rtl/brc_update_seq.sv",
-    "build/eco_source/rtl/brc_reg_bank.sv",
-    "build/eco_source/rtl/brc_reg_bridge.sv",
-    "build/eco_source/rtl/coosa_brc.sv"
+    "rtl/brc_sync.sv",
+    "rtl/brc_clock_gate.sv",
+    "rtl/brc_band_input.sv",
+    "rtl/brc_booth_mult.sv",
+    "rtl/brc_csa_tree.sv",
+    "rtl/brc_fir_band.sv",
+    "rtl/brc_band_sum.sv",
+    "rtl/brc_coef_bank.sv",
+    "rtl/brc_snap_ram.sv",
+    "rtl/brc_noise_ram.sv",
+    "rtl/brc_weight_ram.sv",
+    "rtl/brc_basis_ram.sv",
+    "rtl/brc_capture.sv",
+    "rtl/brc_cos_table.sv",
+    "rtl/brc_correlator.sv",
+    "rtl/brc_weight_unit.sv",
+    "rtl/brc_coef_synth.sv",
+    "rtl/brc_update_seq.sv",
+    "rtl/brc_reg_bank.sv",
+    "rtl/brc_reg_bridge.sv",
+    "rtl/coosa_brc.sv"
   ],
   "inc": [],
   "clocks": [
@@ -51,11 +51,11 @@
   "bench": {
     "top": "coosa_brc_tb",
     "files": [
-      "build/eco_source/model/brc_model.sv",
-      "build/eco_source/tb/coosa_brc_tb.sv"
+      "model/brc_model.sv",
+      "tb/coosa_brc_tb.sv"
     ],
     "inc": [
-      "build/eco_source/tb"
+      "tb"
     ],
     "data": [],
     "seconds": 40,
@@ -75,7 +75,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "build/eco_source/model/brc_model.sv",
+  "model": "model/brc_model.sv",
   "macros": [
     "fakeregfile_64x64",
     "fakeram7_64x28",

@@ -45,7 +45,7 @@ check-scan-shift-fails:
 	  "chain  2 length    2 inverted PASS" "chain 15 length    2 true PASS" "15 of 16 chains shift")
 
 # Four-state reset of both domains for their minimum length, from an unknown start
-check-reset: eco-source
+check-reset:
 	SIMULATE="$(SIMULATE)" python3 scripts/reset_xcheck.py --seeds $(RESET_SEEDS) --work $(CHECK_DIR)/reset_xcheck
 
 # The same on the netlist, whose gates show unknowns that the RTL's if statements can hide,
@@ -54,7 +54,7 @@ check-reset-netlist: $(B)/$(SCAN_STAGE)/$(DESIGN).odb $(RESET_NETLIST)
 	SIMULATE="$(SIMULATE)" python3 scripts/reset_xcheck.py --netlist $(RESET_NETLIST) --seeds $(RESET_SEEDS) \
 	  --chains $(SCAN_CHAINS) --work $(CHECK_DIR)/reset_xcheck_netlist
 
-check-reset-fails: eco-source
+check-reset-fails:
 	$(call expect_failure,check-reset,$(CHECK_DIR)/tests/bridge_ack_no_reset.log,\
 	  SIMULATE="$(SIMULATE)" python3 scripts/reset_xcheck.py --seeds 1 --patch tests/cases/bridge_ack_no_reset.patch \
 	  --work $(CHECK_DIR)/tests/bridge_ack_no_reset,\
@@ -66,25 +66,22 @@ check-reset-fails: eco-source
 
 # The testbench's end-of-run checks on bad inputs to the workload: band inputs
 # held at zero, and a DESKEW write inside the measured window
-# The bench of release 1.1 runs on the patched copy of the sources
-SOURCE_ROOT = $(ECO_SOURCE)
-BENCH_SOURCES = $(addprefix $(SOURCE_ROOT)/,$(wildcard model/macros/*.sv model/cells/*.sv) $(RTL_FILES) model/brc_model.sv \
-  tb/coosa_brc_tb.sv)
-BENCH_WORKLOAD = $(SIMULATE) -I$(SOURCE_ROOT)/tb $(BENCH_SOURCES) --top coosa_brc_tb +test=workload +seed=1
+BENCH_MODELS = $(wildcard model/macros/*.sv model/cells/*.sv)
+BENCH_SOURCES = $(BENCH_MODELS) $(RTL_FILES) model/brc_model.sv tb/coosa_brc_tb.sv
+BENCH_WORKLOAD = $(SIMULATE) -Itb $(BENCH_SOURCES) --top coosa_brc_tb +test=workload +seed=1
 
-bench-fails: eco-source
+bench-fails:
 	$(call expect_failure,bench-fails,$(CHECK_DIR)/tests/bench_bands_zero.log,$(BENCH_WORKLOAD) +hold_bands_zero,\
 	  "BENCH FAIL every compared output word is zero" "BENCH FAIL no update was resolved on out_data")
 	$(call expect_failure,bench-fails,$(CHECK_DIR)/tests/bench_window_deskew.log,$(BENCH_WORKLOAD) +window_deskew_write,\
 	  "FIGURE out_samples_per_cycle 3.99" "BENCH FAIL out_samples_per_cycle is 3.99")
 
-# Release 1.1's bench on release 1.0's RTL, which must fail where the fault
+# The bench on release 1.0's RTL, which must fail where release 1.0's fault
 # shows: a clear at the swap edge, and a cancel at the edge that sets the
 # weights-valid flag
-RELEASE_BENCH = $(SIMULATE) -I$(SOURCE_ROOT)/tb $(addprefix $(SOURCE_ROOT)/,$(wildcard model/macros/*.sv model/cells/*.sv)) \
-  $(RTL_FILES) $(SOURCE_ROOT)/model/brc_model.sv $(SOURCE_ROOT)/tb/coosa_brc_tb.sv --top coosa_brc_tb
+RELEASE_BENCH = $(SIMULATE) -Itb $(BENCH_MODELS) $(RELEASE_1_0_RTL_FILES) model/brc_model.sv tb/coosa_brc_tb.sv --top coosa_brc_tb
 
-bench-release-fails: eco-source
+bench-release-fails: release-1.0-source
 	$(call expect_failure,bench-release-fails,$(CHECK_DIR)/tests/release_clear_at_swap.log,\
 	  $(RELEASE_BENCH) +test=clear_at_swap +seed=12,\
 	  "BENCH FAIL UPDATE_CYCLES is 0 after UPDATE_EN cleared at the swap edge S" "expected 5327" \
@@ -94,16 +91,16 @@ bench-release-fails: eco-source
 	  "BENCH FAIL STATUS reads 00000408 after UPDATE_EN cleared 5059 edges after the snapshot end" \
 	  "expected 0000040c: WEIGHTS_VALID 0")
 
-# Release 1.1's bench on an engine one cycle longer and one cycle shorter than
+# The bench on an engine one cycle longer and one cycle shorter than
 # the specification's length, patched into a scratch copy of the RTL: the
 # swap lands a frame away from where the bench puts it
 ENGINE_COPY = $(CHECK_DIR)/tests/engine
-engine_bench = $(SIMULATE) -I$(SOURCE_ROOT)/tb $(subst $(SOURCE_ROOT)/rtl/,$(ENGINE_COPY)_$(1)/rtl/,$(BENCH_SOURCES)) \
+engine_bench = $(SIMULATE) -Itb $(patsubst rtl/%,$(ENGINE_COPY)_$(1)/rtl/%,$(BENCH_SOURCES)) \
   --top coosa_brc_tb +test=clear_at_swap +seed=12
 
-engine-length-fails: eco-source
+engine-length-fails:
 	@for length in longer shorter; do \
-	  rm -rf $(ENGINE_COPY)_$$length && mkdir -p $(ENGINE_COPY)_$$length && cp -r $(SOURCE_ROOT)/rtl $(ENGINE_COPY)_$$length/ && \
+	  rm -rf $(ENGINE_COPY)_$$length && mkdir -p $(ENGINE_COPY)_$$length && cp -r rtl $(ENGINE_COPY)_$$length/ && \
 	  patch -d $(ENGINE_COPY)_$$length -p1 --quiet < tests/cases/engine_one_cycle_$$length.patch || exit 1; \
 	done
 	$(call expect_failure,engine-length-fails,$(CHECK_DIR)/tests/engine_longer.log,$(call engine_bench,longer),\
@@ -155,10 +152,10 @@ formal-fails: $(HOST_HOLD_EARLY)
 
 # Unit testbenches of the filter, synthesizer, bridge and engine, and a band
 # sum that rounds ties up, which the filter bench must catch
-unit: eco-source
+unit:
 	SIMULATE="$(SIMULATE)" python3 scripts/unit_benches.py --taps $(TAPS) --work $(CHECK_DIR)/unit
 
-unit-fails: eco-source
+unit-fails:
 	$(call expect_failure,unit,$(CHECK_DIR)/tests/band_sum_ties_up.log,\
 	  SIMULATE="$(SIMULATE)" python3 scripts/unit_benches.py --taps $(TAPS) --benches brc_fir_band_tb \
 	  --patch tests/cases/band_sum_ties_up.patch --work $(CHECK_DIR)/tests/band_sum_ties_up,\

@@ -9,6 +9,19 @@ package brc_model;
   localparam int BINS = 16;
   localparam longint P_MAX = (64'sd1 <<< 28) - 1;
 
+  // Engine steps in core edges after the snapshot end, with no host access to a macro during the update
+  localparam int CORRELATOR_DONE = 4222;
+  localparam int WEIGHT_FIRST_WRITE = 4250;
+  localparam int WEIGHT_WRITE_STEP = 26;
+  localparam int WEIGHTS_VALID_SET = 5059;
+
+  // From the start of the synthesizer to the swap set pending: a fixed part and one per unique coefficient
+  localparam int SYNTH_FIXED = 12;
+  localparam int SYNTH_PER_COEF = 64;
+
+  // A clear that acts at edge E lets engine writes up to edge E + 2 reach the memories
+  localparam int CANCEL_REACH = 2;
+
   typedef int coef_set_t [BANDS][MAX_COEFS];
   typedef logic [39:0] history_t [BANDS][3];
   typedef logic [39:0] buffer_t [BANDS][64];
@@ -37,6 +50,16 @@ package brc_model;
   bit work_restart;
   bit weights_valid_before;
 
+  // Timing: the edge at which the snapshot ended or the load acted, the edge of the model's last change, an
+  // edge that is a frame boundary (-1 while unknown), and whether a host access to a macro delayed the engine
+  longint access_edge;
+  longint start_edge;
+  longint event_edge;
+  longint frame_edge;
+  bit engine_delayed;
+  int update_cycles;
+  bit update_cycles_known;
+
   // Memories; where the contents can be one of two values, the second is in *_alt
   logic [31:0] basis [256];
   bit basis_known [256];
@@ -46,6 +69,7 @@ package brc_model;
   bit noise_known_before [64];
   int weight_mem [32];
   int weight_alt [32];
+  int weight_before [32];
   bit weight_known [32];
   bit weight_known_before [32];
   buffer_t snap;
@@ -243,6 +267,11 @@ package brc_model;
     loading = 0;
     run_length = 0;
     work_restart = 0;
+    update_cycles = 0;
+    update_cycles_known = 1;
+    frame_edge = -1;
+    event_edge = -1;
+    engine_delayed = 0;
   endfunction
 
   // Power-up state: memories unknown
@@ -256,10 +285,11 @@ package brc_model;
     for (int b = 0; b < BANDS; b++)
       for (int k = 0; k < 64; k++)
         snap_known[b][k] = 0;
+    access_edge = -1;
     reset_core();
   endfunction
 
-  // Update stopped early: a word that held no known value before may now hold either
+  // Update stopped at an unknown step: a word that held no known value before may now hold either
   function automatic void abandon_update();
     if (busy && !loading) begin
       for (int k = 0; k < 64; k++)
@@ -269,16 +299,100 @@ package brc_model;
     end
   endfunction
 
-  // Cancel by a write that clears the update enable
-  function automatic void cancel();
-    abandon_update();
-    if (busy && !loading) begin
+  // Edges from the start of an update or load to the edge that sets its swap pending
+  function automatic int pending_offset();
+    return (loading ? 0 : WEIGHTS_VALID_SET) + SYNTH_FIXED + SYNTH_PER_COEF * unique_coefs();
+  endfunction
+
+  function automatic bit timing_known();
+    return frame_edge >= 0 && !engine_delayed;
+  endfunction
+
+  // First frame boundary after the given edge
+  function automatic longint boundary_after(longint at_edge);
+    return at_edge + 1 + ((frame_edge - at_edge - 1) % 256 + 256) % 256;
+  endfunction
+
+  // Swap edge of the running update or load: the first frame boundary after the edge that sets it pending
+  function automatic longint swap_edge();
+    return boundary_after(start_edge + pending_offset());
+  endfunction
+
+  // A host access to a macro stalls the engine, so the engine's edges are no longer known
+  function automatic void macro_access(longint at_edge);
+    if (busy && at_edge > start_edge)
+      engine_delayed = 1;
+  endfunction
+
+  // Cancel by a write that clears the update enable, acting at the given edge
+  function automatic void cancel(longint at_edge);
+    longint offset;
+    if (!busy)
+      return;
+    if (engine_delayed)
+      $fatal(1, "model: clear at edge %0d after a host access to a macro delayed the engine", at_edge);
+    offset = at_edge - start_edge;
+    if (offset >= pending_offset()) begin
+      if (!timing_known())
+        $fatal(1, "model: clear at edge %0d while the frame phase is unknown", at_edge);
+
+      // at the swap edge or later the clear comes too late, and the update or load completes
+      if (at_edge >= swap_edge())
+        return;
+      shadow_alt = shadow;
+    end else if (!loading && offset <= WEIGHTS_VALID_SET)
+      shadow = shadow_alt;
+    event_edge = at_edge;
+    if (!loading) begin
+      if (offset >= CORRELATOR_DONE) begin
+        noise_alt = noise;
+        for (int k = 0; k < 64; k++)
+          noise_known[k] = 1;
+      end else
+        for (int k = 0; k < 64; k++)
+          noise_known[k] = noise_known[k] && noise_known_before[k];
+
+      // bins whose weight write comes later keep their earlier word
+      for (int k = 0; k < 32; k++)
+        if (offset + CANCEL_REACH >= WEIGHT_FIRST_WRITE + k * WEIGHT_WRITE_STEP) begin
+          weight_alt[k] = weight_mem[k];
+          weight_known[k] = 1;
+        end else begin
+          weight_mem[k] = weight_before[k];
+          weight_alt[k] = weight_before[k];
+          weight_known[k] = weight_known_before[k];
+        end
+      if (offset < WEIGHTS_VALID_SET)
+        weights_valid = weights_valid_before;
       if (work_restart)
         restart_req = 1;
-      weights_valid = weights_valid_before;
     end
     busy = 0;
     loading = 0;
+  endfunction
+
+  // STATUS as a read that takes its value at the given edge sees it, if the model can tell
+  function automatic logic [31:0] status_at(longint at_edge, output bit known);
+    bit busy_now, pending_now, valid_now;
+    known = at_edge >= 0 && at_edge > event_edge + 2;
+    busy_now = busy;
+    pending_now = 0;
+    valid_now = weights_valid;
+    if (busy) begin
+      if (!loading && at_edge <= start_edge + WEIGHTS_VALID_SET)
+        valid_now = weights_valid_before;
+      if (!loading && engine_delayed && weights_valid != weights_valid_before)
+        known = 0;
+      if (at_edge > start_edge + pending_offset()) begin
+        if (!timing_known())
+          known = 0;
+        else begin
+          pending_now = at_edge <= swap_edge();
+          busy_now = at_edge <= swap_edge() + 1;
+        end
+      end
+    end
+    return {16'd0, seq[7:0], 4'd0, restart_req, valid_now, pending_now, busy_now};
   endfunction
 
   // Returns 1 when the write starts a load
@@ -289,7 +403,7 @@ package brc_model;
       'h001: begin
         start_load = data[1] && !data[0] && !update_en && !busy;
         if (update_en && !data[0])
-          cancel();
+          cancel(access_edge);
         update_en = data[0];
       end
       'h004: begin
@@ -315,6 +429,9 @@ package brc_model;
     if (start_load) begin
       busy = 1;
       loading = 1;
+      start_edge = access_edge;
+      event_edge = access_edge;
+      engine_delayed = 0;
       synthesize();
     end
     return start_load;
@@ -331,7 +448,11 @@ package brc_model;
     else if (addr == 'h001)
       value = {31'd0, update_en};
     else if (addr == 'h002)
-      value = {16'd0, seq[7:0], 4'd0, restart_req, weights_valid, 1'b0, busy};
+      value = status_at(access_edge, known);
+    else if (addr == 'h003) begin
+      value = update_cycles;
+      known = update_cycles_known;
+    end
     else if (addr == 'h004)
       value = {21'd0, deskew[2][2:0], 1'b0, deskew[1][2:0], 1'b0, deskew[0][2:0]};
     else if (addr == 'h005)
@@ -374,8 +495,6 @@ package brc_model;
       known = snap_known[o >> 7][(o >> 1) & 63];
       value = o[0] ? {24'd0, snap[o >> 7][(o >> 1) & 63][39:32]} : snap[o >> 7][(o >> 1) & 63][31:0];
     end
-    else if (addr == 'h003)
-      known = 0;
     alt = value;
   endfunction
 
@@ -400,12 +519,17 @@ package brc_model;
     return 1;
   endfunction
 
-  // Whole update from the snapshot end; the old memory words stay in *_alt until the update completes
-  function automatic void snapshot_end();
+  // Whole update from the snapshot end at the given edge; the old memory words stay in *_alt until the
+  // update completes
+  function automatic void snapshot_end(longint at_edge);
     int address;
     longint power;
     busy = 1;
     loading = 0;
+    start_edge = at_edge;
+    event_edge = at_edge;
+    engine_delayed = 0;
+    weight_before = weight_mem;
     seq = (seq + 1) & 255;
     noise_known_before = noise_known;
     weight_known_before = weight_known;
@@ -444,8 +568,14 @@ package brc_model;
     synthesize();
   endfunction
 
-  // Update or load complete: the swap has happened
-  function automatic void complete();
+  // Update or load complete: the swap has happened by the given edge
+  function automatic void complete(longint at_edge);
+    if (busy && !loading) begin
+      update_cycles_known = timing_known();
+      if (update_cycles_known)
+        update_cycles = int'(swap_edge() - start_edge - 1);
+    end
+    event_edge = at_edge;
     busy = 0;
     loading = 0;
     active = shadow;

@@ -13,13 +13,12 @@ module brc_coef_bank #(
   input  logic              swap_request,
   input  logic              swap_cancel,
   output logic              swap_pending,
+  output logic              swap_due,
   output logic              swap_done,
   output logic [7:0]        frame_count,
   output logic [3*J*12-1:0] active_flat,
   output logic [3*J*12-1:0] shadow_flat
 );
-
-  logic swap_due;
 
   // frame counter and swap control
   assign swap_due = swap_pending & (&frame_count);

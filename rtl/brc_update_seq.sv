@@ -17,6 +17,7 @@ module brc_update_seq (
   input  logic        corr_busy,
   input  logic        wgt_busy,
   input  logic        syn_busy,
+  input  logic        swap_due,
   input  logic        swap_done,
   output logic        armed,
   output logic [7:0]  work_start0,
@@ -70,7 +71,9 @@ module brc_update_seq (
   // A snapshot end in the cycle of the clearing write starts nothing.
   assign begin_update = (state == IDLE) & snap_end & update_en & ~update_en_clear;
   assign begin_load = (state == IDLE) & load_cmd & ~update_en;
-  assign abort = update_en_clear & busy & (state != CANCEL_1) & (state != CANCEL_2);
+  // A clearing write at the swap edge or the one after it comes too late to
+  // cancel: the new set is active, so the update completes.
+  assign abort = update_en_clear & busy & (state != CANCEL_1) & (state != CANCEL_2) & ~swap_due & ~swap_done;
 
   // step through the units; every wait is on a busy level falling
   always_ff @(posedge clk) begin
@@ -199,7 +202,7 @@ module brc_update_seq (
   always_ff @(posedge clk) begin
     if (rst) begin
       weights_valid <= 1'b0;
-    end else if ((state == WGT_RUN) & ~wgt_busy & ~abort) begin
+    end else if ((state == WGT_RUN) & ~wgt_busy) begin
       weights_valid <= 1'b1;
     end
   end

@@ -66,6 +66,7 @@ module coosa_brc #(
 
   // coefficient bank
   logic              swap_pending;
+  logic              swap_due;
   logic              swap_done;
   logic              swap_request;
   logic              swap_cancel;
@@ -313,6 +314,7 @@ module coosa_brc #(
     .swap_request (swap_request),
     .swap_cancel  (swap_cancel),
     .swap_pending (swap_pending),
+    .swap_due     (swap_due),
     .swap_done    (swap_done),
     .frame_count  (),
     .active_flat  (active_flat),
@@ -533,6 +535,7 @@ module coosa_brc #(
     .corr_busy       (corr_busy),
     .wgt_busy        (wgt_busy),
     .syn_busy        (syn_busy),
+    .swap_due        (swap_due),
     .swap_done       (swap_done),
     .armed           (armed),
     .work_start0     (work_start0),

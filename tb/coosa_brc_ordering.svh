@@ -1,16 +1,10 @@
 // Coosa-BRC testbench, access ordering
 
-  // Access timing of the interface guide, in core edges from the register clock edge at which the bridge
-  // takes a request. The crossing has no delay in simulation, so the first core edge after that edge always
-  // catches the request and an access acts at the window's first edge, never at its second.
-  localparam int ACT_EDGE = 5;
-  localparam int READ_DELAY = 4;
   localparam real EDGE_MARGIN = 0.05;
 
   // Target kinds
-  localparam int CLEAR_TARGET = 0;
-  localparam int LOAD_TARGET = 1;
-  localparam int READ_TARGET = 2;
+  localparam int LOAD_TARGET = 0;
+  localparam int READ_TARGET = 1;
 
   // Clock phases, measured by the first ordering test of a run
   real core_edge_zero = 0.0;
@@ -61,9 +55,12 @@
     model_result = 0;
     case (model_kind)
       MODEL_WRITE: begin
+        brc_model::access_edge = act_cycle;
         model_result = brc_model::write_register(model_addr, model_wdata);
         if (model_result)
           start_candidate(0, model_origin);
+        if (candidate_valid && !brc_model::busy)
+          candidate_valid = 0;
       end
       MODEL_EARLY_WRITE: take_early_write();
       MODEL_REPLAY: replay_update();
@@ -303,7 +300,7 @@
     brc_model::weights_valid = brc_model::weights_valid_before;
     brc_model::restart_req = brc_model::work_restart;
     brc_model::shadow = brc_model::shadow_alt;
-    brc_model::snapshot_end();
+    brc_model::snapshot_end(snapshot_cycle);
     start_candidate(1, snapshot_cycle);
   endfunction
 
@@ -407,90 +404,222 @@
 
   // Cases
 
-  // Clearing the update enable one edge before, at and one after the swap edge of an update
+  // Edges from the start of a load or from a snapshot end to the edge that sets the swap pending, from the
+  // specification
+  function automatic int load_pending_offset();
+    return brc_model::SYNTH_FIXED + brc_model::SYNTH_PER_COEF * brc_model::unique_coefs();
+  endfunction
+
+  function automatic int update_pending_offset();
+    return brc_model::WEIGHTS_VALID_SET + load_pending_offset();
+  endfunction
+
+  // STATUS and UPDATE_CYCLES after a clear against the model. Every field that differs is reported before the run
+  // stops.
+  task automatic check_clear_flags(string clear);
+    logic [31:0] status, wanted, cycles;
+    bit known;
+    int failures_before;
+    failures_before = failures;
+    host_read(A_STATUS, status);
+    wanted = brc_model::status_at(act_cycle + READ_DELAY, known);
+    if (!known)
+      fail("bench: the model cannot tell STATUS after the clear");
+    if (status !== wanted)
+      record_failure($sformatf("STATUS reads %08h after UPDATE_EN cleared %s, expected %08h:%s", status, clear, wanted,
+                               status_difference(status, wanted)));
+    host_read(A_UPDATE_CYCLES, cycles);
+    if (!brc_model::update_cycles_known)
+      fail("bench: the model cannot tell UPDATE_CYCLES after the clear");
+    if (cycles !== 32'(brc_model::update_cycles))
+      record_failure($sformatf("UPDATE_CYCLES is %0d after UPDATE_EN cleared %s, expected %0d", cycles, clear,
+                               brc_model::update_cycles));
+    if (failures != failures_before)
+      fail($sformatf("UPDATE_EN cleared %s gives another outcome than the specification", clear));
+    $display("  WEIGHTS_VALID %0d, RESTART_REQ %0d, SEQ %0d, UPDATE_CYCLES %0d", status[2], status[3], status[15:8],
+             cycles);
+    for (int band = 0; band < 3; band++) begin
+      check_read(A_ACTIVE + 4 * band);
+      check_read(A_SHADOW + 4 * band);
+    end
+  endtask
+
+  // Outcome of a clear that acted at the given offset from the swap edge
+  task automatic check_clear_outcome(longint swap, int offset, int seen_before);
+    wait_core(swap + 16 - cycle);
+    if (offset < 0 && transitions != seen_before)
+      fail($sformatf("the swap took place with UPDATE_EN cleared %s", offset_name(offset)));
+    if (offset >= 0 && transitions != seen_before + 1)
+      fail($sformatf("no swap at edge %0d, where the engine's length puts it, with UPDATE_EN cleared %s", swap,
+                     offset_name(offset)));
+    if (offset >= 0 && (!transition_exact || last_swap_edge() != swap))
+      fail($sformatf("the swap is not at edge %0d with UPDATE_EN cleared %s", swap, offset_name(offset)));
+    check_clear_flags(offset_name(offset));
+  endtask
+
+  // Clearing the update enable at each edge from S - 3 to S + 3 of an update. The snapshot end is placed from the
+  // engine's length in the specification, so the swap edge is known before the update starts. The update cleared at
+  // S sets its swap pending one edge before a frame boundary, and the one cleared at S + 1 sets it pending at a
+  // boundary, so an engine one edge longer or shorter moves one of these swaps by a frame. These two come first.
+  // The other updates read STATUS at the edge that sets the swap pending or at the edge after it.
   task automatic test_clear_at_swap();
-    longint low, high, swap, first, snapshot;
-    int index, taken_before, seen_before;
-    real request;
-    logic [31:0] cycles_before, cycles_after, unused;
+    int offsets [7] = '{0, 1, -3, -2, -1, 2, 3};
+    longint snapshot, swap, first, read_edge;
+    int offset, lead, seen_before, taken_before, engine;
+    real clear_request, read_request;
+    logic [31:0] unused;
+    invalid_rate = 300;
+    set_traffic(80, 50, 70, 110);
+    bring_up(0, 4);
     measure_clocks();
-    if (!frame_known || !candidate_update || !transition_exact)
-      fail("bench: no resolved update to plan from");
-    high = last_swap_edge() - snapshot_cycle;
-    low = high - 256;
-    target_count = 0;
-    add_target(CLEAR_TARGET, -1);
-    add_target(CLEAR_TARGET, 0);
-    add_target(CLEAR_TARGET, 1);
-    for (int attempt = 0; attempt < 5 && targets_left(); attempt++) begin
+    if (brc_model::frame_edge < 0)
+      fail("bench: no frame phase to plan from");
+    engine = update_pending_offset();
+    foreach (offsets[index]) begin
+      offset = offsets[index];
       // a bin change gives the update a restart to take over
       host_write(A_REGION0, {16'd0, 8'(test_range(1, 15)), 8'(test_range(0, 255))});
-      host_read(A_UPDATE_CYCLES, cycles_before);
+      if (!brc_model::update_en)
+        host_write(A_CONTROL, 1);
       change_noise();
 
-      // once the engine time is known, place the snapshot so that the pending flag rises 110 to 250 cycles
-      // before a swap edge that a target can meet
-      first = cycle + 20;
-      if (high - low <= 140) begin
-        swap = plan_swap(first + 63 + high + 110, $realtime);
-        first = swap - 110 - high - 63;
+      // first frame from which the clear and the STATUS read can be met
+      read_edge = -1;
+      read_request = -1.0;
+      swap = brc_model::boundary_after(cycle + 80 + engine);
+      forever begin
+        clear_request = request_edge(swap + offset, $realtime + 2.5);
+        lead = -1;
+        if (clear_request >= 0.0) begin
+          if (offset == 0)
+            lead = 1;
+          else if (offset == 1)
+            lead = 256;
+          else
+            for (int trial = 130; trial <= 250 && lead < 0; trial++) begin
+              read_edge = swap - trial + (offset % 2 == 0 ? 0 : 1);
+              read_request = request_edge(read_edge - READ_DELAY, $realtime + 2.5);
+              if (read_request >= 0.0)
+                lead = trial;
+            end
+        end
+        if (lead > 0 && swap - lead - engine - 63 >= cycle + 10)
+          break;
+        swap += 256;
       end
-      taken_before = snapshots;
-      quiet_window(first, 64);
-      wait_core(first + 68 - cycle);
-      if (snapshots != taken_before + 1)
-        fail("bench: the dead time gave no snapshot in the model");
-      snapshot = snapshot_cycle;
-      wait_core(snapshot + low - 40 - cycle);
-      wait_pending(snapshot, low, high, swap);
-      if (swap < 0) begin
-        $display("  swap done before the pending flag was seen");
-        wait_idle();
-        continue;
-      end
-      index = pick_target(swap, $realtime + 2.5, request);
-      if (index < 0) begin
-        $display("  no target edge in reach of swap edge %0d", swap);
-        wait_idle();
-        continue;
-      end
+      snapshot = swap - lead - engine;
+      first = snapshot - 63;
 
-      $display("  UPDATE_EN cleared %s (%0d)", offset_name(target_offset[index]), swap);
+      $display("  UPDATE_EN cleared %s (%0d), swap pending %0d edges before it", offset_name(offset), swap, lead);
+      taken_before = snapshots;
       seen_before = transitions;
-      access_at(RAW_WRITE, A_CONTROL, 0, request, unused);
-      if (last_act_edge() != swap + target_offset[index])
+      quiet_window(first, 64);
+      if (read_edge >= 0) begin
+        access_at(CHECK, A_STATUS, 0, read_request, unused);
+        if (act_cycle + READ_DELAY != read_edge)
+          fail("bench: the STATUS read did not take its value at its target edge");
+        $display("  STATUS read at edge %0d, %0d edges after the snapshot end: SWAP_PENDING %0d", read_edge,
+                 read_edge - snapshot, unused[1]);
+      end
+      access_at(RAW_WRITE, A_CONTROL, 0, clear_request, unused);
+      if (snapshots != taken_before + 1 || snapshot_cycle != snapshot)
+        fail("bench: the dead time gave no snapshot at the planned edge");
+      if (act_cycle != swap + offset)
         fail("bench: the clear did not act at its target edge");
       model_step(MODEL_WRITE, A_CONTROL, 0);
-      if (target_offset[index] < 0) begin
-        if (transitions != seen_before)
-          fail("a clear before the swap edge did not cancel the swap");
-        // every weight is written, only the swap is withdrawn
-        brc_model::weights_valid = 1;
-        brc_model::shadow_alt = brc_model::shadow;
-        brc_model::noise_alt = brc_model::noise;
-        brc_model::weight_alt = brc_model::weight_mem;
-        candidate_valid = 0;
-      end else begin
-        if (transitions != seen_before + 1 || !transition_exact || last_swap_edge() != swap)
-          fail("a clear at or after the swap edge changed the swap");
-        // the update still ends as cancelled and gives back the restart it took over
-        if (!brc_model::work_restart)
-          fail("bench: the update took over no restart");
-        brc_model::restart_req = 1;
-      end
-      check_status_idle();
-      host_read(A_UPDATE_CYCLES, cycles_after);
-      if (cycles_after != cycles_before)
-        fail($sformatf("UPDATE_CYCLES is %0d after the clear, %0d before", cycles_after, cycles_before));
-      for (int band = 0; band < 3; band++) begin
-        check_read(A_ACTIVE + 4 * band);
-        check_read(A_SHADOW + 4 * band);
-      end
-      target_done[index] = 1;
-      host_write(A_CONTROL, 1);
+      check_clear_outcome(swap, offset, seen_before);
     end
-    if (targets_left())
-      fail("bench: not every clear met its target edge");
+  endtask
+
+  // Update cleared at the given offset from its snapshot end, where the snapshot end is placed so that the clear can
+  // act there. The memories, the flags and the coefficient sets are then checked against the model.
+  task automatic clear_in_update(int offset, string phase, int first_bin, int last_bin);
+    longint first;
+    int taken_before, seen_before;
+    real request;
+    logic [31:0] unused;
+    host_write(A_REGION0, {16'd0, 8'(test_range(1, 15)), 8'(test_range(0, 255))});
+    if (!brc_model::update_en)
+      host_write(A_CONTROL, 1);
+    change_noise();
+    first = cycle + 20;
+    do begin
+      first++;
+      request = request_edge(first + 63 + offset, $realtime + 2.5);
+    end while (request < 0.0);
+
+    $display("  UPDATE_EN cleared %0d edges after the snapshot end, %s", offset, phase);
+    taken_before = snapshots;
+    seen_before = transitions;
+    quiet_window(first, 64);
+    access_at(RAW_WRITE, A_CONTROL, 0, request, unused);
+    if (snapshots != taken_before + 1 || snapshot_cycle != first + 63)
+      fail("bench: the dead time gave no snapshot at the planned edge");
+    if (act_cycle != snapshot_cycle + offset)
+      fail("bench: the clear did not act at its target edge");
+    model_step(MODEL_WRITE, A_CONTROL, 0);
+    if (brc_model::busy)
+      fail("bench: the model did not take the cancel");
+    wait_core(16);
+    if (transitions != seen_before)
+      fail("a swap took place after the update was cancelled");
+    check_clear_flags($sformatf("%0d edges after the snapshot end", offset));
+    for (int bin = first_bin; bin <= last_bin; bin++)
+      check_read(A_WEIGHT + bin);
+    for (int k = offset % 9; k < 64; k += 9)
+      check_read(A_NOISE + k);
+  endtask
+
+  // Clearing the update enable during a load: while the synthesizer writes the shadow set, one edge before the
+  // swap edge and at it. Setting the enable during the load comes first, since a load is taken only while it is
+  // clear.
+  task automatic test_clear_in_load();
+    int targets [3] = '{-1000, -1, 0};
+    longint load_edge, swap, clear_edge;
+    int seen_before;
+    real load_request, clear_request;
+    logic [31:0] unused;
+    measure_clocks();
+    if (brc_model::frame_edge < 0)
+      fail("bench: no frame phase to plan from");
+    foreach (targets[index]) begin
+      if (brc_model::update_en)
+        host_write(A_CONTROL, 0);
+      host_write(A_BASE, 32'(brc_model::base[0][0] >= 0 ? brc_model::base[0][0] - 500 : brc_model::base[0][0] + 500));
+
+      // load whose swap edge the clear can meet, after the write that sets the enable
+      load_request = next_request($realtime + 2.5);
+      forever begin
+        load_edge = act_edge(load_request);
+        swap = brc_model::boundary_after(load_edge + load_pending_offset());
+        if (targets[index] < -256)
+          clear_request = next_request(load_request + 190.0);
+        else
+          clear_request = request_edge(swap + targets[index], load_request + 190.0);
+        if (load_edge > 0 && clear_request >= 0.0)
+          break;
+        load_request = next_request(load_request + reg_step);
+      end
+      clear_edge = act_edge(clear_request);
+      if (targets[index] < -256 && clear_edge >= swap - 40)
+        fail("bench: the clear planned during the shadow writes comes after them");
+      if (targets[index] < -256)
+        $display("  UPDATE_EN cleared %0d edges after the load, which sets its swap pending %0d edges after it",
+                 clear_edge - load_edge, load_pending_offset());
+      else
+        $display("  UPDATE_EN cleared %s of a load (%0d)", offset_name(targets[index]), swap);
+
+      seen_before = transitions;
+      access_at(WRITE, A_CONTROL, 2, load_request, unused);
+      if (!brc_model::busy || brc_model::start_edge != load_edge)
+        fail("bench: the load did not start at its planned edge");
+      host_write(A_CONTROL, 1);
+      access_at(RAW_WRITE, A_CONTROL, 0, clear_request, unused);
+      if (act_cycle != clear_edge)
+        fail("bench: the clear did not act at its target edge");
+      model_step(MODEL_WRITE, A_CONTROL, 0);
+      check_clear_outcome(swap, int'(clear_edge - swap), seen_before);
+    end
   endtask
 
   // LOAD written around the swap of a load, and ACTIVE read around it

@@ -203,6 +203,7 @@ module coosa_brc_tb;
   longint snapshot_cycle;
   int snapshots;
   int transitions;
+  int swaps_timed;
   longint last_update_measure;
   longint max_update_measure;
   bit workload_figures;
@@ -225,14 +226,25 @@ module coosa_brc_tb;
 
   // Swap seen on out_data
   function automatic void take_transition(longint c);
+    longint expected;
     transitions++;
     transition_exact = last_old_only == c - 1;
     if (transition_exact) begin
       if (frame_known && ((c - last_exact_transition) % 256) != 0)
         fail($sformatf("swaps at output cycles %0d and %0d are not a multiple of 256 apart", last_exact_transition, c));
+
+      // with no host access to a macro, the engine's length in the specification gives the swap edge
+      if (brc_model::busy && brc_model::timing_known()) begin
+        expected = brc_model::swap_edge();
+        if (c - 6 != expected)
+          fail($sformatf("swap at edge %0d, where the engine's length puts it at edge %0d (%s at edge %0d)", c - 6,
+                         expected, candidate_update ? "snapshot end" : "load", brc_model::start_edge));
+        swaps_timed++;
+      end
       last_exact_transition = c;
       frame_reference = c - 5;
       frame_known = 1;
+      brc_model::frame_edge = c - 6;
       if (candidate_update) begin
         last_update_measure = c - 5 - snapshot_cycle;
         if (last_update_measure > UPDATE_LIMIT)
@@ -246,7 +258,7 @@ module coosa_brc_tb;
     else
       $display("  swap seen on out_data in cycle %0d, boundary not resolved", c);
     candidate_valid = 0;
-    brc_model::complete();
+    brc_model::complete(c);
   endfunction
 
   function automatic void check_output(longint c, logic [55:0] seen);
@@ -296,7 +308,7 @@ module coosa_brc_tb;
   endfunction
 
   function automatic void snapshot_taken(longint c);
-    brc_model::snapshot_end();
+    brc_model::snapshot_end(c);
     snapshot_cycle = c;
     snapshots++;
     start_candidate(1, c);
@@ -437,6 +449,24 @@ module coosa_brc_tb;
   longint ack_cycle;
   int accesses;
 
+  // Access timing of the interface guide, in core edges from the register clock edge at which the bridge
+  // takes a request. The crossing has no delay in simulation, so the first core edge after that edge always
+  // catches the request and an access acts at the window's first edge, never at its second. At the 0.889 ns
+  // core period every core edge lies an odd multiple of 0.5 ps from every register clock edge, so the two
+  // never meet and the count below is exact.
+  localparam int ACT_EDGE = 5;
+  localparam int READ_DELAY = 4;
+
+  // Core edge at which the current access acts
+  longint act_cycle;
+  int request_edges;
+
+  always @(posedge reg_clk) begin
+    request_edges = host_req ? request_edges + 1 : 0;
+    if (request_edges == 2)
+      act_cycle = cycle + ACT_EDGE - 1;
+  end
+
   // One process runs every access and its model step, because the simulator copies a task's body
   // into every place that calls it.
   localparam int READ = 0;
@@ -505,10 +535,13 @@ module coosa_brc_tb;
       accesses++;
 
       // model step
+      if (command_addr >= A_BASIS)
+        brc_model::macro_access(act_cycle);
       if (command_kind == WRITE) begin
+        brc_model::access_edge = act_cycle;
         if (brc_model::write_register(command_addr, command_wdata))
           start_candidate(0, request_cycle);
-        if (candidate_valid && candidate_update && !brc_model::busy)
+        if (candidate_valid && !brc_model::busy)
           candidate_valid = 0;
         if (command_addr == A_DESKEW) begin
           skip_until = cycle + 24;
@@ -516,7 +549,11 @@ module coosa_brc_tb;
         end
       end
       if (command_kind == CHECK) begin
+        brc_model::access_edge = act_cycle + READ_DELAY;
         brc_model::read_register(command_addr, value, alt, known);
+        if (known && command_addr == A_STATUS && command_rdata !== value)
+          fail($sformatf("STATUS read at edge %0d gives %08h, expected %08h:%s", act_cycle + READ_DELAY, command_rdata,
+                         value, status_difference(command_rdata, value)));
         if (known && command_rdata !== value && command_rdata !== alt)
           fail($sformatf("read of 0x%03h gives %08h, expected %08h%s", command_addr, command_rdata, value,
                          alt !== value ? $sformatf(" or %08h", alt) : ""));
@@ -524,6 +561,18 @@ module coosa_brc_tb;
       command_go = 0;
     end
   end
+
+  function automatic string status_difference(logic [31:0] seen, logic [31:0] wanted);
+    string names [4] = '{"BUSY", "SWAP_PENDING", "WEIGHTS_VALID", "RESTART_REQ"};
+    string text;
+    text = "";
+    for (int bit_index = 0; bit_index < 4; bit_index++)
+      if (seen[bit_index] !== wanted[bit_index])
+        text = {text, $sformatf(" %s %0d, expected %0d", names[bit_index], seen[bit_index], wanted[bit_index])};
+    if (seen[15:8] !== wanted[15:8])
+      text = {text, $sformatf(" SEQ %0d, expected %0d", seen[15:8], wanted[15:8])};
+    return text;
+  endfunction
 
   task automatic host_command(int kind, int addr, logic [31:0] wdata, output logic [31:0] rdata);
     command_kind = kind;
@@ -599,11 +648,11 @@ module coosa_brc_tb;
         fail("BUSY fell but out_data never took the new coefficient set");
       $display("  swap not visible on out_data");
       candidate_valid = 0;
-      brc_model::complete();
+      brc_model::complete(cycle);
     end
     check_status_idle();
     if (check_cycles && candidate_update && transition_exact) begin
-      host_read(A_UPDATE_CYCLES, cycles_read);
+      host_command(CHECK, A_UPDATE_CYCLES, 0, cycles_read);
       if (cycles_read > UPDATE_LIMIT)
         fail($sformatf("UPDATE_CYCLES is %0d", cycles_read));
       if (longint'(cycles_read) - last_update_measure > 4 || last_update_measure - longint'(cycles_read) > 4)
@@ -771,11 +820,14 @@ module coosa_brc_tb;
     frame_known = 0;
     snapshots = 0;
     transitions = 0;
+    swaps_timed = 0;
     last_update_measure = -1;
     max_update_measure = -1;
     workload_figures = 0;
     ack_before = 0;
     transfer_acks = 0;
+    request_edges = 0;
+    act_cycle = -1;
     accesses = 0;
     core_fall_time = 0.0;
     reg_fall_time = 0.0;
@@ -806,7 +858,8 @@ module coosa_brc_tb;
       "alignment": test_alignment();
       "weights": test_weights();
       "restart": test_restart();
-      "cancel": begin test_cancel(); test_clear_at_swap(); end
+      "cancel": test_cancel();
+      "clear_at_swap": test_clear_at_swap();
       "load": begin test_load(); test_load_at_swap(); end
       "macros": test_macros();
       "reset_traffic": test_reset_traffic();
@@ -817,6 +870,7 @@ module coosa_brc_tb;
     wait_core(16);
     $display("  %0d output words compared (%0d not zero), %0d skipped, %0d register accesses, %0d snapshots, %0d swaps seen",
              checked_words, nonzero_words, skipped_words, accesses, snapshots, transitions);
+    $display("  %0d swaps checked against the engine's length", swaps_timed);
     if (checked_words == 0)
       record_failure("no output word was compared");
 

@@ -320,89 +320,39 @@
     check_read(A_REGION1);
   endtask
 
-  // Clearing the update enable cancels an update and a pending swap
+  // Clearing the update enable in every step of an update and of a load. The flag and the weight memory start
+  // unwritten after reset, so the first cancels show the flag kept clear and the weight words that a cancel
+  // leaves.
   task automatic test_cancel();
-    logic [31:0] status, value, alt;
-    bit known, caught;
-    longint boundary, engine_estimate, target;
-    int taken_before;
+    int bin_13, bin_20;
     invalid_rate = 300;
     set_traffic(60, 90, 40, 100);
     bring_up(0, 4);
-
-    $display("  cancel early in an update that took over the restart");
-    dead_time(64);
-    wait_core(1500);
-    if (!brc_model::busy)
-      fail("bench: no update running");
     host_write(A_CONTROL, 0);
-    host_read(A_STATUS, status);
-    brc_model::read_register(A_STATUS, value, alt, known);
-    if ((status & ~32'h4) !== (value & ~32'h4))
-      fail($sformatf("STATUS after the cancel is %08h, expected %08h", status, value));
-    brc_model::weights_valid = status[2];
+    measure_clocks();
+    bin_13 = brc_model::WEIGHT_FIRST_WRITE + 13 * brc_model::WEIGHT_WRITE_STEP - brc_model::CANCEL_REACH;
+    bin_20 = brc_model::WEIGHT_FIRST_WRITE + 20 * brc_model::WEIGHT_WRITE_STEP - brc_model::CANCEL_REACH;
+
+    clear_in_update(1500, "in the correlator, before the first weight write", 0, -1);
+    clear_in_update(brc_model::WEIGHTS_VALID_SET - 1, "after the last weight write, one edge before the flag", 0, 31);
+
+    $display("  load with the flag clear");
+    program_base(-600, 900);
+    load_filter();
     check_coefficients();
-    for (int k = 0; k < 64; k += 5)
-      check_read(A_NOISE + k);
-    wait_core(6000);
-    check_status_idle();
+
+    clear_in_update(bin_13, "in the weight writes, with bin 13 the last written", 11, 16);
+    clear_in_update(brc_model::WEIGHTS_VALID_SET, "at the edge that sets the flag", 29, 31);
+    clear_in_update(bin_20 - 1, "in the weight writes, with bin 19 the last written", 17, 22);
+
+    $display("  load with the weights that the cancels left");
+    program_base(-600, 900);
+    load_filter();
     check_coefficients();
 
-    $display("  update after the cancel restarts every bin");
-    host_write(A_CONTROL, 1);
-    change_noise();
-    full_update(64, 3);
-    if (!frame_known)
-      fail("bench: frame phase not resolved");
+    test_clear_in_load();
 
-    $display("  cancel a pending swap");
-    engine_estimate = last_update_measure - 128;
-    caught = 0;
-    for (int attempt = 0; attempt < 4 && !caught; attempt++) begin
-      change_noise();
-      // start the dead time so that the engine ends about 40 cycles after a boundary
-      target = cycle + 300;
-      target += ((frame_reference + 40 - (target + 2 + 63 + engine_estimate)) % 256 + 256) % 256;
-      wait_core(target - cycle);
-      taken_before = snapshots;
-      dead_time(64);
-      if (snapshots != taken_before + 1)
-        fail("bench: no snapshot");
-      do
-        host_read(A_STATUS, status);
-      while (status[0] && !status[1]);
-      if (!status[0]) begin
-        $display("  swap done before the pending flag was seen");
-        wait_idle();
-        continue;
-      end
-      engine_estimate = ack_cycle - snapshot_cycle - 40;
-      boundary = frame_reference + ((cycle - frame_reference) / 256 + 1) * 256;
-      if (boundary - cycle < 90 || !candidate_valid) begin
-        $display("  pending flag seen %0d cycles before the boundary, too late", boundary - cycle);
-        wait_idle();
-        continue;
-      end
-      $display("  pending flag seen %0d cycles before the boundary", boundary - cycle);
-      host_write(A_CONTROL, 0);
-      if (candidate_valid || brc_model::busy)
-        fail("bench: cancel not taken by the model");
-      caught = 1;
-    end
-    if (!caught)
-      fail("no attempt met a pending swap");
-
-    // the whole update was done, only the swap is withdrawn
-    brc_model::shadow_alt = brc_model::shadow;
-    brc_model::noise_alt = brc_model::noise;
-    brc_model::weight_alt = brc_model::weight_mem;
-    brc_model::weights_valid = 1;
-    wait_core(600);
-    check_status_idle();
-    check_coefficients();
-    check_range(A_WEIGHT, 32);
-
-    $display("  update after the cancelled swap");
+    $display("  update after the cancels restarts every bin");
     host_write(A_CONTROL, 1);
     change_noise();
     full_update(64, 3);

@@ -119,6 +119,7 @@ module brc_engine_tb;
   logic        syn_weight_en;
   logic [5:0]  syn_weight_addr;
   logic        swap_pending;
+  logic        swap_due;
   logic        swap_done;
 
   // clock gates, enables as the top forms them
@@ -260,6 +261,7 @@ module brc_engine_tb;
     .corr_busy       (corr_busy),
     .wgt_busy        (wgt_busy),
     .syn_busy        (syn_busy),
+    .swap_due        (swap_due),
     .swap_done       (swap_done),
     .armed           (armed),
     .work_start0     (work_start0),
@@ -325,8 +327,10 @@ module brc_engine_tb;
     end
   end
 
-  // stub coefficient bank: frame counter, pending swap, swap_done
+  // stub coefficient bank: frame counter, pending swap, swap_due, swap_done
   logic [7:0] frame_count = 8'd0;
+
+  assign swap_due = swap_pending & (frame_count == 8'd255);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -538,7 +542,7 @@ module brc_engine_tb;
         snap_end_cycle = longint'(cycle);
       end else if (bins_written) begin
         model_restart <= 1'b1;
-      end else if (update_en_clear && busy && u_update_seq.is_update && update_taken) begin
+      end else if (update_en_clear && busy && u_update_seq.is_update && update_taken && !swap_due && !swap_done) begin
         model_restart <= 1'b1;
       end
 
@@ -893,6 +897,55 @@ module brc_engine_tb;
     check_weights_valid();
   endtask
 
+  // Clear the enable so that the sequencer sees it in the cycle at the given offset from the swap_due cycle. At
+  // offset 0 or later the swap has taken place and the update completes.
+  task automatic run_update_clear_at_swap(int offset);
+    int waited = 0;
+    int cycles_before;
+    logic [15:0] update_cycles_before;
+    while (!busy) begin
+      idle_cycles(1, 0);
+      waited++;
+      if (waited > 100) begin
+        fail("update did not start");
+        return;
+      end
+    end
+    cycles_before = cycles_seen.size();
+    update_cycles_before = update_cycles;
+    while (!(swap_pending && frame_count == 8'(254 + offset))) begin
+      idle_cycles(1, 0);
+      if (!busy) begin
+        fail("update ended before the swap was due");
+        return;
+      end
+    end
+    cancels++;
+    set_update_en(1'b0);
+    idle_cycles(8, 0);
+    checks++;
+    if (busy || corr_busy || wgt_busy || syn_busy || swap_pending) begin
+      fail($sformatf("engine still busy after the clear at swap offset %0d", offset));
+    end
+    if (offset >= 0) begin
+      if (cycles_seen.size() != cycles_before + 1) begin
+        fail($sformatf("no swap with the clear at swap offset %0d", offset));
+      end else if (update_cycles != 16'(cycles_seen[$])) begin
+        fail($sformatf("UPDATE_CYCLES %0d after the clear at swap offset %0d, expected %0d", update_cycles, offset,
+                       cycles_seen[$]));
+      end
+    end else begin
+      if (cycles_seen.size() != cycles_before) begin
+        fail($sformatf("swap with the clear at swap offset %0d", offset));
+      end
+      if (update_cycles != update_cycles_before) begin
+        fail($sformatf("UPDATE_CYCLES changed by the clear at swap offset %0d", offset));
+      end
+    end
+    check_weights_valid();
+    set_update_en(1'b1);
+  endtask
+
   initial begin
     int scenario;
     logic [2:0] no_valid;
@@ -995,6 +1048,16 @@ module brc_engine_tb;
       end else begin
         compare_memories(1'b0);
       end
+    end
+
+    // clears one cycle before the swap is due, with it due and with it done
+    for (int offset = -1; offset <= 1; offset++) begin
+      $display("update with the enable cleared at swap offset %0d", offset);
+      choose_signals(offset + 2);
+      write_bins();
+      quiet_window(64, -1, 3'b111);
+      run_update_clear_at_swap(offset);
+      compare_memories(1'b1);
     end
 
     // load: ignored while enabled, runs the synthesizer and swap when clear

@@ -16,7 +16,7 @@ MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 define run_equivalence
 	mkdir -p $(EQ_DIR)/in
 	$(REFERENCE) --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS) $(MACRO_LIBS)) -G TAPS=$(TAPS) --remove-port scan_out \
-	  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1
+	  --findings $(EQ_DIR)/in/ref.found -o $(EQ_DIR)/in/ref.v $(1) > $(EQ_DIR)/reference.log 2>&1
 	python3 tools/eqcheck_netlist.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v scan_out --drop TAPCELL_ASAP7_75t_R
 	cp -r $(B)/synth/stages $(EQ_DIR)/in/stages
 	{ echo "input_paths:"; \

@@ -18,6 +18,7 @@ RELEASE_1_0_SOURCE = $(B)/release_1_0
 RELEASE_1_0_RTL_FILES = $(patsubst rtl/%,$(RELEASE_1_0_SOURCE)/rtl/%,$(RTL_FILES))
 LAYOUT_RTL_FILES ?= $(RELEASE_1_0_RTL_FILES)
 include flow/checks.mk
+include flow/spares.mk
 STAGES = floorplan pdn taps scan_swap global_place scan_stitch detail_place
 LAYOUT_INPUTS = flow/common.tcl $(FUNC_SDC) constraints/shared.sdc
 
@@ -132,8 +133,8 @@ $(B)/finish/$(DESIGN).gds: $(output_finish) flow/gds.py
 	@tail -1 $(@D)/gds.log
 
 # Timing views, each corner in a session of its own, and the abstract, from
-# the final stage: release 1.1's ECO database
-FINAL_STAGE ?= eco_finish
+# the final stage: release 1.2's database with spare cells
+FINAL_STAGE ?= spares
 FINAL = $(B)/$(FINAL_STAGE)
 HANDOFF = $(B)/handoff
 $(HANDOFF)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl
@@ -147,14 +148,14 @@ $(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/$(DESIGN)_SS.lib
 # Hand-off views for chip integration, checked as the last step
 VIEW_CORNERS = SS FF TT
 HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN).v \
-  $(DESIGN).spef $(DESIGN).func.sdc $(DESIGN).shift.sdc leakage.txt
+  $(DESIGN).spef $(DESIGN).func.sdc $(DESIGN).shift.sdc leakage.txt $(DESIGN).spares.csv
 handoff: check-views
 
 $(HANDOFF)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
 	@mkdir -p $(@D) && cp $< $@
 $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef: $(HANDOFF)/%: $(FINAL)/$(DESIGN).odb
 	@mkdir -p $(@D) && cp $(FINAL)/$* $@
-$(HANDOFF)/leakage.txt: $(B)/eco_leakage/leakage.txt
+$(HANDOFF)/leakage.txt: $(B)/spares_leakage/leakage.txt
 	@mkdir -p $(@D) && cp $< $@
 
 # Drop the library from each driving cell: write_sdc names the slow
@@ -183,8 +184,10 @@ signoff: handoff
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory project-checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
+	$(MAKE) --no-print-directory check-spares || status=1; \
 	$(MAKE) --no-print-directory eco-drc || status=1; \
 	$(MAKE) --no-print-directory eco-fails || status=1; \
+	$(MAKE) --no-print-directory check-spares-fails || status=1; \
 	exit $$status
 
 check-floorplan-final: $(FINAL)/$(DESIGN).odb
@@ -273,6 +276,8 @@ pictures: $(output_detail_place) $(FINAL)/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(FINAL_STAGE) PICTURE=doc/images/routed.png PICTURE_RESOLUTION=0.4 openroad -no_splash -exit flow/picture.tcl > $(B)/picture_routed.log 2>&1
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(FINAL_STAGE) PICTURE=doc/images/eco.png PICTURE_RESOLUTION=0.08 PICTURE_AREA="50 55 100 95" \
 	  PICTURE_SELECT="eco_*" PICTURE_CELLS_ONLY=1 openroad -gui -no_splash -exit flow/picture.tcl > $(B)/picture_eco.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(FINAL_STAGE) PICTURE=doc/images/spares.png PICTURE_RESOLUTION=0.2 PICTURE_AREA="0 0 $(DIE_SIZE)" \
+	  PICTURE_SELECT="$(SPARE_PREFIX)*" PICTURE_CELLS_ONLY=1 openroad -gui -no_splash -exit flow/picture.tcl > $(B)/picture_spares.log 2>&1
 
 # Release 1.0's RTL, for the layout flow: a copy of the RTL of record with
 # the reverse patch applied
@@ -378,11 +383,60 @@ $(B)/eco_finish/$(DESIGN).gds: $(B)/eco_finish/$(DESIGN).odb flow/gds.py
 	@mv $(@D)/partial.gds $@
 	@tail -1 $(@D)/gds.log
 
-# Leakage of the ECO's final database at the typical corner, beside the release's
-$(B)/eco_leakage/leakage.txt: $(B)/eco_finish/$(DESIGN).odb flow/eco_leakage.tcl
+# Release 1.2: spare cell clusters on release 1.1's final database, their
+# tie nets routed, every release cell and wire kept
+.PHONY: spares spares-gds spare-windows spare-trial
+spares: $(B)/spares/$(DESIGN).odb
+
+$(B)/spares/inputs.sha: $(B)/eco_finish/inputs.sha FORCE
+	$(call record_inputs,flow/spares.tcl $(ECO_STAGE_INPUTS) $<,$(FLOW_SETTINGS) $(BACKEND_SETTINGS) $(SPARE_SETTINGS))
+
+$(B)/spares/$(DESIGN).odb: $(B)/spares/inputs.sha | $(B)/eco_finish/$(DESIGN).odb
+	@echo "layout: spares"
+	@start=$$(date +%s); \
+	$(LAYOUT_ROUTE) -log $(@D)/spares.log flow/spares.tcl > /dev/null 2>&1 || { tail -30 $(@D)/spares.log; exit 1; }; \
+	echo "layout: spares took $$(( $$(date +%s) - start )) s"
+	@cat $(@D)/figures.txt
+
+spares-gds: $(B)/spares/$(DESIGN).gds
+
+$(B)/spares/$(DESIGN).gds: $(B)/spares/$(DESIGN).odb flow/gds.py
+	@echo "layout: spares gds"
+	@$(PYTHON_EXE) flow/gds.py --def $(B)/spares/$(DESIGN).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(CELL_LEFS) --gds $(CELL_GDS) --allow-empty 'fake.*' --top $(DESIGN) --out $(@D)/partial.gds > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; exit 1; }
+	@mv $(@D)/partial.gds $@
+	@tail -1 $(@D)/gds.log
+
+# DRC windows that the spares touched: cells placed anew and new wires
+spare-windows: $(B)/spares/windows.txt
+
+$(B)/spares/windows.txt: $(B)/spares/$(DESIGN).odb scripts/eco_windows.py
+	python3 scripts/eco_windows.py --start $(B)/eco_finish/$(DESIGN).def --final $(B)/spares/$(DESIGN).def \
+	  --die $(DIE_SIZE) --out $@
+
+# A trial metal-only change on a scratch copy of release 1.2's database: one
+# spare gate and one spare flop wired in, judged by the frozen check with
+# every base layer kept. It is not released.
+spare-trial: $(B)/spare_trial/$(DESIGN).odb
+	signoff run signoff/spare_trial.toml --only frozen --out $(B)/signoff/spare_trial
+
+$(B)/spare_trial/$(DESIGN).odb: $(B)/spares/$(DESIGN).odb flow/spare_trial.tcl
 	@mkdir -p $(@D)
-	@echo "layout: eco_leakage"
-	@$(LAYOUT) -log $(@D)/eco_leakage.log flow/eco_leakage.tcl > /dev/null 2>&1 || { tail -30 $(@D)/eco_leakage.log; exit 1; }
+	@echo "layout: spare_trial"
+	@$(LAYOUT_ROUTE) -log $(@D)/spare_trial.log flow/spare_trial.tcl > /dev/null 2>&1 || { tail -30 $(@D)/spare_trial.log; exit 1; }
+	@cat $(@D)/figures.txt
+
+# Leakage of an ECO's final database at the typical corner, beside release
+# 1.0's before and after its leakage recovery
+$(B)/eco_leakage/leakage.txt: LEAKAGE = LEAKAGE_STAGE=eco_finish LEAKAGE_RELEASE=1.1
+$(B)/eco_leakage/leakage.txt: $(B)/eco_finish/$(DESIGN).odb
+$(B)/spares_leakage/leakage.txt: LEAKAGE = LEAKAGE_STAGE=spares LEAKAGE_RELEASE=1.2
+$(B)/spares_leakage/leakage.txt: $(B)/spares/$(DESIGN).odb
+$(B)/eco_leakage/leakage.txt $(B)/spares_leakage/leakage.txt: flow/eco_leakage.tcl
+	@mkdir -p $(@D)
+	@echo "layout: leakage of $(@D)"
+	@$(LEAKAGE) LEAKAGE_OUT=$(@D) $(LAYOUT) -log $(@D)/leakage.log flow/eco_leakage.tcl > /dev/null 2>&1 || { tail -30 $(@D)/leakage.log; exit 1; }
 	@cat $@
 
 # DRC windows that the ECO touched: cells placed anew and new wires
@@ -392,13 +446,14 @@ $(B)/eco_finish/windows.txt: $(B)/eco_finish/$(DESIGN).odb scripts/eco_windows.p
 	python3 scripts/eco_windows.py --start $(B)/finish/$(DESIGN).def --final $(B)/eco_finish/$(DESIGN).def \
 	  --die $(DIE_SIZE) --out $@
 
-# Draws of the DRC deck that judge every window the ECO touched. The seeds
-# are those whose draws on release 1.0's layout took these windows; the union
-# check fails if the ECO's layout draws them elsewhere.
+# Draws of the DRC deck on the final GDS that judge the windows that release
+# 1.1's ECO and release 1.2's spares touched. The seeds are those whose
+# draws took these windows; the union check fails if a draw of the final
+# layout falls elsewhere.
 ECO_DRC_SEEDS = 37 18 13 42
 DIE_SIZE = 161.84 109.35
 ECO_DRC_RUNS = $(foreach seed,$(ECO_DRC_SEEDS),$(B)/signoff/drc_seed$(seed))
-eco-drc: $(B)/eco_finish/windows.txt $(B)/eco_finish/$(DESIGN).gds
+eco-drc: $(B)/eco_finish/windows.txt $(B)/spares/windows.txt $(FINAL)/$(DESIGN).gds
 	@for seed in $(ECO_DRC_SEEDS); do \
 	  echo "eco: DRC draw with seed $$seed"; \
 	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out $(B)/signoff/drc_seed$$seed -j 3 \
@@ -407,8 +462,10 @@ eco-drc: $(B)/eco_finish/windows.txt $(B)/eco_finish/$(DESIGN).gds
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for seed in $(ECO_DRC_SEEDS); do tail -1 $(B)/signoff/drc_seed$$seed.log; done; \
-	python3 scripts/drc_window_union.py --die $(DIE_SIZE) --goal 0 --need $(B)/eco_finish/windows.txt \
-	  $(B)/signoff/$(DESIGN) $(ECO_DRC_RUNS) || status=1; \
+	for windows in $(B)/eco_finish/windows.txt $(B)/spares/windows.txt; do \
+	  python3 scripts/drc_window_union.py --die $(DIE_SIZE) --goal 0 --need $$windows \
+	    $(B)/signoff/$(DESIGN) $(ECO_DRC_RUNS) || status=1; \
+	done; \
 	exit $$status
 
 # Show that the ECO's own checks fail on bad inputs: the DRC union without the

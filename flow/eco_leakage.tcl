@@ -1,13 +1,15 @@
-# Coosa-BRC functional ECO: leakage at the typical corner
+# Coosa-BRC ECO stages: leakage at the typical corner
 
 source flow/backend.tcl
 
 lappend corners tt
 set corner_name(tt) TT
-read_stage_corners eco_finish
+set stage $::env(LEAKAGE_STAGE)
+set release $::env(LEAKAGE_RELEASE)
+read_stage_corners $stage
 read_modes 1
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-set out $build/eco_leakage
+set out $::env(LEAKAGE_OUT)
 file mkdir $out
 
 # Sum leakage at the typical corner, in uW, for the cells and for the
@@ -39,12 +41,37 @@ if {![info exists cells_before] || ![info exists memories_before]} {
   error "eco: can't read the release's leakage record"
 }
 
+# Sum the spare cells' own share, where the database has spares
+set spare_cells [get_cells -quiet $::env(SPARE_PREFIX)*]
+set spares ""
+if {[llength $spare_cells] > 0} {
+  with_output_to_variable text {report_power -corner tt -instances $spare_cells}
+  set spare_leakage 0.0
+  set counted 0
+  foreach line [split $text \n] {
+    if {[regexp "^\\s*(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)\\s+$::env(SPARE_PREFIX)" $line -> internal switching leakage total]} {
+      set spare_leakage [expr {$spare_leakage + $leakage * 1e6}]
+      incr counted
+    }
+  }
+  if {$counted != [llength $spare_cells]} {
+    error "leakage: read $counted of [llength $spare_cells] spare cells in the power report"
+  }
+  set spares [format "of which %d spare and tie cells, uW: %.3f" $counted $spare_leakage]
+}
+
 set report [open $out/leakage.txt w]
-puts $report [format "%-28s %12s %12s %12s" "" "1.0 before" "1.0 after" "1.1"]
+puts $report [format "%-28s %12s %12s %12s" "" "1.0 before" "1.0 after" $release]
 puts $report [format "%-28s %12.2f %12.2f %12.2f" "cell leakage at TT, uW" $cells_before $cells_recovered $cells]
+if {$spares ne ""} {
+  puts $report "  $spares"
+}
 puts $report [format "%-28s %12.2f %12.2f %12.2f" "memory leakage at TT, uW *" $memories_before $memories_recovered $memories]
-puts $report "before and after: release 1.0's leakage recovery; 1.1: the ECO's final database"
-puts $report "cells in 1.1: [cell_figures]"
+puts $report "before and after: release 1.0's leakage recovery; $release: the final database of stage $stage"
+puts $report "cells in $release: [cell_figures]"
 puts $report "* estimate from the memories' typical-only Liberty"
 close $report
-puts [format "eco: leakage at TT %.2f uW (cells), %.2f uW (memories, estimate)" $cells $memories]
+puts [format "leakage: %s at TT %.2f uW (cells), %.2f uW (memories, estimate)" $release $cells $memories]
+if {$spares ne ""} {
+  puts "leakage: $spares"
+}

@@ -447,13 +447,16 @@ class Checker:
                     self.fail("chain %d has %s flops that are not at its end" % (chain, tail_clock))
                 if first_tail > 0 and latches != 1:
                     self.fail("chain %d changes clock with %d lockup latches, not one" % (chain, latches))
-        missing = [flop for flop in flops if flop not in seen]
+        # Leave out the spare flops, which stand in no chain by design
+        prefix = self.settings.get("SPARE_PREFIX")
+        spares = {flop for flop in flops if prefix and flop.startswith(prefix)}
+        missing = [flop for flop in flops if flop not in seen and flop not in spares]
         if missing:
             self.fail("%d scan flops are in no chain, such as %s" % (len(missing), missing[0]))
         if lengths:
             mean = sum(lengths) / len(lengths)
-            self.note("%d chains of %d to %d flops, mean %.1f; %d synchronizer first stages"
-                      % (len(lengths), min(lengths), max(lengths), mean, len(first_stages)))
+            self.note("%d chains of %d to %d flops, mean %.1f; %d synchronizer first stages; %d spare flops left out"
+                      % (len(lengths), min(lengths), max(lengths), mean, len(first_stages), len(spares)))
             for chain, length in enumerate(lengths):
                 if abs(length - mean) > 0.05 * mean:
                     self.fail("chain %d has %d flops, over 5%% from the mean of %.1f" % (chain, length, mean))

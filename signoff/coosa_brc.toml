@@ -3,39 +3,22 @@
 include = "signoff/coosa_brc.limits.toml"
 design = "design.json"
 
-# Release 1.1: the functional ECO on release 1.0's routed database. The
-# synthesized netlist is that of the changed RTL, so that equiv proves the ECO
-# netlist equal to it.
+# Release 1.2: spare cells on release 1.1's final database. The netlist
+# function is release 1.1's, so that equiv proves the layout against the
+# synthesized netlist of the RTL of record.
 [files]
 synth = "build/eco_synth/coosa_brc.v"
-def = "build/eco_finish/coosa_brc.def"
-gds = "build/eco_finish/coosa_brc.gds"
+def = "build/spares/coosa_brc.def"
+gds = "build/spares/coosa_brc.gds"
 
-# The release's routed database, which make rebuilds from the frozen sources.
-# The change adds no register, so the clock tree is kept as well.
+# Release 1.1's final database, which make rebuilds from release 1.0's
+# sources and the ECO stages. Spares add no clock sink, so the clock tree is
+# kept as well.
 [frozen]
-start = "build/finish/coosa_brc.def"
+start = "build/eco_finish/coosa_brc.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-# The cells that the change leaves without a load are deleted rather than
-# kept as spares: kept, they would load the sequencer's live nets and need
-# tie cells wired to every input. The list is the one that the ECO's netlist
-# difference writes (build/eco_diff/report.json, cells_removed).
-except = [
-  "_053937_", "_053940_", "_053941_", "_053942_", "_053943_", "_053945_",
-  "_053946_", "_053947_", "_053949_", "_053950_", "_053952_", "_053953_",
-  "_053955_", "_053956_", "_053958_", "_053959_", "_053961_", "_053962_",
-  "_053964_", "_053965_", "_053967_", "_053968_", "_053970_", "_053971_",
-  "_053973_", "_053974_", "_053976_", "_053978_", "_053979_", "_053981_",
-  "_053982_", "_053984_", "_053985_", "_053987_", "_053988_", "_053990_",
-  "_072771_", "_072773_", "_072774_", "_072775_", "_072776_", "_072777_",
-  "_072778_", "_072779_", "_072780_", "_072781_", "_072782_", "_072783_",
-  "_072784_", "_072785_", "_072786_", "_072787_", "_072788_", "_072790_",
-  "_072791_", "_072792_", "_072793_", "_072794_", "_072795_", "_072796_",
-  "_072797_", "_072798_", "_072799_", "_072800_", "_072801_", "_074077_",
-  "_074078_", "_074079_", "_074084_", "_074085_", "_074086_", "_074087_",
-  "remap3380",
-]
-reason = "release 1.1 changes the update sequencer by a functional ECO on release 1.0's layout; the cells listed are its removed logic"
+except = ["spare_*"]
+reason = "release 1.2 adds spare cell clusters and their tie cells, all named spare_*, in place of fill; every release cell stays where it is"
 
 [[mode]]
 name = "func"

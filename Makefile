@@ -453,14 +453,19 @@ $(B)/eco_finish/windows.txt: $(B)/eco_finish/$(DESIGN).odb scripts/eco_windows.p
 ECO_DRC_SEEDS = 37 18 13 42
 DIE_SIZE = 161.84 109.35
 ECO_DRC_RUNS = $(foreach seed,$(ECO_DRC_SEEDS),$(B)/signoff/drc_seed$(seed))
+ECO_DRC_PARALLEL = 4
 eco-drc: $(B)/eco_finish/windows.txt $(B)/spares/windows.txt $(FINAL)/$(DESIGN).gds
-	@for seed in $(ECO_DRC_SEEDS); do \
+	@status=0; running=0; \
+	for seed in $(ECO_DRC_SEEDS); do \
 	  echo "eco: DRC draw with seed $$seed"; \
 	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out $(B)/signoff/drc_seed$$seed -j 3 \
 	    > $(B)/signoff/drc_seed$$seed.log 2>&1 & \
-	  pids="$$pids $$!"; \
+	  pids="$$pids $$!"; running=$$((running + 1)); \
+	  if [ $$running -eq $(ECO_DRC_PARALLEL) ]; then \
+	    for pid in $$pids; do wait $$pid || status=1; done; pids=""; running=0; \
+	  fi; \
 	done; \
-	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
 	for seed in $(ECO_DRC_SEEDS); do tail -1 $(B)/signoff/drc_seed$$seed.log; done; \
 	for windows in $(B)/eco_finish/windows.txt $(B)/spares/windows.txt; do \
 	  python3 scripts/drc_window_union.py --die $(DIE_SIZE) --goal 0 --need $$windows \

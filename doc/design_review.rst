@@ -6,7 +6,8 @@ against the floorplan, timing budgets across boundaries and corners, clocks,
 power, and the design's own hazards. Each fault below was shown with its
 failing case, the plan was corrected, and the test or run named in the last
 column covers it. R1 to R11 come from the first review, S1 to S5 from a second
-reading of the corrected plan, and F1 is a fault of release 1.0.
+reading of the corrected plan, F1 is a fault of release 1.0, and F2 and F3
+are faults of release 1.1 as a block handed to the chip.
 
 .. list-table::
    :header-rows: 1
@@ -205,3 +206,31 @@ reading of the corrected plan, and F1 is a fault of release 1.0.
        edge before and at the edge that sets the flag, in the weight writes
        and in a load. The engine's unit bench clears one cycle before the
        swap is due, with it due and with it done.
+   * - F2
+     - medium
+     - The block had no spare cells, so after tape-out no fix could be made
+       in metal alone, and every functional change would cost a full mask
+       set.
+     - Release 1.2 adds 32 clusters of 27 RVT spares (inverters, buffers,
+       NAND2, NOR2, AOI21, OAI21, XOR2 and a scan flop) with two tie cells
+       each, 1.9% of the synthesized cells, on a grid that puts every
+       standard-cell row within 28 um of a cluster. The specification's
+       section Spare cells gives the plan.
+     - Run S6: the spare check on the final database (inputs tied, outputs
+       open, no scan chain or clock tree, count, mix and reach), with its
+       failure cases; the frozen check against release 1.1's database; and
+       the trial metal-only change (``make spare-trial``), which passed the
+       frozen check with ``base_layers`` kept.
+   * - F3
+     - medium
+     - rtl/, tb/ and model/ held release 1.0, and release 1.1's function
+       existed only as patches applied at build time. Anyone who took rtl/
+       for chip-level simulation got the old function, and the proofs and
+       CI's equivalence step checked release 1.0's RTL.
+     - rtl/, tb/ and model/ hold release 1.1's sources. The layout flow
+       builds release 1.0's database from rtl/ with a reverse patch applied
+       to a copy, and the ECO stages take it on to release 1.2.
+     - CI: the bench, coverage, mutants, formal proofs, unit benches and the
+       four-state check read rtl/, and the flow through placement and its
+       equivalence proof run on rtl/. Run S6 rebuilt release 1.0's and 1.1's
+       databases byte for byte.

@@ -15,6 +15,44 @@ database, and release 1.0 that of runs S3 and S4. Figures that the ECO of
 release 1.1 left as they were still name run S3, whose run record, "Sign-off
 run S3", gives more of them.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells for metal-only fixes and changes no function,
+pin, outline, timing target or mode. The spares were placed as a stage on
+release 1.1's final database, in place of fill: every release cell stays
+where it was, and the pins, their order, the outline and the clock tree are
+unchanged, which sign-off's frozen check confirms on the release 1.2
+database (run S6). `Metal-only ECOs`_ says where the spares are and how to
+use them. For you the views compare with release 1.1's as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.2 against 1.1
+   * - ``coosa_brc.lef``
+     - byte for byte the same
+   * - ``coosa_brc.func.sdc``, ``coosa_brc.shift.sdc``
+     - byte for byte the same
+   * - ``coosa_brc_SS.lib``, ``_FF.lib``, ``_TT.lib``
+     - new. The cell area rises from 9,160.9 to 9,241.2 um2. The tables
+       keep their arcs and axes, and their values move by at most 1.15 ps
+       (SS), 0.46 ps (FF) and 0.67 ps (TT), the most on the constraint of
+       ``band2_data[24]``, whose input path passes cluster 00. The router
+       moved the wires of 47 nets beside the clusters.
+   * - ``coosa_brc.gds``, ``coosa_brc.v``, ``coosa_brc.spef``
+     - new, with the spares, their tie cells and tie nets. The netlist holds
+       the spares with their outputs unconnected.
+   * - ``leakage.txt``
+     - release 1.2's leakage at TT beside release 1.0's before and after
+       recovery: 17.530 uW for the cells against 17.420 uW in release 1.1
+   * - ``coosa_brc.spares.csv``
+     - new: the spare-cell map
+
+So you can keep the chip's floorplan, pin assignment, abstract and
+constraints, and replace the layout, netlist, parasitics and timing models.
+
 Release 1.1
 -----------
 
@@ -347,6 +385,51 @@ only an inverting output, so whether a chain inverts the data it shifts
 depends on its length and its buffers, and you take each chain's polarity
 from the netlist. In functional mode ``scan_out`` shows the last flop of each
 chain and carries no meaning.
+
+Metal-only ECOs
+---------------
+
+The block carries 32 clusters of spare cells for a fix after tape-out that
+changes only metal and vias. Each cluster holds 8 INVx1, 2 INVx2, 3 BUFx2,
+5 NAND2x1, 4 NOR2x1, 1 AOI21x1, 1 OAI21x1, 2 XOR2x1 and one SDFHx1 scan flop,
+all RVT, and two TIELOx1 cells that tie every spare input low. Every spare
+output is open, and the spare flops are on no scan chain and not on the clock
+tree. The clusters stand on a grid of 8 by 4 over the core, so every
+standard-cell row of the block lies within 28 um of one. The Coosa-BRC
+specification, section Spare cells, gives the plan and its reasons.
+
+``coosa_brc.spares.csv`` in the views lists every spare and tie cell with its
+cluster, cell, function, drive, threshold, place (lower-left corner, in um,
+in R0) and orientation, and the tie cell that holds its inputs. It is
+written from the final database by scripts/spare_map.py. Names begin with
+``spare_``: cluster CC holds ``spare_CC_00`` to ``spare_CC_26`` and the tie
+cells ``spare_CC_tie0`` and ``spare_CC_tie1``, whose nets are
+``spare_CC_lo0`` and ``spare_CC_lo1``.
+
+A metal-only change may change the routing layers M2 to M7 and the vias V1 to
+V6, and nothing else: no cell, fill cell, tap, pin or supply shape moves, and
+M1, M8, M9 and the supply pins stay as they are. In a block's ECO stage a spare is
+wired in as follows.
+
+1. Read the final database, and start incremental global routing before
+   any edit.
+2. Lift the do-not-touch mark from the spares that the change uses. Every
+   spare and tie cell carries it, so that no repair or optimization moves,
+   sizes, uses or removes them.
+3. Disconnect each used input from its tie net and connect it to its new
+   net, and connect the spare's output to the net that it is to drive. A
+   spare flop's ``CLK`` goes to the nearest leaf net of its clock, ``SE`` and
+   ``SI`` stay tied low, and ``QN`` drives the new logic. Set the mark again.
+4. End incremental global routing and route in detail. The nets that only
+   gained pins keep their wires.
+5. Extract, time at every corner, and judge the result with the frozen check
+   of sign-off, keeping ``base_layers``.
+
+A trial of these steps (``make spare-trial``, not released) wired a NAND2
+and the flop of cluster 09 into an observation register of two filter
+registers on the core clock. The router changed 6 nets and no cell, and the
+frozen check with ``base_layers`` passed. The record "Release 1.2: spare
+cells" in runs/ gives it.
 
 Power and leakage
 -----------------

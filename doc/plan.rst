@@ -753,6 +753,107 @@ of two of them are empty or have other ports. The snapshot buffers are behind
 the analyzer's clock gate with the noise memory, the weight memory behind the
 weight unit's, and the basis memory behind the synthesizer's.
 
+Spare cells
+-----------
+
+The block carries spare cells so that a functional fix after tape-out can be
+made in metal and vias alone. They are placed as the last layout stage, on
+the final routed database, in place of fill, so that no release cell moves.
+
+There are 32 clusters of 27 spare cells, 864 in all, which is 1.9% of the
+45,605 cells that synthesis gives for the RTL of record (1.7% of the 49,631
+logic cells of the routed database). Every spare is RVT: unused, a spare only
+leaks, and a metal-only change cannot change a threshold anyway. The drives
+are x1, with INVx2 and BUFx2 to drive a longer wire. The flop is the block's
+own scan flop.
+
+.. list-table:: One cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - inputs
+     - area, um2
+   * - INVx1_ASAP7_75t_R
+     - 8
+     - 8
+     - 0.350
+   * - INVx2_ASAP7_75t_R
+     - 2
+     - 2
+     - 0.117
+   * - BUFx2_ASAP7_75t_R
+     - 3
+     - 3
+     - 0.219
+   * - NAND2x1_ASAP7_75t_R
+     - 5
+     - 10
+     - 0.437
+   * - NOR2x1_ASAP7_75t_R
+     - 4
+     - 8
+     - 0.350
+   * - AOI21x1_ASAP7_75t_R
+     - 1
+     - 3
+     - 0.117
+   * - OAI21x1_ASAP7_75t_R
+     - 1
+     - 3
+     - 0.117
+   * - XOR2x1_ASAP7_75t_R
+     - 2
+     - 4
+     - 0.350
+   * - SDFHx1_ASAP7_75t_R
+     - 1
+     - 4
+     - 0.365
+   * - TIELOx1_ASAP7_75t_R (tie)
+     - 2
+     - 
+     - 0.087
+
+Every spare input is tied low, through one of its cluster's two tie cells,
+which share the 45 inputs (23 and 22). One tie cell for all 45 would load
+its output with about 44 fF against its 46 fF limit; two leave about half.
+The flop's ``D``, ``SI``, ``SE`` and ``CLK`` are tied as well, so it is on no
+scan chain and not on the clock tree, and the 16 chains keep their lengths.
+Every output is left open. The spares and their tie cells are fixed in place
+and marked do-not-touch, so no repair or optimization moves, resizes, uses
+or removes them. Only an ECO stage connects them, and it lifts the mark on
+the spares that it uses.
+
+Names begin with ``spare_``. Cluster CC (00 to 31, row by row from the
+south-west) holds ``spare_CC_00`` to ``spare_CC_26`` in the order of the
+table, and the tie cells ``spare_CC_tie0`` and ``spare_CC_tie1``, which
+drive the nets ``spare_CC_lo0`` and ``spare_CC_lo1``.
+
+The clusters stand on a grid of 8 columns by 4 rows over the core, whose
+tiles are 19.7 x 26.3 um. Each centre is moved to the middle of the DRC
+window (the deck's 10 um squares over the die) that holds it, by at most
+3.1 um, so that a cluster and its tie wires lie in one window. A cluster
+takes the RVT fill nearest its centre, over whole fill cells and only
+between RVT neighbours, so that no fill cell is cut and no threshold implant
+changes beside a release cell. A centre over a memory moves its cluster to
+the nearest rows beside it, which puts clusters in the channels between the
+snapshot buffers and under the noise and weight memories.
+
+The bottom row of clusters serves the band filters and the south edge (host
+port, bridge, clocks and resets), the second the filters and the band sum,
+the third the correlator, weight unit and synthesizer, and the top row the
+capture logic, the memory channels, the sequencer and the register bank.
+The west and east columns serve the band input registers and the output
+column. Every standard-cell row location of the core lies within 28 um
+(Manhattan) of a cluster's centroid: 22.9 um from a tile's corner to its
+centre, plus the move to the window's middle. The worst is 26.4 um, at the
+west edge between the two lower rows.
+
+The spares and ties take 80.2 um2 (77.5 um2 of spares), which raises the
+utilization from 55.97% to 56.46%, inside half a point of the 56% target.
+The outline does not change.
+
 Sizes
 -----
 

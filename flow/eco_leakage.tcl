@@ -5,7 +5,7 @@ source flow/backend.tcl
 lappend corners tt
 set corner_name(tt) TT
 set stage $::env(LEAKAGE_STAGE)
-set release $::env(LEAKAGE_RELEASE)
+set release_name $::env(LEAKAGE_RELEASE)
 read_stage_corners $stage
 read_modes 1
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
@@ -61,17 +61,17 @@ if {[llength $spare_cells] > 0} {
 }
 
 set report [open $out/leakage.txt w]
-puts $report [format "%-28s %12s %12s %12s" "" "1.0 before" "1.0 after" $release]
-puts $report [format "%-28s %12.2f %12.2f %12.2f" "cell leakage at TT, uW" $cells_before $cells_recovered $cells]
+puts $report [format "%-28s %12s %12s %12s" "" "1.0 before" "1.0 after" $release_name]
+puts $report [format "%-28s %12.2f %12.2f %12.3f" "cell leakage at TT, uW" $cells_before $cells_recovered $cells]
 if {$spares ne ""} {
   puts $report "  $spares"
 }
 puts $report [format "%-28s %12.2f %12.2f %12.2f" "memory leakage at TT, uW *" $memories_before $memories_recovered $memories]
-puts $report "before and after: release 1.0's leakage recovery; $release: the final database of stage $stage"
-puts $report "cells in $release: [cell_figures]"
+puts $report "before and after: release 1.0's leakage recovery; $release_name: the final database of stage $stage"
+puts $report "cells in $release_name: [cell_figures]"
 puts $report "* estimate from the memories' typical-only Liberty"
 close $report
-puts [format "leakage: %s at TT %.2f uW (cells), %.2f uW (memories, estimate)" $release $cells $memories]
+puts [format "leakage: %s at TT %.2f uW (cells), %.2f uW (memories, estimate)" $release_name $cells $memories]
 if {$spares ne ""} {
   puts "leakage: $spares"
 }

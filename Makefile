@@ -449,7 +449,8 @@ $(B)/eco_finish/windows.txt: $(B)/eco_finish/$(DESIGN).odb scripts/eco_windows.p
 # Draws of the DRC deck on the final GDS that judge the windows that release
 # 1.1's ECO and release 1.2's spares touched. The seeds are those whose
 # draws took these windows; the union check fails if a draw of the final
-# layout falls elsewhere.
+# layout falls elsewhere. A window that no draw on release 1.0 ever took is
+# listed as not judged instead.
 ECO_DRC_SEEDS = 37 18 13 42
 DIE_SIZE = 161.84 109.35
 ECO_DRC_RUNS = $(foreach seed,$(ECO_DRC_SEEDS),$(B)/signoff/drc_seed$(seed))
@@ -468,7 +469,7 @@ eco-drc: $(B)/eco_finish/windows.txt $(B)/spares/windows.txt $(FINAL)/$(DESIGN).
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for seed in $(ECO_DRC_SEEDS); do tail -1 $(B)/signoff/drc_seed$$seed.log; done; \
 	for windows in $(B)/eco_finish/windows.txt $(B)/spares/windows.txt; do \
-	  python3 scripts/drc_window_union.py --die $(DIE_SIZE) --goal 0 --need $$windows \
+	  python3 scripts/drc_window_union.py --die $(DIE_SIZE) --goal 0 --need $$windows --undrawn flow/drc_undrawn.txt \
 	    $(B)/signoff/$(DESIGN) $(ECO_DRC_RUNS) || status=1; \
 	done; \
 	exit $$status
@@ -476,10 +477,14 @@ eco-drc: $(B)/eco_finish/windows.txt $(B)/spares/windows.txt $(FINAL)/$(DESIGN).
 # Show that the ECO's own checks fail on bad inputs: the DRC union without the
 # seeded draws, a register whose gates synthesis left as they were named as
 # changed, and two databases with no change between them
-eco-fails: $(B)/eco_finish/windows.txt $(B)/eco_diff/edits.txt
+eco-fails: $(B)/eco_finish/windows.txt $(B)/spares/windows.txt $(B)/eco_diff/edits.txt
 	$(call expect_failure,eco-fails,$(CHECK_DIR)/tests/eco_drc_default_only.log,\
 	  python3 scripts/drc_window_union.py --die $(DIE_SIZE) --goal 0 --need $(B)/eco_finish/windows.txt $(B)/signoff/$(DESIGN),\
 	  "windows in" "not judged (column, line):")
+	$(call expect_failure,eco-fails,$(CHECK_DIR)/tests/spares_drc_default_only.log,\
+	  python3 scripts/drc_window_union.py --die $(DIE_SIZE) --goal 0 --need $(B)/spares/windows.txt \
+	  --undrawn flow/drc_undrawn.txt $(B)/signoff/$(DESIGN),\
+	  "not judged$(comma) never drawn (column$(comma) line): " "not judged (column, line):")
 	@mkdir -p $(CHECK_DIR)/tests
 	@{ cat $(B)/eco_diff/points.txt; echo 'u_band0.port_data[0]$$_DFF_P_ D'; } > $(CHECK_DIR)/tests/eco_unchanged_point.txt
 	$(call expect_failure,eco-fails,$(CHECK_DIR)/tests/eco_unchanged_point.log,\

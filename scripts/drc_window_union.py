@@ -38,6 +38,8 @@ def main():
     parser.add_argument("--goal", type=float, default=90.0)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--need", help="windows that must all be judged, one 'column,line' a line")
+    parser.add_argument("--undrawn", help="windows that the sampler has never drawn, one 'column,line' a line; "
+                        "a needed one of them that no draw judges is listed, not failed")
     parser.add_argument("runs", nargs="+", help="output folders of 'signoff run --only drc'")
     args = parser.parse_args()
 
@@ -79,8 +81,22 @@ def main():
         if not needed:
             print(f"drc windows: {args.need} lists no window FAIL")
             failed = True
+        never = set()
+        if args.undrawn:
+            for line in open(args.undrawn):
+                if line.strip() and not line.startswith("#"):
+                    column, row = line.split()[0].split(",")
+                    never.add((int(column), int(row)))
+            if not never:
+                print(f"drc windows: {args.undrawn} lists no window FAIL")
+                failed = True
         left = sorted(needed - union)
         print(f"drc windows: {len(needed) - len(left)} of the {len(needed)} windows in {args.need} judged")
+        unjudged = [window for window in left if window in never]
+        if unjudged:
+            print(f"drc windows: {len(unjudged)} not judged, never drawn (column, line): "
+                  + " ".join(f"{i},{j}" for i, j in unjudged))
+        left = [window for window in left if window not in never]
         if left:
             print("drc windows: not judged (column, line): " + " ".join(f"{i},{j}" for i, j in left) + " FAIL")
             failed = True

@@ -448,10 +448,11 @@ $(B)/eco_finish/windows.txt: $(B)/eco_finish/$(DESIGN).odb scripts/eco_windows.p
 
 # Draws of the DRC deck on the final GDS that judge the windows that release
 # 1.1's ECO and release 1.2's spares touched. The seeds are those whose
-# draws took these windows; the union check fails if a draw of the final
-# layout falls elsewhere. A window that no draw on release 1.0 ever took is
-# listed as not judged instead.
-ECO_DRC_SEEDS = 37 18 13 42
+# draws took these windows: 37, 18, 13 and 42 on release 1.0's layout for
+# release 1.1's windows, the rest on release 1.2's for the spares'. The union
+# check fails if a draw of the final layout falls elsewhere. A window that no
+# draw on release 1.0 ever took is listed as not judged instead.
+ECO_DRC_SEEDS = 37 18 13 42 1 2 3 4 5 8 45
 DIE_SIZE = 161.84 109.35
 ECO_DRC_RUNS = $(foreach seed,$(ECO_DRC_SEEDS),$(B)/signoff/drc_seed$(seed))
 ECO_DRC_PARALLEL = 4

@@ -538,8 +538,14 @@ What was not checked
 --------------------
 
 - The GDS is copied from the final database and the view check does not read
-  it. In run S5 the DRC deck judged the 17 windows that release 1.1's ECO
-  touched, in its default draw and four seeded draws, and passed. In run S3 the DRC deck of the sign-off command judged 38 of the die's
+  it. In run S6 the DRC deck's default draw and eleven seeded draws on
+  release 1.2's GDS judged every window that release 1.1's ECO touched and
+  all but three of the 49 that the spares touched, and passed. The three
+  (4,9, 5,9 and 7,10, at the north edge among the snapshot buffers and
+  beside the noise memory) hold only wires of nets that the router moved, and no draw on
+  release 1.0's database ever took them. In run S5 the DRC deck judged the 17
+  windows that release 1.1's ECO touched, in its default draw and four
+  seeded draws, and passed. In run S3 the DRC deck of the sign-off command judged 38 of the die's
   187 windows and passed, with no marker of V1.S.3. That draw and 55 draws
   with other seeds on the same database judged 171 of the 187 windows
   (91.4%), with no marker of a judged rule in any draw. The other 16 windows

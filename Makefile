@@ -182,7 +182,7 @@ check-views-agreement-fails: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 FINAL_CHECKS = SCAN_STAGE=$(FINAL_STAGE) VT_MIX_DESIGN=$(FINAL)/$(DESIGN).def
 signoff: handoff
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory project-checks $(FINAL_CHECKS) || status=1; \
+	$(MAKE) -k --no-print-directory project-checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory check-spares || status=1; \
 	$(MAKE) --no-print-directory eco-drc || status=1; \

@@ -35,7 +35,7 @@ $(CHECK_DIR)/netlist/%.v: $(B)/%/$(DESIGN).odb
 # Scan shift through every chain, both clocks from one source
 check-scan-shift: $(B)/$(SCAN_STAGE)/$(DESIGN).odb $(SCAN_NETLIST)
 	SIMULATE="$(SIMULATE)" python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-	  --work $(CHECK_DIR)/scan_shift
+	  --spare-prefix $(SPARE_PREFIX) --work $(CHECK_DIR)/scan_shift
 
 check-scan-shift-fails:
 	$(call expect_failure,check-scan-shift,$(CHECK_DIR)/tests/scan_broken_link.log,\

@@ -168,6 +168,8 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--simulator", default=os.environ.get("SIMULATE", ""),
                         help="simulator command; the file list and top follow it")
+    parser.add_argument("--spare-prefix", default="",
+                        help="name prefix of the spare flops, which stand on no chain")
     args = parser.parse_args()
 
     if not args.simulator.strip():
@@ -180,7 +182,9 @@ def main():
     print(f"scan shift: reading {args.netlist}")
     netlist = Netlist(args.netlist)
     scan_flops = {name for name, cell in netlist.cells.items() if cell.startswith("SDFH")}
-    print(f"scan shift: {len(netlist.cells)} cells, {len(scan_flops)} scan flops")
+    spares = {name for name in scan_flops if args.spare_prefix and name.startswith(args.spare_prefix)}
+    scan_flops -= spares
+    print(f"scan shift: {len(netlist.cells)} cells, {len(scan_flops)} scan flops, {len(spares)} spare flops left out")
     chains = []
     chained = set()
     broken = 0

@@ -216,7 +216,7 @@ are faults of release 1.1 as a block handed to the chip.
        each, 1.9% of the synthesized cells, on a grid that puts every
        standard-cell row within 28 um of a cluster. The specification's
        section Spare cells gives the plan.
-     - Run S6: the spare check on the final database (inputs tied, outputs
+     - Run S7: the spare check on the final database (inputs tied, outputs
        open, no scan chain or clock tree, count, mix and reach), with its
        failure cases; the frozen check against release 1.1's database; and
        the trial metal-only change (``make spare-trial``), which passed the
@@ -232,5 +232,5 @@ are faults of release 1.1 as a block handed to the chip.
        to a copy, and the ECO stages take it on to release 1.2.
      - CI: the bench, coverage, mutants, formal proofs, unit benches and the
        four-state check read rtl/, and the flow through placement and its
-       equivalence proof run on rtl/. Run S6 rebuilt release 1.0's and 1.1's
+       equivalence proof run on rtl/. Run S7 rebuilt release 1.0's and 1.1's
        databases byte for byte.

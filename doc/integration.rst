@@ -23,7 +23,7 @@ pin, outline, timing target or mode. The spares were placed as a stage on
 release 1.1's final database, in place of fill: every release cell stays
 where it was, and the pins, their order, the outline and the clock tree are
 unchanged, which sign-off's frozen check confirms on the release 1.2
-database (run S6). `Metal-only ECOs`_ says where the spares are and how to
+database (run S7). `Metal-only ECOs`_ says where the spares are and how to
 use them. For you the views compare with release 1.1's as follows.
 
 .. list-table::
@@ -122,8 +122,11 @@ its own corner.
        read them on the final database. Each reads alone, with the netlist,
        at any corner.
    * - ``leakage.txt``
-     - leakage at TT before and after leakage recovery, cells measured and
-       memories estimated
+     - leakage at TT before and after leakage recovery and in the final
+       database, with the spares' own share, cells measured and memories
+       estimated
+   * - ``coosa_brc.spares.csv``
+     - the spare-cell map (see `Metal-only ECOs`_)
 
 The constraint views name a register's clock pin as the reference of every
 port budget (``-reference_pin``), so they serve for timing the block flat
@@ -452,6 +455,9 @@ Power and leakage
    * - cell leakage at TT, before and after leakage recovery
      - 40.12 uW and 17.42 uW
      - S3, leakage stage
+   * - cell leakage at TT in release 1.2, of which the spares and ties
+     - 17.53 uW, 0.084 uW
+     - S7, leakage step of the spares
    * - memory leakage at TT (estimate)
      - 773 uW
      - S3, leakage stage
@@ -538,7 +544,7 @@ What was not checked
 --------------------
 
 - The GDS is copied from the final database and the view check does not read
-  it. In run S6 the DRC deck's default draw and eleven seeded draws on
+  it. In run S7 the DRC deck's default draw and eleven seeded draws on
   release 1.2's GDS judged every window that release 1.1's ECO touched and
   all but three of the 49 that the spares touched, and passed. The three
   (4,9, 5,9 and 7,10, at the north edge among the snapshot buffers and

@@ -665,7 +665,7 @@ commit 61efacf) and fixed at RTL freeze. That pass, on a 163 x 108.5 um core,
 routed at 52.5% with 9,290 um2 of cells and memories, so the
 core was set to 157.52 x 105.03 um (16,544 um2, 3:2), inside a die of
 161.84 x 109.35 um (17,697 um2). It routes at 55.95% in sign-off run S3
-(commit e498908).
+(commit e498908), and at 56.46% with release 1.2's spare cells (run S7).
 The estimate below sized the first floorplan.
 
 .. list-table:: Area estimate

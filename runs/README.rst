@@ -178,3 +178,53 @@ file named in the last column.
      - 0
      - 9,261 (with memories)
      - release 1.1
+   * - RTL of record, clean clone
+     - d171e75
+     - release 1.0 rebuilt from the reverse patch, ECO to release 1.1's final database
+     - +9.9 (flow, extracted)
+     - 0
+     - +12.4 (FF, flow)
+     - 0
+     - not run
+     - 9,261 (with memories)
+     - Release 1.2: spare cells
+   * - spare stage, attempts 1 to 4
+     - 8f8d4e9 and working copies
+     - spares on release 1.1's database, tie nets routed, trial change
+     - +9.8 (flow, extracted)
+     - 0
+     - +12.4 (FF, flow)
+     - 0
+     - 0 router violations; 0 in seeds 1 to 5, 8 and 45
+     - 9,341 (with memories)
+     - Release 1.2: spare cells
+   * - S6, release 1.2, clean clone
+     - e3ad01f
+     - release 1.0 rebuilt, ECO, spares, SIGNOFF PASS; scan shift check failed on the spare flops, stopped in the DRC draws
+     - +14.1 (extracted)
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0 (default draw)
+     - 9,341 (with memories)
+     - sign-off run S6
+   * - S7, release 1.2, clean clone
+     - 1572cc2
+     - release 1.0 rebuilt, ECO, spares, whole sign-off with the frozen check, SIGNOFF PASS, every own check passed
+     - +14.1 (extracted)
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0 (default draw and eleven seeds; 46 of 49 changed windows judged, 3 never drawn)
+     - 9,341 (with memories)
+     - sign-off run S7
+   * - release 1.2, ``--release`` on S7's database
+     - 1572cc2
+     - release sign-off
+     - +14.1 (extracted)
+     - 0
+     - +11.8 (FF)
+     - 0
+     - 0
+     - 9,341 (with memories)
+     - release 1.2

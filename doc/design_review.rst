@@ -6,8 +6,9 @@ against the floorplan, timing budgets across boundaries and corners, clocks,
 power, and the design's own hazards. Each fault below was shown with its
 failing case, the plan was corrected, and the test or run named in the last
 column covers it. R1 to R11 come from the first review, S1 to S5 from a second
-reading of the corrected plan, F1 is a fault of release 1.0, and F2 and F3
-are faults of release 1.1 as a block handed to the chip.
+reading of the corrected plan, F1 is a fault of release 1.0, F2 and F3 are
+faults of release 1.1 as a block handed to the chip, and F4 and F5 are
+faults of release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -234,3 +235,39 @@ are faults of release 1.1 as a block handed to the chip.
        four-state check read rtl/, and the flow through placement and its
        equivalence proof run on rtl/. Run S7 rebuilt release 1.0's and 1.1's
        databases byte for byte.
+   * - F4
+     - medium
+     - In functional mode each ``scan_out`` bit followed the last flop of its
+       chain. It toggled with datapath values, which costs power in the
+       chip's test routing and pad multiplexer, and it came out of reset
+       unknown wherever the chain ended on a flop without reset: in the
+       four-state simulation of release 1.2's netlist, after a
+       minimum-length reset of both domains, bits 6 to 12 are unknown and
+       the other nine are high in some cycle. The four-state check judged only the bits whose chain
+       ended on a reset flop, and equivalence left ``scan_out`` out as an
+       inserted port.
+     - Release 1.3 makes each bit the AND of its chain's last flop and
+       ``scan_en``, from a spare NAND2 and a spare inverter, by metal and
+       vias alone. ``scan_out`` takes part in equivalence in functional
+       mode.
+     - Run S8: the four-state check on the final netlist judges all 16 bits
+       and fails on release 1.2's netlist; equiv and rtl compare
+       ``scan_out``; the scan shift check passes all 16 chains through the
+       gates; the scan_en to scan_out arc check times the new arc in shift.
+   * - F5
+     - low
+     - The metal-only guide promised that M1, M8, M9 and the supply pins stay
+       as they are, but the frozen check of the spare trial kept only the
+       base layers, pins, outline and placement, so a change of M1 would
+       have passed. The frozen check cannot hold M1 either: every pin that a
+       metal-only change connects anew takes a V1 via, and the check counts
+       the via's landing pad as an M1 change (64 in release 1.3).
+     - The guide now says that V1 landing pads are added and moved on M1,
+       always inside a cell's M1 pin, so that the M1 mask does not change.
+       Release 1.3's frozen check names the layers above M7 and their vias,
+       and a mask comparison of the GDS lists every layer that differs and
+       fails on M1 or any other layer outside the guide's set.
+     - Run S8: the frozen check with keep base_layers, pins, pin_order,
+       outline, placement and clock_tree and layers V7, M8, V8 and M9; the
+       mask comparison against release 1.2's GDS, with its failure cases (a
+       moved cell and a changed M1 shape).

@@ -118,7 +118,7 @@ Ports
      - 16
      - both
      - south
-     - scan chain outputs; see Scan outputs in functional mode
+     - scan chain outputs, 0 while ``scan_en`` is low; see Scan outputs
 
 A band input is sampled in every core cycle. A word whose valid bit is low is
 taken as four zero samples and breaks a capture run. ``out_data`` changes in
@@ -426,34 +426,31 @@ cancels the load and leaves the active set unchanged, and one that acts at
 ``S`` or later lets the load complete. A load changes neither
 ``UPDATE_CYCLES`` nor ``WEIGHTS_VALID``.
 
-Scan outputs in functional mode
--------------------------------
+Scan outputs
+------------
 
-With ``scan_en`` low every scan flop takes its functional input, and each
-``scan_out[i]`` shows the last flop of chain ``i`` through a buffer of its
-own. The buffer takes the flop's inverted output (QN), so the port reads the
-complement of the flop's value and changes at that flop's clock. Scan
-stitching orders the chains from the placement, so the last flop of a chain
-can change from one layout to the next. The chain report of scan stitching
-names it, and chain 15 always ends on a ``reg_clk`` flop. In functional mode
-``scan_out`` is only a copy of an internal flop and carries no function, so
-you must not use it.
+Each ``scan_out[i]`` is the AND of ``scan_en`` and the last flop of chain
+``i``. With ``scan_en`` low, which is functional mode, every ``scan_out`` bit
+is 0 from the first cycle of reset on and never changes, whatever the flops
+hold. With ``scan_en`` high the bit follows the last flop of the chain, so
+shift is as before: the port reads the complement of the flop's value,
+because the chain takes the flop's inverted output (QN), and it changes at
+that flop's clock. Scan stitching orders the chains from the placement, so
+the last flop of a chain can change from one layout to the next. The chain
+report of scan stitching names it, and chain 15 always ends on a
+``reg_clk`` flop.
 
-After reset a ``scan_out`` bit is defined only when its chain ends on a flop
-that a reset sets:
+``scan_en`` therefore also reaches ``scan_out`` through a combinational
+arc. It is timed in shift, at the shift period of 5 ns, with the scan ports'
+budgets of 2.0 ns outside the block on ``scan_en`` and 2.0 ns on
+``scan_out``, so the arc has 1.0 ns inside the block, uncertainty included.
+You can change ``scan_en`` between shift and capture as before. The first
+``scan_out`` value after ``scan_en`` rises is valid 1.0 ns after the edge at
+which the tester drives ``scan_en``, and ``scan_out`` returns to 0 within the
+same time after ``scan_en`` falls.
 
-.. list-table::
-   :header-rows: 1
-
-   * - last flop of the chain
-     - ``scan_out`` after reset
-   * - a flop with a reset (``host_ack``, control and status flops)
-     - the complement of the flop's reset value, until the flop next changes
-   * - a stage of the core or register reset synchronizer
-     - 0 while that reset is asserted at the synchronizer, and 1 from the
-       second edge of its clock after the reset pin rises
-   * - any other flop (datapath, update engine, held request)
-     - not defined: unknown until the flop is loaded, then data-dependent
-
-The RTL ties ``scan_out`` to 0, and scan stitching connects the chains in the
-netlist.
+Releases 1.0 to 1.2 drove ``scan_out`` from the last flop of each chain
+alone, so in functional mode it followed internal data and came out of reset
+unknown wherever the chain ended on a flop without reset. Release 1.3 adds
+the gates in metal and vias from spare cells. The RTL ties ``scan_out`` to
+0, and scan stitching connects the chains in the netlist.

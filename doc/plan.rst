@@ -854,6 +854,162 @@ The spares and ties take 80.2 um2 (77.5 um2 of spares), which raises the
 utilization from 55.97% to 56.46%, inside half a point of the 56% target.
 The outline does not change.
 
+Scan output gates
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 takes the first spares into use. Each ``scan_out[i]`` becomes
+the AND of ``scan_en`` and the tail of chain ``i`` (the last flop's ``QN``
+net), made of one spare NAND2 and one spare INVx1, which feed the bit's port
+buffer in place of the tail net. The NAND2's ``A`` takes the tail net and
+its ``B`` the net of the ``scan_en`` buffer tree, of true polarity, with a
+sink nearest the NAND2.
+
+The gates are taken from the cluster nearest each bit's port buffer, not
+from the clusters nearest the pins. The port buffers stand beside the chain
+tails, most of them far from the pins at the south-east corner (the NAND2
+taken lie 52 to 195 um from their pins), and they stay where they are. A gate beside the pins would need two new long wires, from
+the tail to the gate and back to the buffer, where a gate beside the buffer
+leaves the buffer's wire to the pin as it is. Within the cluster the NAND2
+nearest the buffer and the inverter nearest that NAND2 are taken.
+
+.. list-table:: Spares of the scan_out gates, from scripts/scan_out_plan.py on release 1.2's final DEF (Manhattan distances between cell origins, um)
+   :header-rows: 1
+
+   * - bit
+     - cluster
+     - NAND2
+     - INVx1
+     - to port buffer
+     - to chain tail
+     - to pin
+   * - 0
+     - 01
+     - ``spare_01_16``
+     - ``spare_01_06``
+     - 7.5
+     - 7.9
+     - 119.2
+   * - 1
+     - 03
+     - ``spare_03_15``
+     - ``spare_03_05``
+     - 11.1
+     - 10.9
+     - 83.8
+   * - 2
+     - 11
+     - ``spare_11_15``
+     - ``spare_11_02``
+     - 14.5
+     - 14.7
+     - 113.7
+   * - 3
+     - 11
+     - ``spare_11_13``
+     - ``spare_11_00``
+     - 15.4
+     - 16.0
+     - 115.4
+   * - 4
+     - 09
+     - ``spare_09_16``
+     - ``spare_09_02``
+     - 3.8
+     - 3.2
+     - 154.3
+   * - 5
+     - 16
+     - ``spare_16_14``
+     - ``spare_16_01``
+     - 9.0
+     - 9.3
+     - 194.9
+   * - 6
+     - 26
+     - ``spare_26_15``
+     - ``spare_26_03``
+     - 3.7
+     - 3.9
+     - 182.5
+   * - 7
+     - 26
+     - ``spare_26_13``
+     - ``spare_26_05``
+     - 5.1
+     - 5.3
+     - 184.8
+   * - 8
+     - 21
+     - ``spare_21_14``
+     - ``spare_21_00``
+     - 4.5
+     - 4.3
+     - 104.6
+   * - 9
+     - 21
+     - ``spare_21_16``
+     - ``spare_21_05``
+     - 2.9
+     - 2.9
+     - 104.8
+   * - 10
+     - 30
+     - ``spare_30_15``
+     - ``spare_30_04``
+     - 7.3
+     - 7.1
+     - 119.5
+   * - 11
+     - 15
+     - ``spare_15_14``
+     - ``spare_15_00``
+     - 1.6
+     - 2.2
+     - 51.8
+   * - 12
+     - 15
+     - ``spare_15_17``
+     - ``spare_15_02``
+     - 4.3
+     - 4.5
+     - 53.3
+   * - 13
+     - 13
+     - ``spare_13_17``
+     - ``spare_13_00``
+     - 18.4
+     - 18.3
+     - 90.3
+   * - 14
+     - 13
+     - ``spare_13_13``
+     - ``spare_13_03``
+     - 17.4
+     - 17.7
+     - 91.7
+   * - 15
+     - 13
+     - ``spare_13_15``
+     - ``spare_13_01``
+     - 9.0
+     - 9.2
+     - 93.0
+
+Five clusters give two gates each and cluster 13 three. Afterwards 144
+NAND2, 240 INVx1, 64 INVx2, 96 BUFx2, 128 NOR2, 32 AOI21, 32 OAI21, 64 XOR2
+and 32 flops stay free, and every cluster keeps at least two NAND2 and five
+INVx1. The list stands in the flow's settings (``SCAN_OUT_GATES``), which the
+ECO stage and the spare check and map read.
+
+A layout built anew from RTL gets the same gates from the scan stitch stage
+when ``SCAN_OUT_GATING`` is 1: after stitching, a NAND2x1 and an INVx1 are
+placed beside each chain tail, between the tail and its port buffer. The
+release chain leaves the setting at 0, so that release 1.0's database is
+rebuilt as it was. With the setting on, the stages up to the clock tree,
+which free ``scan_en`` to buffer its tree, leave the path from ``scan_en``
+to ``scan_out`` untimed. Function holds ``scan_en`` low, so the path exists
+only in shift, where sign-off and the scan_out arc check time it.
+
 Sizes
 -----
 
@@ -891,9 +1047,15 @@ swap on the output has shown the frame phase, each later swap that the output
 pins to one edge is checked against Update sequence, for every update or load
 during which the host accessed no macro.
 
-The four-state reset check simulates the RTL and the stitched netlist from an
+The four-state reset check simulates the RTL and the final netlist from an
 unknown start through both resets at their minimum length. It judges
 ``host_ack``, the read data of 18 registers read from the first register cycle
 after the reset, ``out_data`` from the 12th core cycle after the fall, and, on
-the netlist, each ``scan_out`` bit that the interface guide defines after
-reset, which it finds by tracing the bit to the last flop of its chain.
+the netlist, all 16 ``scan_out`` bits, which must be 0 in every core cycle
+from the reset's release to the end of the run, with ``scan_en`` low.
+
+The scan shift check shifts a pattern through all 16 chains of the netlist,
+through the ``scan_out`` gates, with both clocks from one source. The
+scan_out arc check times the path from ``scan_en`` to ``scan_out`` in shift,
+which sign-off's case analysis leaves untimed, against the scan ports'
+budgets of 2.0 ns each way at 5 ns, setup at SS and hold at FF.

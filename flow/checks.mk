@@ -6,9 +6,10 @@ SCAN_NETLIST ?= $(or $(wildcard $(B)/$(SCAN_STAGE)/$(DESIGN).v),$(CHECK_DIR)/net
 RESET_NETLIST ?= $(SCAN_NETLIST)
 VT_MIX_DESIGN ?= $(B)/detail_place/$(DESIGN).def
 RESET_SEEDS ?= 1,2,3
+RESET_BAD_NETLIST ?= $(B)/spares/$(DESIGN).v
 
 .PHONY: project-checks project-checks-fails check-scan-shift check-scan-shift-fails check-reset check-reset-fails \
-  check-reset-netlist bench-fails formal formal-fails \
+  check-reset-netlist check-reset-netlist-fails bench-fails formal formal-fails \
   check-vt-mix check-vt-mix-fails check-views-fails unit unit-fails bench-release-fails engine-length-fails
 
 project-checks: check-scan-shift check-reset check-vt-mix check-reset-netlist
@@ -37,19 +38,35 @@ check-scan-shift: $(B)/$(SCAN_STAGE)/$(DESIGN).odb $(SCAN_NETLIST)
 	SIMULATE="$(SIMULATE)" python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	  --spare-prefix $(SPARE_PREFIX) --work $(CHECK_DIR)/scan_shift
 
+# Gate a chain's scan_out with a NAND2 and an inverter (1: chain, 2: the NAND2's other input)
+scan_gate = NAND2x1_ASAP7_75t_R chain$(1)_gate (.A(chain$(1)_q1), .B($(2)), .Y(chain$(1)_gate_n)); \
+  INVx1_ASAP7_75t_R chain$(1)_out (.A(chain$(1)_gate_n), .Y(scan_out[$(1)]));
+
+# The broken link, and gates that take quiet and an inverted scan_en in place of scan_en
 check-scan-shift-fails:
 	$(call expect_failure,check-scan-shift,$(CHECK_DIR)/tests/scan_broken_link.log,\
 	  SIMULATE="$(SIMULATE)" python3 scripts/scan_shift_sim.py --netlist tests/cases/scan_broken_link.v \
 	  --chains $(SCAN_CHAINS) --work $(CHECK_DIR)/tests/scan_broken_link,\
 	  "chain  5 broken: net chain5_cut comes from AND2x2" "chain  5 scan_out never repeats scan_in FAIL" \
 	  "chain  2 length    2 inverted PASS" "chain 15 length    2 true PASS" "15 of 16 chains shift")
+	@sed -e 's/^ assign scan_out\[3\] = chain3_q1;/ $(call scan_gate,3,quiet)/' \
+	  -e 's/^ assign scan_out\[4\] = chain4_q1;/ $(call scan_gate,4,scan_en)/' \
+	  -e 's/^ assign scan_out\[6\] = chain6_q1;/ INVx1_ASAP7_75t_R chain6_enable (.A(scan_en), .Y(chain6_enable_n)); \
+	  $(call scan_gate,6,chain6_enable_n)/' \
+	  tests/cases/scan_broken_link.v > $(CHECK_DIR)/tests/scan_gates_miswired.v
+	$(call expect_failure,check-scan-shift,$(CHECK_DIR)/tests/scan_gates_miswired.log,\
+	  SIMULATE="$(SIMULATE)" python3 scripts/scan_shift_sim.py --netlist $(CHECK_DIR)/tests/scan_gates_miswired.v \
+	  --chains $(SCAN_CHAINS) --work $(CHECK_DIR)/tests/scan_gates_miswired,\
+	  "chain  3 broken: net chain3_gate_n comes from NAND2x1_ASAP7_75t_R chain3_gate$(comma) which has no input on the scan_en tree" \
+	  "chain  6 broken: net chain6_gate_n comes from NAND2x1_ASAP7_75t_R chain6_gate$(comma) which takes scan_en inverted on B" \
+	  "chain  4 length    2 true PASS" "13 of 16 chains shift")
 
 # Four-state reset of both domains for their minimum length, from an unknown start
 check-reset:
 	SIMULATE="$(SIMULATE)" python3 scripts/reset_xcheck.py --seeds $(RESET_SEEDS) --work $(CHECK_DIR)/reset_xcheck
 
 # The same on the netlist, whose gates show unknowns that the RTL's if statements can hide,
-# with the scan outputs whose chain ends on a reset flop
+# with every scan output held at 0 by its scan_en gate
 check-reset-netlist: $(B)/$(SCAN_STAGE)/$(DESIGN).odb $(RESET_NETLIST)
 	SIMULATE="$(SIMULATE)" python3 scripts/reset_xcheck.py --netlist $(RESET_NETLIST) --seeds $(RESET_SEEDS) \
 	  --chains $(SCAN_CHAINS) --work $(CHECK_DIR)/reset_xcheck_netlist
@@ -63,6 +80,17 @@ check-reset-fails:
 	  SIMULATE="$(SIMULATE)" python3 scripts/reset_xcheck.py --seeds 1 --patch tests/cases/bank_shift_no_reset.patch \
 	  --work $(CHECK_DIR)/tests/bank_shift_no_reset,\
 	  "read of 0x005 gives 0000000x while host_ack is high" "18 done and 1 with bad data")
+
+# Release 1.2's netlist, whose scan outputs show the chain tails in functional
+# mode. It needs the routed database, which CI does not build, so CI leaves it
+# out.
+check-reset-netlist-fails:
+	$(call expect_failure,check-reset-netlist,$(CHECK_DIR)/tests/reset_scan_out_ungated.log,\
+	  SIMULATE="$(SIMULATE)" python3 scripts/reset_xcheck.py --netlist $(RESET_BAD_NETLIST) --seeds 1 \
+	  --chains $(SCAN_CHAINS) --work $(CHECK_DIR)/tests/reset_scan_out_ungated,\
+	  "scan_out.0. from flop u_fir1.phase.0..tap.2..u_mult.u_tree.sum.9..*gated by nothing" \
+	  "scan_out.6. unknown in 2000 of" "scan_out.15. high in" "scan_out not zero after the reset: 16 of 16 bits" \
+	  "RESET XCHECK FAIL")
 
 # The testbench's end-of-run checks on bad inputs to the workload: band inputs
 # held at zero, and a DESKEW write inside the measured window

@@ -14,14 +14,19 @@ spare-map: $$(HANDOFF)/$(DESIGN).spares.csv
 %/$(DESIGN).spares.csv: $$(FINAL)/$(DESIGN).odb scripts/spare_map.py flow/settings.mk
 	python3 scripts/spare_map.py --def $(FINAL)/$(DESIGN).def --settings flow/settings.mk --out $@
 
-# Spare clusters, ties, connections, placement and reach on the final database
+# Spare clusters, ties, connections, placement and reach on the final database,
+# with the spares that SCAN_OUT_GATES uses checked against their roles
 check-spares: $$(FINAL)/$(DESIGN).odb
 	python3 scripts/check_spares.py --def $(FINAL)/$(DESIGN).def --settings flow/settings.mk
 
 # Show that the check fails copies of the final DEF with one fault each: a
 # spare input moved to a functional net, a spare output joined to one, a spare
 # flop clocked from a leaf of the core_clk tree, a spare removed, and a spare
-# left PLACED
+# left PLACED. The spares that these edits take are free in SCAN_OUT_GATES.
+# Then the final DEF with scan_out[15]'s gate left out of the map, and a copy
+# whose gates of scan_out[2] and [3] take each other's chain tail, whose
+# scan_out[0] gate takes scan_en inverted, and whose scan_out[5] port buffer
+# takes the chain tail past its gate.
 SPARE_BAD = $(CHECK_DIR)/tests/spares
 check_bad_spares = python3 scripts/check_spares.py --def $(SPARE_BAD)_$(1).def --settings flow/settings.mk
 
@@ -46,3 +51,19 @@ check-spares-fails: $$(FINAL)/$(DESIGN).odb
 	@sed 's/^\( *- spare_04_05 .*+ \)FIXED/\1PLACED/' $(FINAL)/$(DESIGN).def > $(SPARE_BAD)_placed.def
 	$(call expect_failure,check-spares,$(SPARE_BAD)_placed.log,$(call check_bad_spares,placed),\
 	  "FAIL spare_04_05 is PLACED$(comma) not FIXED" "check_spares: FAIL$(comma) 1 fault")
+	$(call expect_failure,check-spares,$(SPARE_BAD)_unlisted.log,\
+	  python3 scripts/check_spares.py --def $(FINAL)/$(DESIGN).def --settings flow/settings.mk \
+	  --gates "$(filter-out 15:%,$(SCAN_OUT_GATES))",\
+	  "FAIL spare_13_15 A is on net _006367_$(comma) not on a tie net of cluster 13" \
+	  "FAIL spare_13_01 Y feeds the scan chain at port scan_out.15." "30 spares used by 15 scan_out gates" \
+	  "check_spares: FAIL$(comma) 6 faults")
+	@sed -e 's/( spare_11_13 A )/( spare_11_15 X )/' -e 's/( spare_11_15 A )/( spare_11_13 A )/' \
+	  -e 's/( spare_11_15 X )/( spare_11_15 A )/' -e 's/ ( spare_01_16 B )//' \
+	  -e 's/^\( *- net1743\) /\1 ( spare_01_16 B ) /' -e 's/ ( scan_out_buffer_5 A )//' \
+	  -e 's/^\( *- _005903_\) /\1 ( scan_out_buffer_5 A ) /' $(FINAL)/$(DESIGN).def > $(SPARE_BAD)_gates_miswired.def
+	$(call expect_failure,check-spares,$(SPARE_BAD)_gates_miswired.log,$(call check_bad_spares,gates_miswired),\
+	  "FAIL spare_11_15 A is on net _005120_$(comma) not on net _005121_ of chain 2's tail" \
+	  "FAIL spare_11_13 A is on net _005121_$(comma) not on net _005120_ of chain 3's tail" \
+	  "FAIL spare_01_16 B is on net net1743 of the scan_en tree$(comma) which is inverted" \
+	  "FAIL scan_out.5. comes through scan_out_buffer_5 from u_fir0.folded.3..3..6.._DFF_P_ QN$(comma) not from spare_16_01 Y" \
+	  "check_spares: FAIL$(comma) 4 faults")

@@ -6,17 +6,19 @@ import os
 import re
 import sys
 
-from spare_map import InputError, Plan, core_box, default_lefs, find_spares, read_def, read_lef, read_settings
+from spare_map import (GATE_MASTERS, InputError, Plan, core_box, default_lefs, find_spares, read_def, read_lef,
+                       read_settings, read_uses)
 
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
 BUFFERS = re.compile(r"^(BUF|INV|HB|CKINV)")
 
 
 class Check:
-    def __init__(self, design, lef, plan):
+    def __init__(self, design, lef, plan, uses):
         self.design = design
         self.lef = lef
         self.plan = plan
+        self.uses = uses
         self.faults = 0
         self.group_start = 0
 
@@ -131,7 +133,7 @@ class Check:
                     elif inst not in members:
                         self.fail("tie net %s reaches %s %s, which is no input of cluster %02d's spares"
                                   % (nets[0], inst, pin, index))
-            for name in sorted(members):
+            for name in sorted(members - set(self.uses)):
                 for pin in self.pins(name, "INPUT"):
                     nets = self.design.pin_nets.get((name, pin), [])
                     if not nets:
@@ -140,9 +142,11 @@ class Check:
                         if net not in tie_nets:
                             self.fail("%s %s is on net %s, not on a tie net of cluster %02d" % (name, pin, net, index))
 
-    # Check that the spare outputs are open
+    # Check that the outputs of the free spares are open
     def check_outputs(self):
         for name in self.spares:
+            if name in self.uses:
+                continue
             for pin in self.pins(name, "OUTPUT"):
                 for net in self.design.pin_nets.get((name, pin), []):
                     others = [term for term in self.design.nets[net]["pins"] if term != (name, pin)]
@@ -190,10 +194,12 @@ class Check:
                     nets.append(self.net_of(inst, "Y"))
         return found
 
-    # Keep the spares off the scan chains
+    # Keep the free spares off the scan chains
     def check_scan(self):
         spares = set(self.spares)
         for name in self.spares:
+            if name in self.uses:
+                continue
             for pin in ("D", "SI", "SE"):
                 if pin not in self.pins(name, "INPUT"):
                     continue
@@ -212,6 +218,145 @@ class Check:
                 loads = self.scan_loads(net, spares)
                 if loads:
                     self.fail("%s %s feeds the scan chain at %s" % (name, pin, loads[0]))
+
+    def enable_tree(self, port):
+        """Nets of the scan enable's buffer tree, with 1 where it is inverted."""
+        spares = set(self.spares)
+        start = self.design.ports.get(port, {}).get("net")
+        tree = {start: 0} if start else {}
+        nets = list(tree)
+        while nets:
+            net = nets.pop()
+            for inst, pin in self.design.nets[net]["pins"]:
+                if inst == "PIN" or inst in spares or pin != "A":
+                    continue
+                master = self.design.components[inst]["master"]
+                output = self.net_of(inst, "Y")
+                if BUFFERS.match(master) and output and output not in tree:
+                    tree[output] = tree[net] ^ bool(re.match(r"^(INV|CKINV)", master))
+                    nets.append(output)
+        return tree
+
+    def chain_tail(self, chain):
+        """The last flop of a chain, followed from its scan_in port along scan inputs and lockup latches."""
+        spares = set(self.spares)
+        net = self.design.ports.get("scan_in[%d]" % chain, {}).get("net")
+        if net is None:
+            return None, "there is no port scan_in[%d]" % chain
+        tail, seen = None, set()
+        while True:
+            start, loads, nets = net, [], [net]
+            while nets:
+                net = nets.pop()
+                if net in seen:
+                    return None, "the chain comes back to net %s" % net
+                seen.add(net)
+                for inst, pin in self.design.nets[net]["pins"]:
+                    if inst == "PIN" or inst in spares:
+                        continue
+                    master = self.design.components[inst]["master"]
+                    if (pin == "SI" and master.startswith("SDF")) or (pin == "D" and master.startswith("DLL")):
+                        loads.append((inst, "QN" if master.startswith("SDF") else "Q"))
+                    elif pin == "A" and BUFFERS.match(master) and self.net_of(inst, "Y"):
+                        nets.append(self.net_of(inst, "Y"))
+            if not loads:
+                return (tail, None) if tail else (None, "scan_in[%d] reaches no scan input" % chain)
+            if len(loads) > 1:
+                return None, "net %s reaches %d scan inputs, such as %s and %s" % (start, len(loads), loads[0][0], loads[1][0])
+            inst, output = loads[0]
+            if output == "QN":
+                tail = inst
+            net = self.net_of(inst, output)
+            if net is None:
+                return None, "%s %s is on no net" % (inst, output)
+
+    def port_source(self, port):
+        """The driver of the net behind a port's buffers, and the buffers passed."""
+        net = self.design.ports.get(port, {}).get("net")
+        buffers = []
+        while net is not None:
+            inst, pin = self.driver(net)
+            if inst is None or inst == "PIN" or not re.match(r"^(BUF|HB)", self.design.components[inst]["master"]):
+                return inst, pin, net, buffers
+            buffers.append(inst)
+            net = self.net_of(inst, "A")
+        return None, None, None, buffers
+
+    # Check each used spare against its role in the map
+    def check_gates(self, enable_port):
+        gates = {}
+        for name, use in self.uses.items():
+            gates.setdefault(use["bit"], {})[use["role"]] = name
+        spares = set(self.spares)
+        tree = self.enable_tree(enable_port)
+        if gates and not tree:
+            self.fail("there is no port %s for the scan_out gates" % enable_port)
+        self.note("%d spares used by %d scan_out gates, %d free"
+                  % (len(self.uses), len(gates), len(spares - set(self.uses))))
+        for bit, roles in sorted(gates.items()):
+            nand, inverter = roles["NAND2"], roles["INVx1"]
+            wrong = False
+            for role, name in (("NAND2", nand), ("INVx1", inverter)):
+                if name not in spares:
+                    self.fail("%s of the scan_out[%d] gate is no spare in the DEF" % (name, bit))
+                    wrong = True
+                elif self.design.components[name]["master"] != GATE_MASTERS[role]:
+                    self.fail("%s of the scan_out[%d] gate is %s, not %s"
+                              % (name, bit, self.design.components[name]["master"], GATE_MASTERS[role]))
+                    wrong = True
+            if wrong:
+                continue
+            nets = {}
+            for name, pins in ((nand, ("A", "B", "Y")), (inverter, ("A", "Y"))):
+                for pin in pins:
+                    nets[name, pin] = self.net_of(name, pin)
+                    if nets[name, pin] is None:
+                        self.fail("%s %s of the scan_out[%d] gate is on no net" % (name, pin, bit))
+                        wrong = True
+            if wrong:
+                continue
+
+            # NAND2 A on the tail of the chain, which keeps its functional loads
+            tail, problem = self.chain_tail(bit)
+            if tail is None:
+                self.fail("chain %d has no tail for %s A: %s" % (bit, nand, problem))
+            else:
+                tail_net = self.net_of(tail, "QN")
+                others = [term for term in self.design.nets[nets[nand, "A"]]["pins"] if term not in ((tail, "QN"), (nand, "A"))]
+                if nets[nand, "A"] != tail_net:
+                    self.fail("%s A is on net %s, not on net %s of chain %d's tail %s QN"
+                              % (nand, nets[nand, "A"], tail_net, bit, tail))
+                elif not others:
+                    self.fail("net %s of chain %d's tail %s QN reaches nothing but %s A" % (tail_net, bit, tail, nand))
+
+            # NAND2 B on the scan enable's tree, true
+            polarity = tree.get(nets[nand, "B"])
+            if polarity is None:
+                self.fail("%s B is on net %s, not on the %s tree" % (nand, nets[nand, "B"], enable_port))
+            elif polarity:
+                self.fail("%s B is on net %s of the %s tree, which is inverted" % (nand, nets[nand, "B"], enable_port))
+
+            # NAND2 Y into the inverter alone
+            others = [term for term in self.design.nets[nets[nand, "Y"]]["pins"] if term != (nand, "Y")]
+            if others != [(inverter, "A")]:
+                self.fail("%s Y drives net %s with %s, not %s A alone"
+                          % (nand, nets[nand, "Y"], " ".join("%s %s" % term for term in others) or "no pin", inverter))
+
+            # Inverter Y into the port buffer of the bit, and nothing else
+            port = "scan_out[%d]" % bit
+            inst, pin, net, buffers = self.port_source(port)
+            if not buffers:
+                self.fail("%s has no port buffer" % port)
+            elif (inst, pin) != (inverter, "Y"):
+                self.fail("%s comes through %s from %s, not from %s Y"
+                          % (port, " ".join(buffers), "%s %s" % (inst, pin) if inst else "no driver", inverter))
+            else:
+                loads = [term for term in self.design.nets[net]["pins"] if term != (inverter, "Y")]
+                if loads != [(buffers[-1], "A")]:
+                    self.fail("%s Y drives net %s with %s, not the port buffer %s A alone"
+                              % (inverter, net, " ".join("%s %s" % term for term in loads), buffers[-1]))
+            self.note("scan_out[%d] gate %s and %s, chain tail %s, port buffer %s"
+                      % (bit, nand, inverter, tail, buffers[-1] if buffers else "none"))
 
     def clock_network(self, clock_ports):
         """Nets of the clock tree: from the clock ports through buffers and gates, and every clock pin's net."""
@@ -348,6 +493,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+")
     parser.add_argument("--grid", type=float, default=1.0, help="reach sampling pitch, um")
+    parser.add_argument("--gates", help="scan_out gates (bit:NAND2:INVx1), in place of the settings' SCAN_OUT_GATES")
     args = parser.parse_args()
 
     # Read the plan, the kit, the constraints' clocks and the design
@@ -355,6 +501,7 @@ def main():
     try:
         settings = read_settings(args.settings)
         plan = Plan(settings)
+        uses = read_uses(settings.get("SCAN_OUT_GATES", "") if args.gates is None else args.gates)
         lef, sites = read_lef(args.lef or default_lefs(settings))
         clocks = clock_ports(settings, os.path.dirname(os.path.dirname(os.path.abspath(args.settings))))
         design = read_def(args.def_file)
@@ -362,7 +509,7 @@ def main():
         print("check_spares: FAIL %s" % error)
         print("check_spares: FAIL, 1 fault")
         sys.exit(1)
-    check = Check(design, lef, plan)
+    check = Check(design, lef, plan, uses)
 
     # Run the checks in turn
     check.begin()
@@ -378,6 +525,9 @@ def main():
     check.begin()
     check.check_scan()
     check.verdict("scan chains")
+    check.begin()
+    check.check_gates(settings.get("SCAN_ENABLE", "scan_en"))
+    check.verdict("scan_out gates")
     check.begin()
     check.check_clock(clocks)
     check.verdict("clock tree")

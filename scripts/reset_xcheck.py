@@ -11,12 +11,50 @@ import shutil
 import subprocess
 import sys
 
-from scan_shift_sim import Netlist, fill_models, kit_models
+from scan_shift_sim import Netlist, enable_gate, fill_models, kit_models
 
-# A flop that a reset sets: a synchronous-reset cell of synthesis, or a stage
-# of a reset synchronizer, whose input is the reset itself
-RESET_CELL = re.compile(r"\$_SDFF")
-RESET_SYNCHRONIZER = re.compile(r"^u_(core|reg)_rst_sync\.sync_stage\d")
+# Count the cycles after the reset in which each scan_out bit is not 0. The
+# monitor is bound into the testbench, which judges the other outputs.
+SCAN_ZERO_MONITOR = """// Coosa-BRC scan_out at zero after the reset
+
+module reset_xcheck_scan_zero (
+  input logic        clock,
+  input logic        checking,
+  input logic [15:0] scan_out
+);
+
+  int cycles;
+  int high [16];
+  int unknown [16];
+
+  always @(negedge clock) begin
+    if (checking) begin
+      cycles++;
+      for (int index = 0; index < 16; index++) begin
+        if (scan_out[index] === 1'b1) high[index]++;
+        else if (scan_out[index] !== 1'b0) unknown[index]++;
+      end
+    end
+  end
+
+  final begin
+    int bad;
+    bad = 0;
+    for (int index = 0; index < 16; index++) begin
+      if (unknown[index] > 0) $display("reset xcheck: scan_out[%0d] unknown in %0d of %0d cycles after the reset",
+                                       index, unknown[index], cycles);
+      if (high[index] > 0) $display("reset xcheck: scan_out[%0d] high in %0d of %0d cycles after the reset",
+                                    index, high[index], cycles);
+      if (unknown[index] > 0 || high[index] > 0) bad++;
+    end
+    if (cycles > 0 && bad == 0) $display("reset xcheck: scan_out zero in all %0d cycles after the reset", cycles);
+    else $display("reset xcheck: scan_out not zero after the reset: %0d of 16 bits in %0d cycles", bad, cycles);
+  end
+
+endmodule
+
+bind reset_xcheck_tb reset_xcheck_scan_zero scan_zero (.clock(core_clk), .checking(reset_done), .scan_out(scan_out));
+"""
 
 
 def fail(message):
@@ -56,14 +94,12 @@ def netlist_sources(work, netlist, platform):
     return [os.path.abspath(path) for path in models + [netlist, "tb/xcheck/reset_xcheck_tb.sv"]]
 
 
-def scan_tails(path, chains):
-    """Trace each scan output back to its chain's last flop and judge it by that flop."""
+def scan_paths(path, chains):
+    """Name what drives each scan output: a NAND2 that gates the chain with scan_en, or the chain alone."""
     netlist = Netlist(path)
-    judged = 0
-    released = 0
     for chain in range(chains):
         net = netlist.resolve(f"scan_out[{chain}]")
-        inverted = 0
+        gate = None
         tail = None
         for depth in range(32):
             driver = netlist.drivers.get(net)
@@ -73,28 +109,20 @@ def scan_tails(path, chains):
             cell = netlist.cells[instance]
             if cell.startswith("SDFH") and pin == "QN":
                 tail = instance
-                inverted ^= 1
                 break
-            if cell.startswith("INV"):
-                inverted ^= 1
-            elif not cell.startswith(("BUF", "HB")):
-                fail(f"scan_out[{chain}] comes from {cell} {instance}, not from a scan flop")
+            if cell.startswith("NAND2") and gate is None:
+                data, problem = enable_gate(netlist, instance)
+                gate = f"{instance}, which {problem}" if problem else f"{instance} with scan_en"
+                if problem:
+                    break
+                net = data
+                continue
+            if not cell.startswith(("BUF", "HB", "INV")):
+                gate = gate or f"{cell} {instance}, not a NAND2"
+                break
             net = netlist.resolve(netlist.pins[instance].get("A", ""))
-        if tail is None:
-            fail(f"scan_out[{chain}] reaches no flop through 32 buffers")
-        polarity = "inverted" if inverted else "true"
-        if RESET_SYNCHRONIZER.search(tail):
-            judged |= 1 << chain
-            if inverted:
-                released |= 1 << chain
-            verdict = "a reset synchronizer stage, judged"
-        elif RESET_CELL.search(tail):
-            judged |= 1 << chain
-            verdict = "a reset flop, judged"
-        else:
-            verdict = "no reset, not judged"
-        print(f"reset xcheck: scan_out[{chain}] shows {tail} {polarity}: {verdict}")
-    return judged, released
+        source = f"flop {tail}" if tail else "no flop through 32 cells"
+        print(f"reset xcheck: scan_out[{chain}] from {source}, gated by {gate or 'nothing'}")
 
 
 def sources(work, patch):
@@ -139,15 +167,22 @@ def main():
         fail("no simulator command (set SIMULATE)")
     os.makedirs(args.work, exist_ok=True)
 
-    # Write the file list, and pick the scan outputs to judge from the netlist
+    # Write the file list, with the scan_out monitor on a netlist
     file_list = os.path.join(args.work, "files.f")
     judged = 0
-    released = 0
     with open(file_list, "w") as out:
         if args.netlist:
             print(f"reset xcheck: netlist {args.netlist} with the kit's cell models")
+            if args.chains != 16:
+                fail(f"the scan_out monitor has 16 bits, not {args.chains}")
             files = netlist_sources(args.work, args.netlist, args.platform)
-            judged, released = scan_tails(args.netlist, args.chains)
+            monitor = os.path.abspath(os.path.join(args.work, "scan_zero.sv"))
+            with open(monitor, "w") as source:
+                source.write(SCAN_ZERO_MONITOR)
+            files.append(monitor)
+            print("reset xcheck: every scan_out bit must be 0 with scan_en low, from the release of the reset to the end")
+            scan_paths(args.netlist, args.chains)
+            judged = (1 << args.chains) - 1
         else:
             print("reset xcheck: RTL of design.json with the memory and clock gate models")
             print("reset xcheck: scan_out not judged, because the RTL ties it to 0 until scan stitching")
@@ -160,7 +195,7 @@ def main():
         log_path = os.path.join(args.work, f"seed{seed}.log")
         command = shlex.split(args.simulator) + ["-f", file_list, "--top", "reset_xcheck_tb",
                                                  f"+seed={seed}", f"+cycles={args.cycles}",
-                                                 f"+scan_judged={judged:04x}", f"+scan_released={released:04x}"]
+                                                 f"+scan_judged={judged:04x}", "+scan_released=0000"]
         print(f"reset xcheck: seed {seed}, log in {log_path}")
         with open(log_path, "w") as log:
             log.write(" ".join(command) + "\n")
@@ -171,6 +206,8 @@ def main():
             if line.startswith(("reset xcheck:", "RESET XCHECK")):
                 print("  " + line)
         passed = status == 0 and "RESET XCHECK PASS" in lines
+        if args.netlist and not any(line.startswith("reset xcheck: scan_out zero in all ") for line in lines):
+            passed = False
         if not passed:
             if not any(line.startswith("RESET XCHECK") for line in lines):
                 print(f"  simulator exit {status}; the log's last lines:")

@@ -34,6 +34,7 @@ class Netlist:
         self.pins = {}
         self.drivers = {}
         self.alias = {}
+        self.enable = None
         text = open(path).read()
         text = re.sub(r"//[^\n]*", "", text)
         text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
@@ -88,14 +89,51 @@ class Netlist:
             net = self.alias[net]
         return net
 
+    def enable_tree(self, port):
+        """Every net of the scan enable's buffer tree, with 1 where it is inverted."""
+        if self.enable is not None:
+            return self.enable
+        loads = {}
+        for instance, pins in self.pins.items():
+            if pins.get("A") and self.cells[instance].startswith(("BUF", "HB", "INV", "CKINV")) and pins.get("Y"):
+                loads.setdefault(self.resolve(pins["A"]), []).append(instance)
+        self.enable = {self.resolve(port): 0}
+        nets = [self.resolve(port)]
+        while nets:
+            net = nets.pop()
+            for instance in loads.get(net, []):
+                output = self.resolve(self.pins[instance]["Y"])
+                if output not in self.enable:
+                    self.enable[output] = self.enable[net] ^ ("INV" in self.cells[instance])
+                    nets.append(output)
+        return self.enable
+
+
+def enable_gate(netlist, instance, port="scan_en"):
+    """The chain's input of a NAND2 that passes it while scan_en is high, or why there is none."""
+    tree = netlist.enable_tree(port)
+    inputs = {pin: netlist.resolve(netlist.pins[instance][pin]) for pin in ("A", "B") if netlist.pins[instance].get(pin)}
+    if len(inputs) != 2:
+        return None, "has an open input"
+    enables = [pin for pin, net in inputs.items() if tree.get(net) == 0]
+    inverted = [pin for pin, net in inputs.items() if tree.get(net) == 1]
+    if len(enables) == 1 and not inverted:
+        return inputs["B" if enables[0] == "A" else "A"], None
+    if inverted:
+        return None, f"takes {port} inverted on {inverted[0]} ({inputs[inverted[0]]})"
+    if enables:
+        return None, f"takes {port} on both inputs"
+    return None, f"has no input on the {port} tree (A {inputs['A']}, B {inputs['B']})"
+
 
 def trace_chain(netlist, chain):
-    """Walk back from scan_out to scan_in: flops, polarity, lockup latches."""
+    """Walk back from scan_out to scan_in: flops, polarity, lockup latches, the scan_en gate."""
     net = netlist.resolve(f"scan_out[{chain}]")
     target = f"scan_in[{chain}]"
     flops = []
     parity = 0
     lockups = 0
+    gate = None
     seen = set()
     while net != target:
         if net in seen:
@@ -118,6 +156,14 @@ def trace_chain(netlist, chain):
         elif cell.startswith("INV"):
             parity ^= 1
             net = netlist.pins[instance].get("A")
+        elif cell.startswith("NAND2") and not flops:
+            # Follow a scan_out gate, which passes the chain while scan_en is high
+            data, problem = enable_gate(netlist, instance)
+            if problem:
+                return None, f"net {net} comes from {cell} {instance}, which {problem}"
+            parity ^= 1
+            gate = instance
+            net = data
         else:
             return None, f"net {net} comes from {cell} {instance}, not from a scan flop" + \
                 (f" (loaded by flop {flops[-1]})" if flops else "")
@@ -125,7 +171,7 @@ def trace_chain(netlist, chain):
             return None, f"{instance} has an open scan input"
         net = netlist.resolve(net)
     flops.reverse()
-    return {"flops": flops, "parity": parity, "lockups": lockups}, None
+    return {"flops": flops, "parity": parity, "lockups": lockups, "gate": gate}, None
 
 
 def kit_models(platform, work):
@@ -198,7 +244,7 @@ def main():
         chained.update(found["flops"])
         print(f"scan shift: chain {chain:2d} traced, {len(found['flops'])} flops, "
               f"{found['lockups']} lockup latches, {'inverted' if found['parity'] else 'true'}, "
-              f"head {found['flops'][0]}")
+              f"head {found['flops'][0]}" + (f", scan_en gate {found['gate']}" if found["gate"] else ""))
     unchained = scan_flops - chained
     if broken == 0 and unchained:
         print(f"scan shift: {len(unchained)} scan flops on no chain, for example {sorted(unchained)[0]}")

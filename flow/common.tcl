@@ -49,6 +49,13 @@ proc read_timing {} {
   # the enable gets a buffer tree and the shift paths get hold repair.
   unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 
+  # With the scan_out gates, leave scan_en to scan_out untimed here. Function
+  # holds scan_en low, so the path exists only in shift, where sign-off and
+  # the scan_out arc check time it against the shift budgets.
+  if {[info exists ::env(SCAN_OUT_GATING)] && $::env(SCAN_OUT_GATING)} {
+    set_false_path -from [get_ports $::env(SCAN_ENABLE)] -to [get_ports {scan_out[*]}]
+  }
+
   set_dont_use $::env(DONT_USE_CELLS)
 }
 

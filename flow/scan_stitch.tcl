@@ -194,6 +194,12 @@ proc output_net {inst} {
 
 set lockup_master [$db findMaster $::env(LOCKUP_CELL)]
 set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
+set gating [expr {[info exists ::env(SCAN_OUT_GATING)] && $::env(SCAN_OUT_GATING)}]
+if {$gating} {
+  set nand_master [$db findMaster NAND2x1_ASAP7_75t_R]
+  set inverter_master [$db findMaster INVx1_ASAP7_75t_R]
+  set enable_net [[$block findBTerm $::env(SCAN_ENABLE)] getNet]
+}
 set report [open $build/scan_stitch/chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lindex $chain_flops $chain]
@@ -255,6 +261,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     odb::dbInst_destroy [$term getInst]
   }
   $scan_out disconnect
+
+  # Gate the tail with scan_en, so that the scan output stays low in
+  # functional mode. The NAND takes the scan_en port's own net, which repair
+  # buffers in detailed placement.
+  if {$gating} {
+    set nand [odb::dbInst_create $block $nand_master "scan_out_gate_${chain}_nand"]
+    $nand setLocation {*}[$previous_inst getLocation]
+    $nand setPlacementStatus PLACED
+    [$nand findITerm A] connect $previous
+    [$nand findITerm B] connect $enable_net
+    set inner [odb::dbNet_create $block "scan_out_gate_${chain}_n"]
+    [$nand findITerm Y] connect $inner
+    set inverter [odb::dbInst_create $block $inverter_master "scan_out_gate_${chain}_inv"]
+    $inverter setLocation {*}[$previous_inst getLocation]
+    $inverter setPlacementStatus PLACED
+    [$inverter findITerm A] connect $inner
+    set previous [odb::dbNet_create $block "scan_out_gate_${chain}"]
+    [$inverter findITerm Y] connect $previous
+  }
 
   # Drive the scan output through a buffer of its own, because the tail flop
   # also feeds logic and every port needs a buffer

@@ -48,6 +48,11 @@ SCAN_TAIL_CLOCK = reg_clk
 LOCKUP_CELL = DLLx1_ASAP7_75t_R
 ASYNC_INPUTS = core_rst_n reg_rst_n
 
+# Gate each scan_out bit with scan_en in the scan stitch stage, for a layout
+# built anew from RTL. The release chain leaves it off: releases 1.0 to 1.2
+# were built without the gates, and release 1.3 adds them from spare cells.
+SCAN_OUT_GATING ?= 0
+
 # Spare cells
 SPARE_PREFIX = spare_
 SPARE_TIE = TIELOx1_ASAP7_75t_R
@@ -60,10 +65,24 @@ SPARE_REACH = 28
 SPARE_SETTINGS = SPARE_PREFIX SPARE_TIE SPARE_TIES SPARE_CLUSTER SPARE_COLUMNS SPARE_ROWS SPARE_REACH
 export $(SPARE_SETTINGS)
 
+# Release 1.3: scan_out[i] gated by scan_en, each bit the AND of a spare NAND2
+# and a spare INVx1 (bit:NAND2:INVx1) of the cluster nearest the bit's port
+# buffer. The list is the output of scripts/scan_out_plan.py on release 1.2's
+# final DEF.
+SCAN_OUT_GATES = 0:spare_01_16:spare_01_06 1:spare_03_15:spare_03_05 2:spare_11_15:spare_11_02 \
+  3:spare_11_13:spare_11_00 4:spare_09_16:spare_09_02 5:spare_16_14:spare_16_01 \
+  6:spare_26_15:spare_26_03 7:spare_26_13:spare_26_05 8:spare_21_14:spare_21_00 \
+  9:spare_21_16:spare_21_05 10:spare_30_15:spare_30_04 11:spare_15_14:spare_15_00 \
+  12:spare_15_17:spare_15_02 13:spare_13_17:spare_13_00 14:spare_13_13:spare_13_03 \
+  15:spare_13_15:spare_13_01
+SCAN_OUT_GATE_SETTINGS = SCAN_OUT_GATES
+export $(SCAN_OUT_GATE_SETTINGS)
+
 FLOW_SETTINGS = DESIGN TAPS MACROS PLATFORM_DIR THREADS FUNC_SDC SHIFT_SDC SCAN_ENABLE DONT_USE_CELLS \
   CORE_WIDTH CORE_MARGIN ENGINE_DEPTH MACRO_HALO MACRO_CHANNEL MACRO_CHANNEL_MIN UTILIZATION_TARGET MACRO_ROW CORNER_MACRO PIN_LAYER_H PIN_LAYER_V \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRID_PITCH GRID_STRAP_WIDTH GRID_M7_WIDTH GRID_MACRO_STRAP_WIDTH \
-  GRID_MACRO_STRAP_PITCH TAP_CELL TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS SCAN_TAIL_CLOCK LOCKUP_CELL ASYNC_INPUTS
+  GRID_MACRO_STRAP_PITCH TAP_CELL TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS SCAN_TAIL_CLOCK LOCKUP_CELL ASYNC_INPUTS \
+  SCAN_OUT_GATING
 export $(FLOW_SETTINGS)
 
 # Clock tree and port buffers

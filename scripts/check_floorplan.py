@@ -392,6 +392,25 @@ class Checker:
                 if inst != "PIN" and pin in ("SI", "D", "A"):
                     loads.setdefault(net, []).append((inst, pin))
 
+        # Find the nets of the scan_en tree that carry scan_en true, through
+        # its buffers and inverter pairs
+        enable_true = set()
+        enable = design.pins.get(self.settings.get("SCAN_ENABLE", "scan_en"), {}).get("net")
+        pending, polarity = [(enable, False)] if enable else [], {}
+        while pending:
+            net, inverted = pending.pop()
+            if net in polarity:
+                continue
+            polarity[net] = inverted
+            if not inverted:
+                enable_true.add(net)
+            for inst, pin in loads.get(net, []):
+                master = design.components[inst]["master"]
+                if pin == "A" and re.match(r"(BUF|INV|HB)", master) and "Y" in pins_of[inst]:
+                    pending.append((pins_of[inst]["Y"], inverted != master.startswith("INV")))
+
+        # Follow a chain's link through buffers, and through a NAND2 whose
+        # other input is scan_en, which gates the scan output
         def reach(net):
             found, nets, visited = [], [net], set()
             while nets:
@@ -404,6 +423,9 @@ class Checker:
                     if (pin == "SI" and master.startswith("SDFH")) or (pin == "D" and master.startswith("DLL")):
                         found.append((inst, pin))
                     elif pin == "A" and re.match(r"(BUF|INV|HB)", master) and "Y" in pins_of[inst]:
+                        nets.append(pins_of[inst]["Y"])
+                    elif (pin == "A" and master.startswith("NAND2") and pins_of[inst].get("B") in enable_true
+                          and "Y" in pins_of[inst]):
                         nets.append(pins_of[inst]["Y"])
             return found, visited
 

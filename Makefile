@@ -19,6 +19,7 @@ RELEASE_1_0_RTL_FILES = $(patsubst rtl/%,$(RELEASE_1_0_SOURCE)/rtl/%,$(RTL_FILES
 LAYOUT_RTL_FILES ?= $(RELEASE_1_0_RTL_FILES)
 include flow/checks.mk
 include flow/spares.mk
+include flow/masks.mk
 STAGES = floorplan pdn taps scan_swap global_place scan_stitch detail_place
 LAYOUT_INPUTS = flow/common.tcl $(FUNC_SDC) constraints/shared.sdc
 
@@ -133,8 +134,8 @@ $(B)/finish/$(DESIGN).gds: $(output_finish) flow/gds.py
 	@tail -1 $(@D)/gds.log
 
 # Timing views, each corner in a session of its own, and the abstract, from
-# the final stage: release 1.2's database with spare cells
-FINAL_STAGE ?= spares
+# the final stage: release 1.3's database with the scan_out gates
+FINAL_STAGE ?= scan_gates
 FINAL = $(B)/$(FINAL_STAGE)
 HANDOFF = $(B)/handoff
 $(HANDOFF)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl
@@ -155,7 +156,7 @@ $(HANDOFF)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
 	@mkdir -p $(@D) && cp $< $@
 $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef: $(HANDOFF)/%: $(FINAL)/$(DESIGN).odb
 	@mkdir -p $(@D) && cp $(FINAL)/$* $@
-$(HANDOFF)/leakage.txt: $(B)/spares_leakage/leakage.txt
+$(HANDOFF)/leakage.txt: $(B)/$(FINAL_STAGE)_leakage/leakage.txt
 	@mkdir -p $(@D) && cp $< $@
 
 # Drop the library from each driving cell: write_sdc names the slow
@@ -188,7 +189,27 @@ signoff: handoff
 	$(MAKE) --no-print-directory eco-drc || status=1; \
 	$(MAKE) --no-print-directory eco-fails || status=1; \
 	$(MAKE) --no-print-directory check-spares-fails || status=1; \
+	$(MAKE) --no-print-directory check-reset-netlist-fails || status=1; \
+	$(MAKE) --no-print-directory check-scan-out-arc || status=1; \
+	$(MAKE) --no-print-directory check-scan-out-arc-fails || status=1; \
+	$(MAKE) --no-print-directory check-masks || status=1; \
+	$(MAKE) --no-print-directory check-masks-fails || status=1; \
 	exit $$status
+
+# The scan_en to scan_out arc in shift, against the scan ports' budgets,
+# which the shift mode's case analysis leaves untimed; release 1.2, which
+# has no such arc, must fail
+.PHONY: check-scan-out-arc check-scan-out-arc-fails
+check-scan-out-arc: $(FINAL)/$(DESIGN).odb
+	@mkdir -p $(CHECK_DIR)
+	@ARC_STAGE=$(FINAL_STAGE) $(LAYOUT) -log $(CHECK_DIR)/scan_out_arc.log scripts/check_scan_out_arc.tcl > /dev/null 2>&1; \
+	status=$$?; grep "^scan_out arc" $(CHECK_DIR)/scan_out_arc.log; exit $$status
+
+check-scan-out-arc-fails: $(B)/spares/$(DESIGN).odb
+	$(call expect_failure,check-scan-out-arc,$(CHECK_DIR)/tests/scan_out_arc_release_1_2.log,\
+	  ARC_STAGE=spares $(LAYOUT) scripts/check_scan_out_arc.tcl,\
+	  "FAIL no max path from scan_en to scan_out.0. at shift_ss" "FAIL no min path from scan_en to scan_out.15. at shift_ff" \
+	  "scan_out arc: FAIL$(comma) 32 faults")
 
 check-floorplan-final: $(FINAL)/$(DESIGN).odb
 	python3 scripts/check_floorplan.py --legal --routed --def $(FINAL)/$(DESIGN).def --settings flow/settings.mk
@@ -427,13 +448,46 @@ $(B)/spare_trial/$(DESIGN).odb: $(B)/spares/$(DESIGN).odb flow/spare_trial.tcl
 	@$(LAYOUT_ROUTE) -log $(@D)/spare_trial.log flow/spare_trial.tcl > /dev/null 2>&1 || { tail -30 $(@D)/spare_trial.log; exit 1; }
 	@cat $(@D)/figures.txt
 
+# Release 1.3: scan_out gated by scan_en, wired from spare cells on release
+# 1.2's final database by metal and vias alone
+.PHONY: scan-gates scan-gates-gds
+scan-gates: $(B)/scan_gates/$(DESIGN).odb
+
+$(B)/scan_gates/inputs.sha: $(B)/spares/inputs.sha FORCE
+	$(call record_inputs,flow/scan_gates.tcl $(ECO_STAGE_INPUTS) $<,$(FLOW_SETTINGS) $(BACKEND_SETTINGS) $(SPARE_SETTINGS) \
+	  $(SCAN_OUT_GATE_SETTINGS))
+
+$(B)/scan_gates/$(DESIGN).odb: $(B)/scan_gates/inputs.sha | $(B)/spares/$(DESIGN).odb
+	@echo "layout: scan_gates"
+	@start=$$(date +%s); \
+	$(LAYOUT_ROUTE) -log $(@D)/scan_gates.log flow/scan_gates.tcl > /dev/null 2>&1 || { tail -30 $(@D)/scan_gates.log; exit 1; }; \
+	echo "layout: scan_gates took $$(( $$(date +%s) - start )) s"
+	@cat $(@D)/figures.txt
+
+scan-gates-gds: $(B)/scan_gates/$(DESIGN).gds
+
+$(B)/scan_gates/$(DESIGN).gds: $(B)/scan_gates/$(DESIGN).odb flow/gds.py
+	@echo "layout: scan_gates gds"
+	@$(PYTHON_EXE) flow/gds.py --def $(B)/scan_gates/$(DESIGN).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(CELL_LEFS) --gds $(CELL_GDS) --allow-empty 'fake.*' --top $(DESIGN) --out $(@D)/partial.gds > $(@D)/gds.log 2>&1 \
+	  || { tail -20 $(@D)/gds.log; exit 1; }
+	@mv $(@D)/partial.gds $@
+	@tail -1 $(@D)/gds.log
+
+# DRC windows that the scan_out gates touched: new wires
+$(B)/scan_gates/windows.txt: $(B)/scan_gates/$(DESIGN).odb scripts/eco_windows.py
+	python3 scripts/eco_windows.py --start $(B)/spares/$(DESIGN).def --final $(B)/scan_gates/$(DESIGN).def \
+	  --die $(DIE_SIZE) --out $@
+
 # Leakage of an ECO's final database at the typical corner, beside release
 # 1.0's before and after its leakage recovery
 $(B)/eco_leakage/leakage.txt: LEAKAGE = LEAKAGE_STAGE=eco_finish LEAKAGE_RELEASE=1.1
 $(B)/eco_leakage/leakage.txt: $(B)/eco_finish/$(DESIGN).odb
 $(B)/spares_leakage/leakage.txt: LEAKAGE = LEAKAGE_STAGE=spares LEAKAGE_RELEASE=1.2
 $(B)/spares_leakage/leakage.txt: $(B)/spares/$(DESIGN).odb
-$(B)/eco_leakage/leakage.txt $(B)/spares_leakage/leakage.txt: flow/eco_leakage.tcl
+$(B)/scan_gates_leakage/leakage.txt: LEAKAGE = LEAKAGE_STAGE=scan_gates LEAKAGE_RELEASE=1.3
+$(B)/scan_gates_leakage/leakage.txt: $(B)/scan_gates/$(DESIGN).odb
+$(B)/eco_leakage/leakage.txt $(B)/spares_leakage/leakage.txt $(B)/scan_gates_leakage/leakage.txt: flow/eco_leakage.tcl
 	@mkdir -p $(@D)
 	@echo "layout: leakage of $(@D)"
 	@$(LEAKAGE) LEAKAGE_OUT=$(@D) $(LAYOUT) -log $(@D)/leakage.log flow/eco_leakage.tcl > /dev/null 2>&1 || { tail -30 $(@D)/leakage.log; exit 1; }
@@ -447,16 +501,17 @@ $(B)/eco_finish/windows.txt: $(B)/eco_finish/$(DESIGN).odb scripts/eco_windows.p
 	  --die $(DIE_SIZE) --out $@
 
 # Draws of the DRC deck on the final GDS that judge the windows that release
-# 1.1's ECO and release 1.2's spares touched. The seeds are those whose
-# draws took these windows: 37, 18, 13 and 42 on release 1.0's layout for
-# release 1.1's windows, the rest on release 1.2's for the spares'. The union
+# 1.1's ECO, release 1.2's spares and release 1.3's gates touched. The seeds
+# are those whose draws took these windows: 37, 18, 13 and 42 on release
+# 1.0's layout for release 1.1's windows, the rest on release 1.2's for the
+# spares'. Together they took all of release 1.3's windows on release 1.2. The union
 # check fails if a draw of the final layout falls elsewhere. A window that no
 # draw on release 1.0 ever took is listed as not judged instead.
 ECO_DRC_SEEDS = 37 18 13 42 1 2 3 4 5 8 45
 DIE_SIZE = 161.84 109.35
 ECO_DRC_RUNS = $(foreach seed,$(ECO_DRC_SEEDS),$(B)/signoff/drc_seed$(seed))
 ECO_DRC_PARALLEL = 4
-eco-drc: $(B)/eco_finish/windows.txt $(B)/spares/windows.txt $(FINAL)/$(DESIGN).gds
+eco-drc: $(B)/eco_finish/windows.txt $(B)/spares/windows.txt $(B)/scan_gates/windows.txt $(FINAL)/$(DESIGN).gds
 	@status=0; running=0; \
 	for seed in $(ECO_DRC_SEEDS); do \
 	  echo "eco: DRC draw with seed $$seed"; \
@@ -469,7 +524,7 @@ eco-drc: $(B)/eco_finish/windows.txt $(B)/spares/windows.txt $(FINAL)/$(DESIGN).
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for seed in $(ECO_DRC_SEEDS); do tail -1 $(B)/signoff/drc_seed$$seed.log; done; \
-	for windows in $(B)/eco_finish/windows.txt $(B)/spares/windows.txt; do \
+	for windows in $(B)/eco_finish/windows.txt $(B)/spares/windows.txt $(B)/scan_gates/windows.txt; do \
 	  python3 scripts/drc_window_union.py --die $(DIE_SIZE) --goal 0 --need $$windows --undrawn flow/drc_undrawn.txt \
 	    $(B)/signoff/$(DESIGN) $(ECO_DRC_RUNS) || status=1; \
 	done; \

@@ -10,10 +10,149 @@ place, power, clock and time the block from its hand-off views. The function
 and the ports are in the Coosa-BRC specification and the Coosa-BRC interface
 guide.
 
-Figures name the run that made them. Release 1.1 is sign-off run S5's
-database, and release 1.0 that of runs S3 and S4. Figures that the ECO of
+Figures name the run that made them. Release 1.3 is sign-off run S8's
+database, release 1.2 that of run S7, release 1.1 that of run S5, and
+release 1.0 that of runs S3 and S4. Figures that the ECO of
 release 1.1 left as they were still name run S3, whose run record, "Sign-off
 run S3", gives more of them.
+
+Release 1.3
+-----------
+
+Release 1.3 holds every ``scan_out`` bit at 0 while ``scan_en`` is low. Each
+bit is now the AND of ``scan_en`` and the last flop of its chain, so shift is
+unchanged, and in functional mode the scan outputs no longer toggle with
+internal data or come out of reset unknown. The Coosa-BRC interface guide,
+section Scan outputs, gives the behaviour and the new arc. Nothing else in
+the function changes.
+
+The change is the first metal-only ECO on the spares. A stage on release
+1.2's final database wired 16 spare NAND2 and 16 spare INVx1 between the
+chain tails and the port buffers (`Metal-only ECOs`_ gives the spares used).
+No cell, fill cell or tap was added, removed, moved or resized, and the
+pins, their order, the outline, the clock tree and the supply are unchanged,
+which sign-off's frozen check confirms (run S8). For you the views compare
+with release 1.2's as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - release 1.3 against 1.2
+   * - ``coosa_brc.lef``
+     - byte for byte the same
+   * - ``coosa_brc.func.sdc``, ``coosa_brc.shift.sdc``
+     - byte for byte the same. Both hold ``scan_en`` by case analysis (0 in
+       function, 1 in shift), so neither times the new arc.
+   * - ``coosa_brc.gds``
+     - new. The masks of M2 to M7 and V1 to V6 change, all twelve. Every
+       other layer, M1 and the cell layers among them, is the same as in
+       release 1.2 (table below).
+   * - ``coosa_brc.v``, ``coosa_brc.spef``
+     - new, with the 32 spares wired in. The 69 rerouted nets are the 16
+       chain tails, the ``scan_en`` tree nets that the gates tap, the tie
+       nets of the clusters used and the 32 new nets ``scan_out_gate_N`` and
+       ``scan_out_gate_N_n``.
+   * - ``coosa_brc_SS.lib``, ``_FF.lib``, ``_TT.lib``
+     - new. Each ``scan_out`` pin gains a combinational arc from
+       ``scan_en``, and ``scan_en`` gains setup and hold arcs on both
+       clocks, because the models are now extracted with ``scan_en`` free.
+       The clock-to-output arcs of ``scan_out`` take the gates' delay. The
+       cell area stays 9,241.2 um2, and every other table moves by at most
+       0.81 ps (SS), 0.33 ps (FF) and 0.50 ps (TT).
+   * - ``coosa_brc.spares.csv``
+     - new columns: ``use`` (free, tie, or the change that uses the spare)
+       and ``connections`` (each used spare's pins and nets)
+   * - ``leakage.txt``
+     - release 1.3's leakage at TT: 17.530 uW for the cells, as in release
+       1.2
+
+So you can keep the chip's floorplan, pin assignment, abstract and
+constraints, and replace the layout, netlist, parasitics and timing models.
+
+.. list-table:: Masks of release 1.3 against release 1.2 (scripts/compare_masks.py, flattened and merged shapes; polygons in release 1.2 and 1.3, and differing polygons)
+   :header-rows: 1
+
+   * - layer
+     - GDS
+     - polygons, 1.2
+     - polygons, 1.3
+     - differing
+   * - M1
+     - 19/0
+     - 1,255,840
+     - 1,255,868
+     - 0
+   * - V1
+     - 21/0
+     - 1,802,995
+     - 1,803,023
+     - 136
+   * - M2
+     - 20/0
+     - 679,904
+     - 680,042
+     - 197
+   * - V2
+     - 25/0
+     - 222,387
+     - 222,450
+     - 261
+   * - M3
+     - 30/0
+     - 439,695
+     - 439,878
+     - 169
+   * - V3
+     - 35/0
+     - 64,879
+     - 64,937
+     - 100
+   * - M4
+     - 40/0
+     - 130,711
+     - 130,819
+     - 57
+   * - V4
+     - 45/0
+     - 36,212
+     - 36,224
+     - 16
+   * - M5
+     - 50/0
+     - 65,626
+     - 65,659
+     - 11
+   * - V5
+     - 55/0
+     - 15,921
+     - 15,927
+     - 6
+   * - M6
+     - 60/0
+     - 32,664
+     - 32,677
+     - 4
+   * - V6
+     - 65/0
+     - 15,684
+     - 15,686
+     - 2
+   * - M7
+     - 70/0
+     - 10,421
+     - 10,424
+     - 1
+   * - V7, M8, V8, M9
+     - 75/0, 80/0, 85/0, 90/0
+     - 38,843, 674, 56,840, 319
+     - the same
+     - 0
+
+M1 holds 28 more polygons, the landing pads of new V1 vias. They lie inside
+the cells' M1 pins, so the merged M1 shapes, which the mask is made from, do
+not change. No other layer, cell layers and pin texts included, differs, and
+every cell instance is where it was.
 
 Release 1.2
 -----------
@@ -132,8 +271,9 @@ The constraint views name a register's clock pin as the reference of every
 port budget (``-reference_pin``), so they serve for timing the block flat
 from its netlist. For the chip you time the block by its models. The folder
 also holds the logs of the model sessions and ``coosa_brc.views.sdc``, the
-functional constraints without driving cells from which the models were
-extracted.
+functional constraints from which the models were extracted, without
+driving cells and, from release 1.3 on, without the case analysis on
+``scan_en``, so that the models carry its arcs.
 
 Outline and orientation
 -----------------------
@@ -403,7 +543,8 @@ specification, section Spare cells, gives the plan and its reasons.
 
 ``coosa_brc.spares.csv`` in the views lists every spare and tie cell with its
 cluster, cell, function, drive, threshold, place (lower-left corner, in um,
-in R0) and orientation, and the tie cell that holds its inputs. It is
+in R0) and orientation, the tie cell that holds its inputs, its use (free,
+tie, or the change that uses it) and, for a used spare, its pins and nets. It is
 written from the final database by scripts/spare_map.py. Names begin with
 ``spare_``: cluster CC holds ``spare_CC_00`` to ``spare_CC_26`` and the tie
 cells ``spare_CC_tie0`` and ``spare_CC_tie1``, whose nets are
@@ -411,7 +552,10 @@ cells ``spare_CC_tie0`` and ``spare_CC_tie1``, whose nets are
 
 A metal-only change may change the routing layers M2 to M7 and the vias V1 to
 V6, and nothing else: no cell, fill cell, tap, pin or supply shape moves, and
-M1, M8, M9 and the supply pins stay as they are. In a block's ECO stage a spare is
+the M1, V7, M8, V8 and M9 masks and the supply pins stay as they are. A pin
+that a change connects anew takes a V1 via, and the via's landing pad is
+drawn on M1, always inside the cell's M1 pin, so the M1 mask does not change
+although the database holds new M1 pads. In a block's ECO stage a spare is
 wired in as follows.
 
 1. Read the final database, and start incremental global routing before
@@ -426,7 +570,16 @@ wired in as follows.
 4. End incremental global routing and route in detail. The nets that only
    gained pins keep their wires.
 5. Extract, time at every corner, and judge the result with the frozen check
-   of sign-off, keeping ``base_layers``.
+   of sign-off, keeping ``base_layers`` and the layers V7, M8, V8 and M9,
+   and compare the GDS with the release's, layer by layer, with
+   ``make check-masks``, which fails on any layer outside M2 to M7 and V1 to
+   V6 and on any moved cell.
+
+Release 1.3 uses 32 spares, a NAND2 and an INVx1 for each ``scan_out`` bit,
+from clusters 01, 03, 09, 11, 13, 15, 16, 21, 26 and 30. The Coosa-BRC
+specification, section Scan output gates, lists them, and the map marks
+them. 832 spares stay free, among them 144 NAND2 and 240 INVx1, and every
+cluster keeps at least two NAND2 and five INVx1.
 
 A trial of these steps (``make spare-trial``, not released) wired a NAND2
 and the flop of cluster 09 into an observation register of two filter

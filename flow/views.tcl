@@ -19,12 +19,14 @@ set out $build/handoff
 file mkdir $out
 
 # Time the block from its functional constraints without the ports' driving
-# cell, which the model would otherwise count into every input arc
+# cell, which the model would otherwise count into every input arc. Leave
+# scan_en free as well, so that the models carry its arcs, the one to
+# scan_out among them, where the functional mode holds it low.
 set source [open $build/$view_stage/$design.func.sdc]
 set sdc [open $out/$design.views.sdc w]
-puts $sdc "# Functional constraints for the block views, without set_driving_cell, written by the flow"
+puts $sdc "# Functional constraints for the block views, without set_driving_cell and with scan_en free, written by the flow"
 foreach line [split [read $source] \n] {
-  if {![string match *set_driving_cell* $line]} {
+  if {![string match *set_driving_cell* $line] && ![regexp "^set_case_analysis .*$::env(SCAN_ENABLE)" $line]} {
     puts $sdc $line
   }
 }

@@ -591,7 +591,8 @@ def main():
         filtered = os.path.join(args.work, "func_without_port_delays.sdc")
         with open(filtered, "w") as out:
             for line in open(os.path.join(args.routed, f"{design}.func.sdc")):
-                if not re.match(r"\s*(set_input_delay|set_output_delay|set_driving_cell)\b", line):
+                if not re.match(r"\s*(set_input_delay|set_output_delay|set_driving_cell)\b", line) \
+                        and not re.match(r"\s*set_case_analysis .*\bscan_en\b", line):
                     out.write(line)
         for corner, path in libraries:
             model = run_session(args, f"model_{corner}", {"VIEW_SESSION": "model", "VIEW_CORNER": corner,

@@ -3,22 +3,25 @@
 include = "signoff/coosa_brc.limits.toml"
 design = "design.json"
 
-# Release 1.2: spare cells on release 1.1's final database. The netlist
-# function is release 1.1's, so that equiv proves the layout against the
-# synthesized netlist of the RTL of record.
+# Release 1.3: scan_out gated by scan_en, wired from spare cells on release
+# 1.2's final database by metal and vias alone. The netlist function is
+# release 1.1's, so that equiv proves the layout against the synthesized
+# netlist of the RTL of record, whose scan_out is 0.
 [files]
 synth = "build/eco_synth/coosa_brc.v"
-def = "build/spares/coosa_brc.def"
-gds = "build/spares/coosa_brc.gds"
+def = "build/scan_gates/coosa_brc.def"
+gds = "build/scan_gates/coosa_brc.gds"
 
-# Release 1.1's final database, which make rebuilds from release 1.0's
-# sources and the ECO stages. Spares add no clock sink, so the clock tree is
-# kept as well.
+# Release 1.2's final database, which make rebuilds from release 1.0's
+# sources, the ECO stages and the spare stage. M1 is left out of the layers:
+# every pin that the change connects anew takes a V1 via, whose landing pad
+# this check counts as an M1 change. The pads lie inside the cells' M1 pins,
+# so the M1 mask stays the same, which make check-masks shows on the GDS.
 [frozen]
-start = "build/eco_finish/coosa_brc.def"
-keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["spare_*"]
-reason = "release 1.2 adds spare cell clusters and their tie cells, all named spare_*, in place of fill; every release cell stays where it is"
+start = "build/spares/coosa_brc.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "release 1.3 is a metal-only change: 16 spare NAND2 and 16 spare inverters gate scan_out with scan_en, by M2 to M7 and vias V1 to V6; cells, fill, taps, pins and the supply stay"
 
 [[mode]]
 name = "func"
@@ -46,7 +49,7 @@ model = ["model/macros/fakeram7_256x32.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 

@@ -228,3 +228,23 @@ file named in the last column.
      - 0
      - 9,341 (with memories)
      - release 1.2
+   * - scan_out gates, attempt 1
+     - 88a4879 (working copy of S7's build)
+     - scan_out gates from spares on release 1.2's database, 69 nets rerouted
+     - +9.8 (flow, extracted)
+     - 0
+     - +12.4 (FF, flow)
+     - 0
+     - 0 router violations
+     - 9,341 (with memories)
+     - Release 1.3: scan_out gates from spare cells
+   * - gates from RTL, ``SCAN_OUT_GATING=1``, attempts 1 and 2
+     - a80fa09 and working copy
+     - detailed placement with the gates from scan stitching
+     - -338.8, then +48.9 (placed)
+     - -3,536.8, then 0
+     - not run
+     - not run
+     - not run
+     - not measured
+     - Release 1.3: scan_out gates from spare cells

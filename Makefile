@@ -299,6 +299,8 @@ pictures: $(output_detail_place) $(FINAL)/$(DESIGN).odb
 	  PICTURE_SELECT="eco_*" PICTURE_CELLS_ONLY=1 openroad -gui -no_splash -exit flow/picture.tcl > $(B)/picture_eco.log 2>&1
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(FINAL_STAGE) PICTURE=doc/images/spares.png PICTURE_RESOLUTION=0.2 PICTURE_AREA="0 0 $(DIE_SIZE)" \
 	  PICTURE_SELECT="$(SPARE_PREFIX)*" PICTURE_CELLS_ONLY=1 openroad -gui -no_splash -exit flow/picture.tcl > $(B)/picture_spares.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(FINAL_STAGE) PICTURE=doc/images/scan_gates.png PICTURE_RESOLUTION=0.2 PICTURE_AREA="0 0 $(DIE_SIZE)" \
+	  PICTURE_SELECT_NETS="scan_out_gate_*" PICTURE_CELLS_ONLY=1 openroad -gui -no_splash -exit flow/picture.tcl > $(B)/picture_scan_gates.log 2>&1
 
 # Release 1.0's RTL, for the layout flow: a copy of the RTL of record with
 # the reverse patch applied

@@ -20,6 +20,9 @@ set options {}
 if {[info exists ::env(PICTURE_SELECT)]} {
   gui::select Inst $::env(PICTURE_SELECT) "" "" 0 1
 }
+if {[info exists ::env(PICTURE_SELECT_NETS)]} {
+  gui::select Net $::env(PICTURE_SELECT_NETS) "" "" 0 1
+}
 if {[info exists ::env(PICTURE_AREA)]} {
   lappend options -area $::env(PICTURE_AREA)
 }

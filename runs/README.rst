@@ -248,3 +248,13 @@ file named in the last column.
      - not run
      - not measured
      - Release 1.3: scan_out gates from spare cells
+   * - S8, release 1.3, clean clone
+     - 88a4879
+     - release 1.0 rebuilt, ECO, spares, scan_out gates, whole sign-off with the frozen check against release 1.2, SIGNOFF PASS, every own check passed
+     - +14.1 (extracted)
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0 (default draw and eleven seeds; all 26 windows of the gates judged)
+     - 9,341 (with memories)
+     - sign-off run S8

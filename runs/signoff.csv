@@ -8,11 +8,11 @@ coosa_brc,core_area_um2,16544.1
 coosa_brc,die_area_um2,17697
 coosa_brc,excepted_endpoints,170
 coosa_brc,exceptions,8
-coosa_brc,hold_slack_ns,0.011774
+coosa_brc,hold_slack_ns,0.011533
 coosa_brc,max_delays_ns,0.889
 coosa_brc,period_ns,0.889
-coosa_brc,power_mw,48.4228
+coosa_brc,power_mw,48.3997
 coosa_brc,setup_slack_ns,0.014115
 coosa_brc,synth_cells,45599
-coosa_brc,timed_endpoints,37618
-coosa_brc,wire_length_um,274749
+coosa_brc,timed_endpoints,37602
+coosa_brc,wire_length_um,275019

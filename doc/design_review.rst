@@ -243,9 +243,9 @@ faults of release 1.2.
        unknown wherever the chain ended on a flop without reset: in the
        four-state simulation of release 1.2's netlist, after a
        minimum-length reset of both domains, bits 6 to 12 are unknown and
-       the other nine are high in some cycle. The four-state check judged only the bits whose chain
-       ended on a reset flop, and equivalence left ``scan_out`` out as an
-       inserted port.
+       the other nine are high in some cycle. The four-state check judged
+       only the bits whose chain ended on a reset flop, and equivalence left
+       ``scan_out`` out as an inserted port.
      - Release 1.3 makes each bit the AND of its chain's last flop and
        ``scan_en``, from a spare NAND2 and a spare inverter, by metal and
        vias alone. ``scan_out`` takes part in equivalence in functional

@@ -258,3 +258,13 @@ file named in the last column.
      - 0 (default draw and eleven seeds; all 26 windows of the gates judged)
      - 9,341 (with memories)
      - sign-off run S8
+   * - release 1.3, ``--release`` on S8's database
+     - 88a4879
+     - release sign-off
+     - +14.1 (extracted)
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 9,341 (with memories)
+     - release 1.3

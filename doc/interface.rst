@@ -431,23 +431,22 @@ Scan outputs
 
 Each ``scan_out[i]`` is the AND of ``scan_en`` and the last flop of chain
 ``i``. With ``scan_en`` low, which is functional mode, every ``scan_out`` bit
-is 0 from the first cycle of reset on and never changes, whatever the flops
-hold. With ``scan_en`` high the bit follows the last flop of the chain, so
-shift is as before: the port reads the complement of the flop's value,
-because the chain takes the flop's inverted output (QN), and it changes at
-that flop's clock. Scan stitching orders the chains from the placement, so
-the last flop of a chain can change from one layout to the next. The chain
-report of scan stitching names it, and chain 15 always ends on a
-``reg_clk`` flop.
+is 0, in reset and after it, whatever the flops hold. With ``scan_en`` high
+the bit follows the last flop of the chain, so shift is as before: the port
+reads the complement of the flop's value, because the chain takes the flop's
+inverted output (QN), and it changes at that flop's clock. Scan stitching
+orders the chains from the placement, so the last flop of a chain can change
+from one layout to the next. The chain report of scan stitching names it, and
+chain 15 always ends on a ``reg_clk`` flop.
 
 ``scan_en`` therefore also reaches ``scan_out`` through a combinational
 arc. It is timed in shift, at the shift period of 5 ns, with the scan ports'
 budgets of 2.0 ns outside the block on ``scan_en`` and 2.0 ns on
 ``scan_out``, so the arc has 1.0 ns inside the block, uncertainty included.
-You can change ``scan_en`` between shift and capture as before. The first
-``scan_out`` value after ``scan_en`` rises is valid 1.0 ns after the edge at
-which the tester drives ``scan_en``, and ``scan_out`` returns to 0 within the
-same time after ``scan_en`` falls.
+You can change ``scan_en`` between shift and capture as before. When the
+tester changes ``scan_en`` at most 2.0 ns after a clock edge, ``scan_out``
+follows, rising to the chain's value or falling to 0, at least 2.0 ns before
+the next edge.
 
 Releases 1.0 to 1.2 drove ``scan_out`` from the last flop of each chain
 alone, so in functional mode it followed internal data and came out of reset

@@ -1,11 +1,20 @@
 # Coosa-BRC build
 
 include flow/settings.mk
+
+# A speed grade's own settings, read over the 1.125 GHz grade's: make GRADE=g1250
+GRADE ?=
+ifneq ($(GRADE),)
+include flow/$(GRADE).mk
+endif
+
 include tools/tools.mk
 
 BUILD_DIR ?= build
 RTL_FILES ?= $(wildcard rtl/*.sv)
-SIGNOFF_CONFIG = signoff/$(DESIGN).toml
+SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
+VIEW_NAME ?= $(DESIGN)
+SHARED_SDC ?= constraints/shared.sdc
 export BUILD_DIR RTL_FILES
 
 B = $(BUILD_DIR)
@@ -20,8 +29,8 @@ LAYOUT_RTL_FILES ?= $(RELEASE_1_0_RTL_FILES)
 include flow/checks.mk
 include flow/spares.mk
 include flow/masks.mk
-STAGES = floorplan pdn taps scan_swap global_place scan_stitch detail_place
-LAYOUT_INPUTS = flow/common.tcl $(FUNC_SDC) constraints/shared.sdc
+STAGES ?= floorplan pdn taps scan_swap global_place scan_stitch detail_place
+LAYOUT_INPUTS = flow/common.tcl $(FUNC_SDC) $(SHARED_SDC)
 
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -42,7 +51,7 @@ endef
 synth: $(B)/synth/$(DESIGN).v
 
 $(B)/synth/inputs.sha: FORCE | $(RELEASE_1_0_SOURCE)/applied
-	$(call record_inputs,$(LAYOUT_RTL_FILES) tools/synth.tcl $(FUNC_SDC) constraints/shared.sdc,DESIGN TAPS MACROS PLATFORM_DIR LAYOUT_RTL_FILES)
+	$(call record_inputs,$(LAYOUT_RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(SHARED_SDC),DESIGN TAPS MACROS PLATFORM_DIR LAYOUT_RTL_FILES)
 
 $(B)/synth/$(DESIGN).v: $(B)/synth/inputs.sha
 	@echo "synthesis: TAPS=$(TAPS)"
@@ -58,7 +67,7 @@ previous_taps = pdn
 previous_scan_swap = taps
 previous_global_place = scan_swap
 previous_scan_stitch = global_place
-previous_detail_place = scan_stitch
+previous_detail_place ?= scan_stitch
 previous_report = detail_place
 output_synth = $(B)/synth/$(DESIGN).v
 $(foreach stage,$(STAGES),$(eval output_$(stage) = $(B)/$(stage)/$(DESIGN).odb))
@@ -73,7 +82,7 @@ $(foreach stage,$(STAGES) report,$(eval $(call stage_inputs,$(stage))))
 $(foreach stage,$(STAGES),$(output_$(stage))): $(B)/%/$(DESIGN).odb: $(B)/%/inputs.sha | $$(output_$$(previous_$$*))
 	@echo "layout: $*"
 	@start=$$(date +%s); \
-	$(LAYOUT) -log $(@D)/$*.log flow/$*.tcl > /dev/null 2>&1 || { tail -30 $(@D)/$*.log; exit 1; }; \
+	STAGE_BEFORE=$(previous_$*) $(LAYOUT) -log $(@D)/$*.log flow/$*.tcl > /dev/null 2>&1 || { tail -30 $(@D)/$*.log; exit 1; }; \
 	echo "layout: $* took $$(( $$(date +%s) - start )) s"
 
 # Timing report on the placed design
@@ -90,7 +99,7 @@ place: report check-floorplan-legal
 # Clock tree to final database, each on the database of the one before
 BACKEND_STAGES = cts global_route detail_route eco leakage finish
 ROUTE_STAGES = detail_route eco
-BACKEND_INPUTS = flow/common.tcl flow/backend.tcl $(FUNC_SDC) $(SHIFT_SDC) constraints/shared.sdc
+BACKEND_INPUTS = flow/common.tcl flow/backend.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SHARED_SDC)
 RUN_LOG ?= $(abspath $(B))/runs.txt
 export RUN_LOG
 previous_cts = detail_place

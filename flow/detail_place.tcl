@@ -2,7 +2,8 @@
 
 source flow/common.tcl
 
-read_stage scan_stitch
+# Start from the scan stitch, or from the spares that a grade places after it
+read_stage $::env(STAGE_BEFORE)
 read_timing
 
 # Buffer long and heavy nets, the scan enable among them

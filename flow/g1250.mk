@@ -1,0 +1,30 @@
+# Coosa-BRC 1.25 GHz grade settings
+
+# The grade is built with make GRADE=g1250. Every setting that differs from
+# the 1.125 GHz grade's flow/settings.mk stands here, and the rest is read
+# from there.
+
+# Level, folders, threads and constraints
+GRADE_LEVEL = coosa_brc_g1250
+BUILD_DIR = build/g1250
+SIGNOFF_CONFIG = signoff/$(GRADE_LEVEL).toml
+VIEW_NAME = $(GRADE_LEVEL)
+THREADS = 8
+FUNC_SDC = constraints/g1250/func.sdc
+SHIFT_SDC = constraints/g1250/shift.sdc
+SHARED_SDC = constraints/g1250/shared.sdc
+
+# The RTL of record, with each scan_out gated by scan_en in the scan stitch
+LAYOUT_RTL_FILES = $(RTL_FILES)
+SCAN_OUT_GATING = 1
+
+# Release 1.2's spare clusters, placed after the scan stitch and before
+# detailed placement. No spare is used.
+STAGES = floorplan pdn taps scan_swap global_place scan_stitch spare_place detail_place
+previous_spare_place = scan_stitch
+previous_detail_place = spare_place
+SCAN_OUT_GATES =
+
+# The routed, recovered database is the grade's final one
+FINAL_STAGE = finish
+FLOW_SETTINGS += $(SPARE_SETTINGS)

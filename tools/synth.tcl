@@ -40,7 +40,7 @@ set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 set_dont_touch $clock_gates
 puts "synthesis: keeping [llength $clock_gates] clock gates"
 
-synthesize -effort medium -stages $out/stages
+synthesize -effort $::env(SYNTH_EFFORT) -goal $::env(SYNTH_GOAL) -stages $out/stages
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cell_usage.txt
 report_estimate > $out/estimate.txt

@@ -51,10 +51,10 @@ endef
 synth: $(B)/synth/$(DESIGN).v
 
 $(B)/synth/inputs.sha: FORCE | $(RELEASE_1_0_SOURCE)/applied
-	$(call record_inputs,$(LAYOUT_RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(SHARED_SDC),DESIGN TAPS MACROS PLATFORM_DIR LAYOUT_RTL_FILES)
+	$(call record_inputs,$(LAYOUT_RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(SHARED_SDC),DESIGN TAPS SYNTH_EFFORT SYNTH_GOAL MACROS PLATFORM_DIR LAYOUT_RTL_FILES)
 
 $(B)/synth/$(DESIGN).v: $(B)/synth/inputs.sha
-	@echo "synthesis: TAPS=$(TAPS)"
+	@echo "synthesis: TAPS=$(TAPS), effort $(SYNTH_EFFORT), goal $(SYNTH_GOAL)"
 	@start=$$(date +%s); \
 	SYNTH_DIR=$(@D) SYNTH_SDC=$(FUNC_SDC) RTL_FILES="$(LAYOUT_RTL_FILES)" $(SYNTHESIZE) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }; \
 	echo "synthesis: took $$(( $$(date +%s) - start )) s"
@@ -93,17 +93,28 @@ $(B)/report/timing.rpt: $(B)/report/inputs.sha | $(B)/detail_place/$(DESIGN).odb
 	@$(LAYOUT) -log $(@D)/report.log flow/report.tcl > /dev/null 2>&1 || { tail -30 $(@D)/report.log; exit 1; }
 	@cat $(@D)/summary.txt
 
+# Setup slack, thresholds and area by unit at one stage
+CLASS_STAGE ?= detail_place
+CLASS_WIRES ?= placement
+.PHONY: slack-classes
+slack-classes:
+	@mkdir -p $(B)/classes
+	@CLASS_STAGE=$(CLASS_STAGE) CLASS_WIRES=$(CLASS_WIRES) CLASS_OUT=$(B)/classes/$(CLASS_STAGE).txt \
+	  $(LAYOUT) -log $(B)/classes/$(CLASS_STAGE).log scripts/slack_classes.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(B)/classes/$(CLASS_STAGE).log; exit 1; }
+	@cat $(B)/classes/$(CLASS_STAGE).txt
+
 floorplan: $(B)/floorplan/$(DESIGN).odb
 place: report check-floorplan-legal
 
 # Clock tree to final database, each on the database of the one before
-BACKEND_STAGES = cts global_route detail_route eco leakage finish
+BACKEND_STAGES ?= cts global_route detail_route eco leakage finish
 ROUTE_STAGES = detail_route eco
 BACKEND_INPUTS = flow/common.tcl flow/backend.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SHARED_SDC)
 RUN_LOG ?= $(abspath $(B))/runs.txt
 export RUN_LOG
 previous_cts = detail_place
-previous_global_route = cts
+previous_global_route ?= cts
 previous_detail_route = global_route
 previous_eco = detail_route
 previous_leakage = eco
@@ -119,7 +130,8 @@ $(foreach stage,$(BACKEND_STAGES),$(eval $(call backend_inputs,$(stage))))
 $(foreach stage,$(BACKEND_STAGES),$(output_$(stage))): $(B)/%/$(DESIGN).odb: $(B)/%/inputs.sha | $$(output_$$(previous_$$*))
 	@echo "layout: $*"
 	@start=$$(date +%s); \
-	$(if $(filter $(ROUTE_STAGES),$*),$(LAYOUT_ROUTE),$(LAYOUT)) -log $(@D)/$*.log flow/$*.tcl > /dev/null 2>&1 || { tail -30 $(@D)/$*.log; exit 1; }; \
+	STAGE_BEFORE=$(previous_$*) $(if $(filter $(ROUTE_STAGES),$*),$(LAYOUT_ROUTE),$(LAYOUT)) -log $(@D)/$*.log flow/$*.tcl > /dev/null 2>&1 \
+	  || { tail -30 $(@D)/$*.log; exit 1; }; \
 	echo "layout: $* took $$(( $$(date +%s) - start )) s"
 	@cat $(@D)/figures.txt
 
@@ -341,7 +353,7 @@ export ECO_START_STAGE
 eco-synth: $(B)/eco_synth/$(DESIGN).v
 
 $(B)/eco_synth/inputs.sha: FORCE
-	$(call record_inputs,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) constraints/shared.sdc,DESIGN TAPS MACROS PLATFORM_DIR)
+	$(call record_inputs,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) constraints/shared.sdc,DESIGN TAPS SYNTH_EFFORT SYNTH_GOAL MACROS PLATFORM_DIR)
 
 $(B)/eco_synth/$(DESIGN).v: $(B)/eco_synth/inputs.sha
 	@echo "eco: synthesis of the changed RTL"

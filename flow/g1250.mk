@@ -14,6 +14,12 @@ FUNC_SDC = constraints/g1250/func.sdc
 SHIFT_SDC = constraints/g1250/shift.sdc
 SHARED_SDC = constraints/g1250/shared.sdc
 
+# Synthesis at high effort for area. At the 1.125 GHz grade's medium
+# effort the netlist left no room at the fixed outline for the tree, hold
+# cells and spares: 141 um2 more cells, 0.85 points of utilization.
+SYNTH_EFFORT = high
+SYNTH_GOAL = area
+
 # The RTL of record, with each scan_out gated by scan_en in the scan stitch
 LAYOUT_RTL_FILES = $(RTL_FILES)
 SCAN_OUT_GATING = 1

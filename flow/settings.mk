@@ -3,6 +3,9 @@
 # Design
 DESIGN ?= coosa_brc
 TAPS ?= 8
+SYNTH_EFFORT = medium
+SYNTH_GOAL = balanced
+export SYNTH_EFFORT SYNTH_GOAL
 MACROS = fakeregfile_64x64 fakeram7_64x28 fakeram7_64x21 fakeram7_256x32
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 THREADS = 4

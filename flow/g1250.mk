@@ -34,3 +34,20 @@ SCAN_OUT_GATES =
 # The routed, recovered database is the grade's final one
 FINAL_STAGE = finish
 FLOW_SETTINGS += $(SPARE_SETTINGS)
+
+# Clock tree, then area recovery ahead of routing: cells off the critical
+# paths go down one size while setup keeps AREA_RECOVERY_SLACK ps
+BACKEND_STAGES = cts area_recovery global_route detail_route eco leakage finish
+previous_area_recovery = cts
+previous_global_route = area_recovery
+AREA_RECOVERY_SLACK = 20
+
+# The critical classes that the placed trial named, by top-level instance:
+# the only ones that keep SLVT from the repairs, up to 30% of the cells
+SLVT_CLASSES = u_correlator u_firN u_band_sum u_reg_bank
+BACKEND_SETTINGS += AREA_RECOVERY_SLACK SLVT_CLASSES
+GRADE_BACKEND_INPUTS = flow/classes.tcl
+export AREA_RECOVERY_SLACK SLVT_CLASSES
+
+# The leakage record of the recovery stage goes into the hand-off
+LEAKAGE_RECORD = $(B)/leakage/leakage.txt

@@ -3,7 +3,8 @@
 source flow/backend.tcl
 set started [clock seconds]
 
-read_stage_corners cts
+# Start from the tree, or from the area recovery that a grade runs after it
+read_stage_corners $::env(STAGE_BEFORE)
 read_modes 1
 allow_hold_cells
 set out $build/global_route

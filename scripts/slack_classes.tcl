@@ -6,6 +6,7 @@
 # endpoint and each cell is classed by the top-level instance that holds it.
 
 source flow/backend.tcl
+source flow/classes.tcl
 set stage $::env(CLASS_STAGE)
 set wires $::env(CLASS_WIRES)
 set out $::env(CLASS_OUT)
@@ -24,20 +25,6 @@ if {$wires eq "placement"} {
   } else {
     extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
   }
-}
-
-# Name the class of an instance or pin by its top-level instance
-proc class_of {name} {
-  if {[regexp {^(u_fir|u_band|u_snap)[0-9]} $name -> unit]} {
-    return ${unit}N
-  }
-  if {[regexp {^(u_[a-z_]+)[./]} $name -> unit]} {
-    return $unit
-  }
-  if {[regexp {^([a-z_]+)\[} $name -> port]} {
-    return "port $port"
-  }
-  return "other"
 }
 
 # Setup slack at every endpoint, slow corner
@@ -65,49 +52,8 @@ if {$parsed == 0} {
   error "slack_classes: no endpoint line parsed"
 }
 
-# Give each logic cell the class of the first register, memory or output
-# port that its output reaches, working back from them one level at a time.
-# Clock tree cells form a class of their own.
 set block [ord::get_db_block]
-set cell_class [dict create]
-set queue {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master isSequential]} {
-    dict set cell_class [$inst getName] [class_of [$inst getName]]
-    lappend queue $inst
-  }
-}
-foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal] && ![dict exists $cell_class [$inst getName]]} {
-      dict set cell_class [$inst getName] "port [regsub {\[.*} [$bterm getName] {}]"
-      lappend queue $inst
-    }
-  }
-}
-while {[llength $queue]} {
-  set next {}
-  foreach inst $queue {
-    set class [dict get $cell_class [$inst getName]]
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
-      foreach driver [$net getITerms] {
-        if {![$driver isOutputSignal]} continue
-        set source [$driver getInst]
-        set master [$source getMaster]
-        if {[$master isBlock] || [$master isSequential] || [dict exists $cell_class [$source getName]]} continue
-        dict set cell_class [$source getName] $class
-        lappend next $source
-      }
-    }
-  }
-  set queue $next
-}
+set cell_class [cell_classes]
 
 # Cells, thresholds and area by class, fill and taps left out
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

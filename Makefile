@@ -14,6 +14,7 @@ BUILD_DIR ?= build
 RTL_FILES ?= $(wildcard rtl/*.sv)
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 VIEW_NAME ?= $(DESIGN)
+SIGNOFF_LIMITS = $(SIGNOFF_CONFIG:.toml=.limits.toml)
 SHARED_SDC ?= constraints/shared.sdc
 export BUILD_DIR RTL_FILES
 
@@ -110,7 +111,7 @@ place: report check-floorplan-legal
 # Clock tree to final database, each on the database of the one before
 BACKEND_STAGES ?= cts global_route detail_route eco leakage finish
 ROUTE_STAGES = detail_route eco
-BACKEND_INPUTS = flow/common.tcl flow/backend.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SHARED_SDC)
+BACKEND_INPUTS = flow/common.tcl flow/backend.tcl $(FUNC_SDC) $(SHIFT_SDC) $(SHARED_SDC) $(GRADE_BACKEND_INPUTS)
 RUN_LOG ?= $(abspath $(B))/runs.txt
 export RUN_LOG
 previous_cts = detail_place
@@ -159,36 +160,38 @@ $(B)/finish/$(DESIGN).gds: $(output_finish) flow/gds.py
 FINAL_STAGE ?= scan_gates
 FINAL = $(B)/$(FINAL_STAGE)
 HANDOFF = $(B)/handoff
-$(HANDOFF)/$(DESIGN)_%.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl
+$(HANDOFF)/$(VIEW_NAME)_%.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl
 	@mkdir -p $(@D)
 	@echo "layout: views $*"
-	@VIEW_STAGE=$(FINAL_STAGE) VIEW_CORNER=$* $(LAYOUT) -log $(@D)/views_$*.log flow/views.tcl > /dev/null 2>&1 \
+	@VIEW_STAGE=$(FINAL_STAGE) VIEW_CORNER=$* VIEW_NAME=$(VIEW_NAME) $(LAYOUT) -log $(@D)/views_$*.log flow/views.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(@D)/views_$*.log; exit 1; }
 
-$(HANDOFF)/$(DESIGN).lef: $(HANDOFF)/$(DESIGN)_SS.lib
+$(HANDOFF)/$(VIEW_NAME).lef: $(HANDOFF)/$(VIEW_NAME)_SS.lib
 
 # Hand-off views for chip integration, checked as the last step
 VIEW_CORNERS = SS FF TT
-HANDOFF_VIEWS = $(DESIGN).gds $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN).v \
-  $(DESIGN).spef $(DESIGN).func.sdc $(DESIGN).shift.sdc leakage.txt $(DESIGN).spares.csv
+HANDOFF_VIEWS = $(VIEW_NAME).gds $(VIEW_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_NAME)_$(corner).lib) $(VIEW_NAME).v \
+  $(VIEW_NAME).spef $(VIEW_NAME).func.sdc $(VIEW_NAME).shift.sdc leakage.txt $(VIEW_NAME).spares.csv
 handoff: check-views
 
-$(HANDOFF)/$(DESIGN).gds: $(FINAL)/$(DESIGN).gds
+$(HANDOFF)/$(VIEW_NAME).gds: $(FINAL)/$(DESIGN).gds
 	@mkdir -p $(@D) && cp $< $@
-$(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).spef: $(HANDOFF)/%: $(FINAL)/$(DESIGN).odb
-	@mkdir -p $(@D) && cp $(FINAL)/$* $@
-$(HANDOFF)/leakage.txt: $(B)/$(FINAL_STAGE)_leakage/leakage.txt
+$(HANDOFF)/$(VIEW_NAME).v $(HANDOFF)/$(VIEW_NAME).spef: $(HANDOFF)/$(VIEW_NAME).%: $(FINAL)/$(DESIGN).odb
+	@mkdir -p $(@D) && cp $(FINAL)/$(DESIGN).$* $@
+LEAKAGE_RECORD ?= $(B)/$(FINAL_STAGE)_leakage/leakage.txt
+$(HANDOFF)/leakage.txt: $(LEAKAGE_RECORD)
 	@mkdir -p $(@D) && cp $< $@
 
 # Drop the library from each driving cell: write_sdc names the slow
 # corner's, which a session at any other corner does not have
-$(HANDOFF)/$(DESIGN).func.sdc $(HANDOFF)/$(DESIGN).shift.sdc: $(HANDOFF)/%: $(FINAL)/$(DESIGN).odb
+$(HANDOFF)/$(VIEW_NAME).func.sdc $(HANDOFF)/$(VIEW_NAME).shift.sdc: $(HANDOFF)/$(VIEW_NAME).%: $(FINAL)/$(DESIGN).odb
 	@mkdir -p $(@D)
-	@sed -e '/^# libraries: /d' -e 's/^\(set_driving_cell\) -library [^ ]* /\1 /' $(FINAL)/$* > $@
+	@sed -e '/^# libraries: /d' -e 's/^\(set_driving_cell\) -library [^ ]* /\1 /' $(FINAL)/$(DESIGN).$* > $@
 
 check-views: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
-	LAYOUT="$(LAYOUT)" python3 scripts/check_views.py --views $(HANDOFF) --routed $(FINAL) \
-	  --liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(HANDOFF)/$(DESIGN)_$(corner).lib) --work $(CHECK_DIR)/views
+	LAYOUT="$(LAYOUT)" python3 scripts/check_views.py --views $(HANDOFF) --name $(VIEW_NAME) --routed $(FINAL) \
+	  --liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(HANDOFF)/$(VIEW_NAME)_$(corner).lib) --work $(CHECK_DIR)/views \
+	  --limits $(SIGNOFF_LIMITS) --shared-sdc $(SHARED_SDC)
 
 # Show that the model's agreement fails on the fast model taken for the slow
 # one. It needs the routed database, which CI does not build, so CI leaves
@@ -215,6 +218,50 @@ signoff: handoff
 	$(MAKE) --no-print-directory check-scan-out-arc-fails || status=1; \
 	$(MAKE) --no-print-directory check-masks || status=1; \
 	$(MAKE) --no-print-directory check-masks-fails || status=1; \
+	exit $$status
+
+# Sign-off of the 1.25 GHz grade: its flow from the RTL of record to GDS and
+# its views, beside release 1.3's chain, whose final database the grade's
+# frozen check reads; then the sign-off command, the project's own checks
+# on the grade's database and the DRC draws over its die
+.PHONY: signoff-g1250 signoff-grade grade-drc
+signoff-g1250:
+	@mkdir -p $(B)
+	@status=0; \
+	$(MAKE) --no-print-directory scan-gates > $(B)/release_1_3_chain.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory GRADE=g1250 handoff || status=1; \
+	wait $$release || { tail -20 $(B)/release_1_3_chain.log; status=1; }; \
+	test $$status -eq 0 && $(MAKE) --no-print-directory GRADE=g1250 signoff-grade || status=1; \
+	exit $$status
+
+signoff-grade: handoff
+	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k --no-print-directory project-checks $(FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
+	$(MAKE) --no-print-directory check-spares || status=1; \
+	$(MAKE) --no-print-directory check-scan-out-arc || status=1; \
+	$(MAKE) --no-print-directory grade-drc || status=1; \
+	exit $$status
+
+# Draws of the DRC deck on the grade's GDS, beside the sign-off run's own
+# draw, whose union must judge 90% of the die's windows, as release 1.0's
+# draws did
+GRADE_DRC_RUNS = $(foreach seed,$(GRADE_DRC_SEEDS),$(B)/signoff/drc_seed$(seed))
+grade-drc: $(FINAL)/$(DESIGN).gds
+	@mkdir -p $(B)/signoff
+	@status=0; running=0; pids=""; \
+	for seed in $(GRADE_DRC_SEEDS); do \
+	  echo "drc: draw with seed $$seed"; \
+	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out $(B)/signoff/drc_seed$$seed -j 3 \
+	    > $(B)/signoff/drc_seed$$seed.log 2>&1 & \
+	  pids="$$pids $$!"; running=$$((running + 1)); \
+	  if [ $$running -eq $(ECO_DRC_PARALLEL) ]; then \
+	    for pid in $$pids; do wait $$pid || status=1; done; pids=""; running=0; \
+	  fi; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(GRADE_DRC_SEEDS); do tail -1 $(B)/signoff/drc_seed$$seed.log; done; \
+	python3 scripts/drc_window_union.py --die $(DIE_SIZE) --goal 90 build/signoff/$(GRADE_LEVEL) $(GRADE_DRC_RUNS) || status=1; \
 	exit $$status
 
 # The scan_en to scan_out arc in shift, against the scan ports' budgets,
@@ -296,7 +343,8 @@ clean:
 FORCE:
 
 # The test command: each step runs, and the summary counts them
-CI_STEPS = ci-signoff ci-flow checks-fail check-floorplan-fails equivalence early check-reset formal unit project-checks-fails
+CI_STEPS = ci-signoff ci-flow checks-fail check-floorplan-fails equivalence early check-reset formal unit project-checks-fails \
+  ci-g1250-signoff ci-g1250-flow
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -309,6 +357,18 @@ ci:
 
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out $(B)/signoff/ci
+
+# The 1.25 GHz grade: its lock, its design description and its bench at
+# 0.800 ns, then its flow from the RTL of record through the scan stitch,
+# with the flow's checks, the floorplan check, the early sign-off and the
+# equivalence of its stitched netlist. Routing and sign-off are left to
+# make signoff-g1250.
+.PHONY: ci-g1250-signoff ci-g1250-flow
+ci-g1250-signoff:
+	signoff run signoff/coosa_brc_g1250.toml --only lock,design,bench --out $(B)/signoff/ci_g1250
+
+ci-g1250-flow:
+	$(MAKE) --no-print-directory GRADE=g1250 ci-flow early equivalence
 
 # Layout pictures for the documents, drawn by OpenROAD from the stages' DEF
 # The ECO picture selects cells, which takes the graphical mode

@@ -9,15 +9,18 @@
 comma := ,
 
 # Spare-cell map for the hand-off
-spare-map: $$(HANDOFF)/$(DESIGN).spares.csv
+spare-map: $$(HANDOFF)/$(VIEW_NAME).spares.csv
 
-%/$(DESIGN).spares.csv: $$(FINAL)/$(DESIGN).odb scripts/spare_map.py flow/settings.mk
-	python3 scripts/spare_map.py --def $(FINAL)/$(DESIGN).def --settings flow/settings.mk --out $@
+# The gates that SCAN_OUT_GATES lists, as the flow's settings have them
+SPARE_GATES = --gates "$(SCAN_OUT_GATES)"
+
+%/$(VIEW_NAME).spares.csv: $$(FINAL)/$(DESIGN).odb scripts/spare_map.py flow/settings.mk
+	python3 scripts/spare_map.py --def $(FINAL)/$(DESIGN).def --settings flow/settings.mk $(SPARE_GATES) --out $@
 
 # Spare clusters, ties, connections, placement and reach on the final database,
 # with the spares that SCAN_OUT_GATES uses checked against their roles
 check-spares: $$(FINAL)/$(DESIGN).odb
-	python3 scripts/check_spares.py --def $(FINAL)/$(DESIGN).def --settings flow/settings.mk
+	python3 scripts/check_spares.py --def $(FINAL)/$(DESIGN).def --settings flow/settings.mk $(SPARE_GATES)
 
 # Show that the check fails copies of the final DEF with one fault each: a
 # spare input moved to a functional net, a spare output joined to one, a spare

@@ -18,6 +18,12 @@ read_stage_corners $view_stage
 set out $build/handoff
 file mkdir $out
 
+# Name the views for the speed grade, where one is built
+set view_name $design
+if {[info exists ::env(VIEW_NAME)]} {
+  set view_name $::env(VIEW_NAME)
+}
+
 # Time the block from its functional constraints without the ports' driving
 # cell, which the model would otherwise count into every input arc. Leave
 # scan_en free as well, so that the models carry its arcs, the one to
@@ -36,11 +42,11 @@ source $platform/setRC.tcl
 read_sdc $out/$design.views.sdc
 read_spef $build/$view_stage/$design.spef
 
-write_timing_model -library_name ${design}_$view_corner $out/${design}_$view_corner.lib
-puts "views: wrote ${design}_$view_corner.lib"
+write_timing_model -library_name ${view_name}_$view_corner $out/${view_name}_$view_corner.lib
+puts "views: wrote ${view_name}_$view_corner.lib"
 
 # Write the abstract once, from the slow corner's session
 if {$view_corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/$design.lef
-  puts "views: wrote $design.lef"
+  write_abstract_lef -bloat_occupied_layers $out/$view_name.lef
+  puts "views: wrote $view_name.lef"
 }

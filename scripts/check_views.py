@@ -466,6 +466,7 @@ def check_sdc_text(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", help="folder of the hand-off views")
+    parser.add_argument("--name", help="name of the view files, default the design's")
     parser.add_argument("--lef")
     parser.add_argument("--liberty", nargs="*", default=None, help="CORNER=FILE, default every DESIGN_CORNER.lib")
     parser.add_argument("--sdc", nargs="*", default=None, help="MODE=FILE, default DESIGN.MODE.sdc of the views")
@@ -493,16 +494,17 @@ def main():
     args.work = os.path.abspath(args.work)
     settings = read_settings(args.settings)
     design = os.environ.get("DESIGN", settings.get("DESIGN", "coosa_brc"))
+    name = args.name or design
 
     # Gather the views
     views = args.views or ""
-    lef = args.lef or os.path.join(views, f"{design}.lef")
+    lef = args.lef or os.path.join(views, f"{name}.lef")
     if args.liberty is None:
-        libraries = [(corner, os.path.join(views, f"{design}_{corner}.lib")) for corner in ("SS", "FF", "TT")
-                     if os.path.isfile(os.path.join(views, f"{design}_{corner}.lib")) or corner != "TT"]
+        libraries = [(corner, os.path.join(views, f"{name}_{corner}.lib")) for corner in ("SS", "FF", "TT")
+                     if os.path.isfile(os.path.join(views, f"{name}_{corner}.lib")) or corner != "TT"]
     else:
         libraries = [tuple(item.split("=", 1)) for item in args.liberty]
-    constraints = ([(mode, os.path.join(views, f"{design}.{mode}.sdc")) for mode in MODES] if args.sdc is None
+    constraints = ([(mode, os.path.join(views, f"{name}.{mode}.sdc")) for mode in MODES] if args.sdc is None
                    else [tuple(item.split("=", 1)) for item in args.sdc])
     needed = []
     if set(parts) & {"abstract", "budgets", "agreement"}:
@@ -512,7 +514,7 @@ def main():
     if set(parts) & {"sdc", "sdc-read"}:
         needed += [path for mode, path in constraints]
     if "sdc-read" in parts:
-        needed += [os.path.join(views, f"{design}.v"), os.path.join(views, f"{design}.spef")]
+        needed += [os.path.join(views, f"{name}.v"), os.path.join(views, f"{name}.spef")]
     if "agreement" in parts:
         if not args.routed:
             stop("the agreement needs the routed database (--routed)")
@@ -623,8 +625,8 @@ def main():
             for corner in ("SS", "FF"):
                 facts = run_session(args, f"sdc_{mode}_{corner}", {
                     "VIEW_SESSION": "constraints", "VIEW_CORNER": corner, "DESIGN": design,
-                    "VIEW_NETLIST": os.path.abspath(os.path.join(views, f"{design}.v")),
-                    "VIEW_SPEF": os.path.abspath(os.path.join(views, f"{design}.spef")),
+                    "VIEW_NETLIST": os.path.abspath(os.path.join(views, f"{name}.v")),
+                    "VIEW_SPEF": os.path.abspath(os.path.join(views, f"{name}.spef")),
                     "VIEW_SDC": os.path.abspath(path)})
                 if facts is None:
                     continue

@@ -335,6 +335,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--gates", help="scan_out gates (bit:NAND2:INVx1), in place of the settings' SCAN_OUT_GATES")
     args = parser.parse_args()
 
     # Read the plan, the kit and the design
@@ -342,7 +343,7 @@ def main():
     try:
         settings = read_settings(args.settings)
         plan = Plan(settings)
-        uses = read_uses(settings.get("SCAN_OUT_GATES", ""))
+        uses = read_uses(settings.get("SCAN_OUT_GATES", "") if args.gates is None else args.gates)
         lefs = args.lef or default_lefs(settings)
         lef, sites = read_lef(lefs)
         design = read_def(args.def_file)

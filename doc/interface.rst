@@ -453,3 +453,53 @@ alone, so in functional mode it followed internal data and came out of reset
 unknown wherever the chain ended on a flop without reset. Release 1.3 adds
 the gates in metal and vias from spare cells. The RTL ties ``scan_out`` to
 0, and scan stitching connects the chains in the netlist.
+
+The 1.25 GHz grade
+------------------
+
+The 1.25 GHz grade, ``coosa_brc_g1250``, has the same ports, pins, registers
+and behaviour, cycle for cycle, as the 1.125 GHz grade. Only ``core_clk``
+runs faster, with a period of 0.800 ns. Every figure above that is given in
+core cycles holds, the latency of exactly eight cycles among them. Figures in
+ns that follow from core cycles change with the period.
+
+.. list-table:: Functional timing at the ports, both grades
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - 1.125 GHz grade
+     - 1.25 GHz grade
+   * - ``core_clk``
+     -
+     - 0.889 ns
+     - 0.800 ns
+   * - ``band*``
+     - ``core_clk``
+     - input delay 355 ps
+     - input delay 355 ps
+   * - ``quiet``
+     - ``core_clk``
+     - input delay 445 ps
+     - input delay 445 ps
+   * - ``out_data``
+     - ``core_clk``
+     - output delay 445 ps
+     - output delay 445 ps
+   * - ``host_*``
+     - ``reg_clk``
+     - 2.25 ns each way
+     - 2.25 ns each way
+   * - ``scan_in``, ``scan_out``
+     - ``core_clk`` (``scan_out[15]`` on ``reg_clk``)
+     - 356 ps each way
+     - 320 ps each way
+   * - ``core_rst_n``, ``reg_rst_n``
+     - none
+     - 0.889 ns to the first synchronizer stage
+     - 0.800 ns to the first synchronizer stage
+
+At 200 MHz and 1.25 GHz a write acts 8.2 to 9.8 ns after the first
+``reg_clk`` edge that sees ``host_req``, against 8.6 to 10.3 ns at
+1.125 GHz. Shift and the ``scan_en`` to ``scan_out`` arc are the same in both
+grades.

@@ -1035,6 +1035,183 @@ nearest 50,000:
 
 ``TAPS`` is therefore 8, with 12 unique coefficients and 48 multipliers.
 
+Speed grade 1.25 GHz
+--------------------
+
+The 1.25 GHz grade is the same block for a 5.0 GS/s channel. It has the same
+function cycle for cycle, the same outline, pins and supply, and the same Vt
+mix, and it is closed at 1.25 GHz (0.800 ns) at SS. The chip takes it in
+place of the 1.125 GHz block with no change to its netlist, floorplan,
+trigger or timebase. Its sign-off level is ``coosa_brc_g1250``. The top
+module, the abstract's macro and the GDS top cell stay ``coosa_brc``, and
+the grade's views are told apart by their folder and file names. You build
+it with ``make GRADE=g1250``. The grade's settings are in flow/g1250.mk, its
+constraints in constraints/g1250/, and its build folder is build/g1250.
+
+The grade ships the function of release 1.3: the RTL of record, with each
+``scan_out`` bit gated by ``scan_en`` in the scan stitch, and release 1.2's
+spare clusters (32 clusters of 27 RVT cells and two tie cells, with the same
+names and grid), which the flow places between the scan stitch and detailed
+placement. Every time in this document that is given in core cycles holds
+for the grade. A time in ns that follows from core cycles shrinks by the
+ratio of the periods, and the minimum reset length of 40 ns stands.
+
+.. list-table:: What differs between the grades
+   :header-rows: 1
+
+   * - item
+     - 1.125 GHz grade
+     - 1.25 GHz grade
+     - reason
+   * - ``core_clk``
+     - 0.889 ns, uncertainty 27 ps setup, 8 ps hold
+     - 0.800 ns, the same uncertainty
+     - jitter and skew allowance are absolute
+   * - ``reg_clk``, scan shift
+     - 5.0 ns
+     - the same
+     - the host and the tester are unchanged
+   * - band inputs
+     - 355 ps input delay
+     - 355 ps, which leaves 418 ps inside
+     - the translators' clock-to-output and wire do not shrink with the period
+   * - ``quiet``, ``out_data``
+     - 445 ps
+     - 445 ps, which leaves 328 ps inside
+     - as for the band inputs
+   * - ``host_*``
+     - 2.25 ns each way
+     - the same
+     - ``reg_clk``
+   * - scan ports in functional mode
+     - 40% of the period, 356 ps
+     - 40% of the period, 320 ps
+     - the project's own budget
+   * - crossings and reset inputs
+     - one core period, 0.889 ns
+     - 0.800 ns
+     - one core period
+   * - memory power for the drop analysis
+     - 1.2 mW each 64-word memory, 2.5 mW the basis memory
+     - 1.34 and 2.78 mW
+     - access rate times 1.25/1.125, rounded up
+   * - outline, pins, layers
+     - die 161.84 x 109.35 um
+     - the same, pin for pin
+     - drop-in
+   * - utilization
+     - 56%
+     - 56% at the same outline, within 0.5 points
+     - die cost
+   * - Vt mix, IR drop
+     - SLVT at most 35%, RVT at least 30%, 3% a rail
+     - the same
+     -
+   * - latency, update
+     - 8 cycles, the engine's edges as specified
+     - the same, cycle for cycle, latency exactly 8
+     - the trigger and timebase align to them
+   * - synthesis
+     - medium effort, balanced
+     - high effort, for area
+     - the area budget below
+
+Timing budget
+~~~~~~~~~~~~~
+
+.. list-table:: Stage budget at 0.800 ns
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - period
+     - 800
+   * - setup uncertainty
+     - -27
+   * - clock to output, RVT scan flop (SDFHx1)
+     - -101
+   * - setup, RVT scan flop
+     - -35
+   * - skew between launch and capture
+     - -25
+   * - 5% derate on about 740 ps of path
+     - -37
+   * - left for logic and wire
+     - about 575
+
+Multiply A, about 385 ps in LVT and 500 ps in RVT, still fits. A macro read,
+240 ps derated, leaves about 470 ps for wire, logic and setup after it. The
+band inputs have 418 ps and ``quiet`` and ``out_data`` 328 ps inside the
+block, each for one port register and its wire. The crossings and the reset
+inputs are bounded by 0.800 ns. No exception is added for the grade.
+
+The critical classes are named by the unit that holds the endpoint. The
+placed trial at 0.800 ns showed the correlator's multiply stages, the filter
+phase trees, the band sum with its rounding and saturation, and the register
+bank's read multiplexer as the stages nearest the period, which are also
+the stages that needed LVT and SLVT at 0.889 ns. The SLVT cap, not the
+period, is expected to be the binding limit.
+
+Area budget
+~~~~~~~~~~~
+
+A Vt swap costs no area in ASAP7, because the three flavours share one
+footprint. Upsizing, buffers and hold cells do, and at the fixed outline
+every 165 um2 of them moves utilization by one point. The grade's budget
+for the standard cells, taps and spares is 8,080 um2, 56.1% with the
+memories' 1,203 um2. Utilization must lie within 0.5 points of 56%, which
+allows at most 8,144 um2.
+
+.. list-table:: Area budget by stage, um2 of standard cells
+   :header-rows: 1
+
+   * - stage
+     - budget
+     - 1.125 GHz grade, release 1.0 and 1.2
+   * - synthesis
+     - 6,900
+     - 6,936
+   * - scan flops and taps
+     - +772
+     - +772
+   * - placement repair
+     - +160
+     - +157
+   * - spare clusters
+     - +80
+     - +80
+   * - clock tree and port buffers
+     - +100
+     - +98
+   * - repair and hold cells after the tree
+     - +90
+     - +88
+   * - area recovery
+     - -20
+     - none
+   * - total
+     - 8,082 (56.1%)
+     - 8,134 (56.5%)
+
+Closure spends Vt first, sizing second and buffers last. After the tree, an
+area-recovery stage takes cells off the critical paths down one size, the
+most slack first, for as long as setup keeps 20 ps and no slew, load or
+fanout limit breaks.
+
+SLVT budget
+~~~~~~~~~~~
+
+SLVT is budgeted during closure, not only after it. Timing repair may use
+SLVT for up to about 30% of the cells, and only in the critical classes
+named above. The area-recovery stage moves every other SLVT cell to LVT
+where timing allows. Leakage recovery then moves cells toward RVT only, so it
+never has to take SLVT out of a path at zero slack. A placed design that
+needs more SLVT than this is the trigger for an RTL change. Such a change
+keeps every port cycle for cycle and leaves releases 1.0 to 1.3 as they
+are. Retiming inside a stage pair, copying a register with a high fanout or
+restructuring a sum is allowed. A new pipeline stage is not, because it
+moves the latency or the engine's edges.
+
 Verification
 ------------
 

@@ -119,7 +119,7 @@ previous_global_route ?= cts
 previous_detail_route = global_route
 previous_eco = detail_route
 previous_leakage = eco
-previous_finish = leakage
+previous_finish ?= leakage
 $(foreach stage,$(BACKEND_STAGES),$(eval output_$(stage) = $(B)/$(stage)/$(DESIGN).odb))
 
 define backend_inputs

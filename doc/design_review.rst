@@ -7,8 +7,9 @@ power, and the design's own hazards. Each fault below was shown with its
 failing case, the plan was corrected, and the test or run named in the last
 column covers it. R1 to R11 come from the first review, S1 to S5 from a second
 reading of the corrected plan, F1 is a fault of release 1.0, F2 and F3 are
-faults of release 1.1 as a block handed to the chip, and F4 and F5 are
-faults of release 1.2.
+faults of release 1.1 as a block handed to the chip, F4 and F5 are
+faults of release 1.2, and G1 to G3 come from a review of the 1.25 GHz
+grade's plan against its budgets.
 
 .. list-table::
    :header-rows: 1
@@ -271,3 +272,43 @@ faults of release 1.2.
        outline, placement and clock_tree and layers V7, M8, V8 and M9; the
        mask comparison against release 1.2's GDS, with its failure cases (a
        moved cell and a changed M1 shape).
+   * - G1
+     - high
+     - Utilization at the fixed outline: the core is 16,544 um2, so one
+       point is 165 um2, and release 1.3 already stands at 56.46%. Taking
+       89 ps from the period starts the design about 70 ps short, and
+       upsizing, buffers and the hold cells that LVT and SLVT short paths
+       need all add area, so a grade closed by upsizing lands near 58%.
+     - An area budget by stage, Vt first, sizing second and buffers last,
+       and an area-recovery stage that takes cells off the critical paths
+       down one size. 56% within the project's tolerance stays the target.
+     - The placed trial (56.9% when taken on to the final database, from a
+       synthesis 114 um2 over its budget) and the closure record: synthesis
+       at high effort for area and the area-recovery stage, with the area
+       of every stage against the budget; the floorplan check's utilization
+       on the routed database in run S9.
+   * - G2
+     - medium
+     - Limits too kind for a drop-in: a build with one more pipeline stage
+       gives 9 cycles and passes a latency goal of at most 10, and a
+       narrower die passes a die-area ceiling, though the chip needs exactly
+       8 cycles and the same outline.
+     - The grade's locked limits hold the latency at exactly 8 and the die's
+       width and height at release 1.3's. The bench is locked, and the
+       frozen check holds the pins, their order and the outline to release
+       1.3's final database.
+     - Run S9: the goals on latency, die width and height, and the frozen
+       check against release 1.3.
+   * - G3
+     - medium
+     - SLVT cap met only after closure: timing repair closes with 40% SLVT,
+       and leakage recovery must then move about 2,500 cells out of SLVT on
+       paths at zero slack, where ten SLVT-to-LVT swaps on one path cost
+       about 60 ps, so either setup or the Vt cap fails after recovery.
+     - Repair may use SLVT for up to about 30% of the cells and only in the
+       critical classes that the trial names; the area-recovery stage moves
+       other SLVT cells to LVT, and leakage recovery moves cells toward RVT
+       only. A placed count that needs more is the trigger for an RTL
+       change.
+     - The closure record: the Vt mix and the SLVT cells outside the named
+       classes at each stage; the Vt mix on the routed netlist in run S9.

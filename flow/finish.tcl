@@ -3,7 +3,8 @@
 source flow/backend.tcl
 set started [clock seconds]
 
-read_stage_corners leakage
+# Start from leakage recovery, or from the arc repair that a grade runs after it
+read_stage_corners $::env(STAGE_BEFORE)
 read_modes 1
 set out $build/finish
 file mkdir $out

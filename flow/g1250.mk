@@ -36,18 +36,25 @@ FINAL_STAGE = finish
 FLOW_SETTINGS += $(SPARE_SETTINGS)
 
 # Clock tree, then area recovery ahead of routing: cells off the critical
-# paths go down one size while setup keeps AREA_RECOVERY_SLACK ps
-BACKEND_STAGES = cts area_recovery global_route detail_route eco leakage finish
+# paths go down one size while setup keeps AREA_RECOVERY_SLACK ps. After
+# leakage recovery, the routed database is repaired where recovery left a
+# slew over its limit (with SLEW_MARGIN percent in hand) and on the scan_en
+# to scan_out arc, which no other stage times (with ARC_MARGIN ps in hand).
+BACKEND_STAGES = cts area_recovery global_route detail_route eco leakage recovery_repair finish
 previous_area_recovery = cts
 previous_global_route = area_recovery
+previous_recovery_repair = leakage
+previous_finish = recovery_repair
+ARC_MARGIN = 100
+SLEW_MARGIN = 5
 AREA_RECOVERY_SLACK = 20
 
 # The critical classes that the placed trial named, by top-level instance:
 # the only ones that keep SLVT from the repairs, up to 30% of the cells
 SLVT_CLASSES = u_correlator u_firN u_band_sum u_reg_bank
-BACKEND_SETTINGS += AREA_RECOVERY_SLACK SLVT_CLASSES
+BACKEND_SETTINGS += AREA_RECOVERY_SLACK SLVT_CLASSES ARC_MARGIN SLEW_MARGIN
 GRADE_BACKEND_INPUTS = flow/classes.tcl
-export AREA_RECOVERY_SLACK SLVT_CLASSES
+export AREA_RECOVERY_SLACK SLVT_CLASSES ARC_MARGIN SLEW_MARGIN
 
 # The leakage record of the recovery stage goes into the hand-off
 LEAKAGE_RECORD = $(B)/leakage/leakage.txt

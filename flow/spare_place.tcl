@@ -26,23 +26,26 @@ foreach master_name $cluster_cells {
 }
 set order [lsort -integer -decreasing -index 1 $order]
 
-# Record the rows and what already stands fixed in them: taps, end caps
-# and placement blockages. Placed logic is left out, because detailed
-# placement moves it off the spares.
+# Record the rows, which the memories cut into several at one height, and
+# what already stands fixed in them: taps, end caps and placement
+# blockages. Placed logic is left out, because detailed placement moves it
+# off the spares.
 set rows [dict create]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  dict set rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient] {}]
+  dict set rows "[$box yMin] [$box xMin]" [list [$box xMin] [$box xMax] [[$row getSite] getWidth] [$row getOrient] {}]
 }
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 proc occupy {x0 y0 x1 y1} {
   global rows
-  dict for {y row} $rows {
+  dict for {key row} $rows {
+    set y [lindex $key 0]
     if {$y >= $y1 || $y + $::row_height <= $y0} continue
     lassign $row left right site orient taken
+    if {$left >= $x1 || $right <= $x0} continue
     lappend taken [list $x0 $x1]
-    dict set rows $y [list $left $right $site $orient $taken]
+    dict set rows $key [list $left $right $site $orient $taken]
   }
 }
 foreach inst [$block getInsts] {
@@ -64,7 +67,8 @@ proc nearest_span {cx cy width} {
   set best_cost {}
   foreach reach {4 8 16 32} {
     set reach [expr {$reach * $dbu}]
-    dict for {y row} $rows {
+    dict for {key row} $rows {
+      set y [lindex $key 0]
       if {abs($y + $row_height / 2 - $cy) > $reach} continue
       lassign $row left right site orient taken
       set gaps {}

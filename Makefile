@@ -228,7 +228,7 @@ signoff: handoff
 signoff-g1250:
 	@mkdir -p $(B)
 	@status=0; \
-	$(MAKE) --no-print-directory scan-gates > $(B)/release_1_3_chain.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory scan-gates $(B)/handoff/$(DESIGN).lef > $(B)/release_1_3_chain.log 2>&1 & release=$$!; \
 	$(MAKE) --no-print-directory GRADE=g1250 handoff || status=1; \
 	wait $$release || { tail -20 $(B)/release_1_3_chain.log; status=1; }; \
 	test $$status -eq 0 && $(MAKE) --no-print-directory GRADE=g1250 signoff-grade || status=1; \
@@ -240,8 +240,26 @@ signoff-grade: handoff
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory check-spares || status=1; \
 	$(MAKE) --no-print-directory check-scan-out-arc || status=1; \
+	$(MAKE) --no-print-directory compare-abstracts || status=1; \
+	$(MAKE) --no-print-directory compare-abstracts-fails || status=1; \
 	$(MAKE) --no-print-directory grade-drc || status=1; \
 	exit $$status
+
+# The grade's abstract against release 1.3's, which the release chain writes
+# to build/handoff: size, pins and obstructions must be equal. The failure
+# case widens the die by one site and moves one pin by one track.
+RELEASED_ABSTRACT = build/handoff/$(DESIGN).lef
+.PHONY: compare-abstracts compare-abstracts-fails
+compare-abstracts: $(HANDOFF)/$(VIEW_NAME).lef
+	python3 scripts/compare_abstracts.py --released $(RELEASED_ABSTRACT) --grade $(HANDOFF)/$(VIEW_NAME).lef
+
+compare-abstracts-fails: $(HANDOFF)/$(VIEW_NAME).lef
+	@mkdir -p $(CHECK_DIR)/tests
+	@sed -e 's/^\( *SIZE\) 161.838 BY/\1 161.892 BY/' -e '0,/RECT  0 40.416 0.084 40.44 ;/s//RECT  0 40.464 0.084 40.488 ;/' \
+	  $(HANDOFF)/$(VIEW_NAME).lef > $(CHECK_DIR)/tests/abstract_moved.lef
+	$(call expect_failure,compare-abstracts,$(CHECK_DIR)/tests/abstract_moved.log,\
+	  python3 scripts/compare_abstracts.py --released $(RELEASED_ABSTRACT) --grade $(CHECK_DIR)/tests/abstract_moved.lef,\
+	  "FAIL size 161.892 x 109.35 um" "FAIL pin band0_data.0. differs in shapes" "FAIL$(comma) 2 differences")
 
 # Draws of the DRC deck on the grade's GDS, beside the sign-off run's own
 # draw, whose union must judge 90% of the die's windows, as release 1.0's

@@ -16,6 +16,103 @@ release 1.0 that of runs S3 and S4. Figures that the ECO of
 release 1.1 left as they were still name run S3, whose run record, "Sign-off
 run S3", gives more of them.
 
+The 1.25 GHz grade
+------------------
+
+The 1.25 GHz grade, ``coosa_brc_g1250``, is a second layout of release 1.3's
+function, closed at 0.800 ns. It drops into the place of the 1.125 GHz block:
+the chip's netlist, floorplan, trigger and timebase do not change. You
+change only the views, which carry the grade's name in their file names and
+keep ``coosa_brc`` as the cell name inside. The grade's views are written by
+``make GRADE=g1250 handoff`` to build/g1250/handoff. Figures in this
+section come from sign-off run S9.
+
+.. list-table:: The grade's views against release 1.3's
+   :header-rows: 1
+
+   * - view
+     - file
+     - against release 1.3
+   * - abstract
+     - coosa_brc_g1250.lef
+     - the same macro, size, pins and obstructions, shape for shape
+       (``make GRADE=g1250 compare-abstracts``)
+   * - GDS
+     - coosa_brc_g1250.gds
+     - top cell ``coosa_brc``, same outline and pins, new cells and wires
+   * - timing models
+     - coosa_brc_g1250_SS.lib, _FF.lib, _TT.lib
+     - the same pins and arcs, the grade's delays
+   * - netlist, parasitics
+     - coosa_brc_g1250.v, .spef
+     - top module ``coosa_brc``, the same ports
+   * - constraints
+     - coosa_brc_g1250.func.sdc, .shift.sdc
+     - ``core_clk`` at 800 ps, the crossings and reset inputs at 800 ps,
+       the scan ports in functional mode at 320 ps
+   * - leakage record, spare map
+     - leakage.txt, coosa_brc_g1250.spares.csv
+     - the same 32 clusters under the same names, placed by the grade's
+       flow, all 864 spares free
+
+Only one grade can stand in one place of the chip, because both are the cell
+``coosa_brc``. Keep each grade's views in a library folder of its own.
+
+The port budgets of the specification are the same in both grades, as
+absolute times, and the neighbouring blocks must meet them at 1.25 GHz. The
+models' slack against them, from the view check of the grade's hand-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget at the neighbour
+     - model's slack, SS setup / SS hold / FF hold (ps)
+   * - ``band*``
+     - data at the pin at most 355 ps after the clock
+     - +195.5 / +40.1 / +12.8
+   * - ``quiet``
+     - at most 445 ps after the clock
+     - +129.7 / +47.9 / +15.5
+   * - ``out_data``
+     - wire and setup at most 445 ps, hold requirement at most 0
+     - +61.3 / +73.5 / +15.7
+   * - ``host_*`` inputs
+     - at most 2.25 ns after ``reg_clk``
+     - +2330.1 / +44.0 / +16.4
+   * - ``host_*`` outputs
+     - wire and setup at most 2.25 ns
+     - +2306.7 / +130.4 / +55.2
+
+``out_data`` has the least room: at 0.800 ns the acquisition memory's side
+keeps its 445 ps, so the block's own output path has 328 ps less the clock
+uncertainty, against 417 ps at 1.125 GHz.
+
+.. list-table:: What speed costs, sustained workload at TT
+   :header-rows: 1
+
+   * - figure
+     - 1.125 GHz grade, release 1.3 (run S8)
+     - 1.25 GHz grade (run S9)
+   * - power
+     - 48.40 mW
+     - 52.67 mW
+   * - cell leakage at TT after leakage recovery
+     - 17.53 uW
+     - 19.16 uW
+   * - cell leakage at TT before leakage recovery
+     - 40.12 uW (release 1.0)
+     - 29.16 uW
+   * - Vt mix, RVT / LVT / SLVT
+     - 93.82 / 3.42 / 2.76%
+     - 89.9 / 7.4 / 2.8%
+   * - memory power for the drop analysis (estimate)
+     - 1.2 and 2.5 mW
+     - 1.34 and 2.78 mW
+
+The power and the memories' figures rest on the memories' typical-only
+Liberty and the specification's memory power, so they are estimates.
+
 Release 1.3
 -----------
 

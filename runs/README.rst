@@ -268,3 +268,43 @@ file named in the last column.
      - 0
      - 9,341 (with memories)
      - release 1.3
+   * - 1.25 GHz grade, trial
+     - 180a6b3
+     - synthesis and detailed placement at 0.800 ns, then on to the final database
+     - +40.1 (placed), +10.0 (flow, extracted, after recovery)
+     - 0
+     - +13.9 (FF, flow)
+     - 1 before repair
+     - 0 router violations
+     - 9,410 (with memories), 56.9%
+     - 1.25 GHz grade: trial at placement
+   * - 1.25 GHz grade, run 2
+     - a6b9a42
+     - synthesis at high effort for area, area recovery
+     - +10.0 (flow, extracted)
+     - 0
+     - +8.9 (FF, flow)
+     - 1 before repair
+     - 0 router violations
+     - 9,225 (with memories), 55.8%
+     - 1.25 GHz grade: closure
+   * - 1.25 GHz grade, run 3
+     - cc09bad
+     - SLVT kept to the named classes; whole sign-off failed electrical (19 slews 1.4 ps over) and record; spare reach and scan_out arc checks failed
+     - +10.0 (flow), +14.9 (sign-off)
+     - 0
+     - +6.1 (FF, flow), +10.2 (sign-off)
+     - 1 before repair
+     - 0 (default draw)
+     - 9,233 (with memories), 55.8%
+     - 1.25 GHz grade: closure
+   * - 1.25 GHz grade, run 4
+     - 3a4c3a9
+     - spare rows, repair stage after leakage recovery; electrical, slack and own checks passed
+     - +10.1 (flow)
+     - 0
+     - +14.7 (FF, flow)
+     - 1 before repair
+     - 0 router violations
+     - 9,277 (with memories), 56.1%
+     - 1.25 GHz grade: closure

@@ -182,6 +182,9 @@ LEAKAGE_RECORD ?= $(B)/$(FINAL_STAGE)_leakage/leakage.txt
 $(HANDOFF)/leakage.txt: $(LEAKAGE_RECORD)
 	@mkdir -p $(@D) && cp $< $@
 
+# The leakage stage writes its record beside its database
+$(B)/leakage/leakage.txt: $(B)/leakage/$(DESIGN).odb ;
+
 # Drop the library from each driving cell: write_sdc names the slow
 # corner's, which a session at any other corner does not have
 $(HANDOFF)/$(VIEW_NAME).func.sdc $(HANDOFF)/$(VIEW_NAME).shift.sdc: $(HANDOFF)/$(VIEW_NAME).%: $(FINAL)/$(DESIGN).odb

@@ -137,5 +137,9 @@ set electrical_after [expr {[sta::max_slew_violation_count] + [sta::max_capacita
 report_check_types -max_slew -max_capacitance -violators > $out/electrical_after.rpt
 report_checks -path_delay max -corner shift_ss -from [get_ports $::env(SCAN_ENABLE)] -to [get_ports {scan_out[*]}] \
   -format full_clock_expanded -digits 1 > $out/arc_after.rpt
+# Hold scan_en high in shift again, as the shift mode does, for the figures
+set_mode shift
+set_case_analysis 1 [get_ports $::env(SCAN_ENABLE)]
+set_mode func
 record_figures recovery_repair $started [format ", arc slack %s to %s ps with %s ps of margin, slew and load violations %d to %d%s" \
   $arc_before $arc_after $::env(ARC_MARGIN) $electrical_before $electrical_after $drc]

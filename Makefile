@@ -276,7 +276,7 @@ grade-drc: $(FINAL)/$(DESIGN).gds
 	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out $(B)/signoff/drc_seed$$seed -j 3 \
 	    > $(B)/signoff/drc_seed$$seed.log 2>&1 & \
 	  pids="$$pids $$!"; running=$$((running + 1)); \
-	  if [ $$running -eq $(ECO_DRC_PARALLEL) ]; then \
+	  if [ $$running -eq $(GRADE_DRC_PARALLEL) ]; then \
 	    for pid in $$pids; do wait $$pid || status=1; done; pids=""; running=0; \
 	  fi; \
 	done; \

@@ -58,3 +58,10 @@ export AREA_RECOVERY_SLACK SLVT_CLASSES ARC_MARGIN SLEW_MARGIN
 
 # The leakage record of the recovery stage goes into the hand-off
 LEAKAGE_RECORD = $(B)/leakage/leakage.txt
+
+# DRC draws beside the sign-off run's own, whose union must judge 90% of the
+# die's 187 windows. The seeds are those whose draws, on run 4's layout, cut
+# windows that the seeds before them had not: 19 of seeds 1 to 90, which
+# together cut 171 windows.
+GRADE_DRC_SEEDS = 1 39 28 70 2 35 36 9 37 10 12 24 84 11 19 4 49 82 83
+GRADE_DRC_PARALLEL = 5

@@ -404,6 +404,13 @@ pictures: $(output_detail_place) $(FINAL)/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(FINAL_STAGE) PICTURE=doc/images/scan_gates.png PICTURE_RESOLUTION=0.2 PICTURE_AREA="0 0 $(DIE_SIZE)" \
 	  PICTURE_SELECT_NETS="scan_out_gate_*" PICTURE_CELLS_ONLY=1 openroad -gui -no_splash -exit flow/picture.tcl > $(B)/picture_scan_gates.log 2>&1
 
+# The speed grade's routed layout, with make GRADE=g1250
+.PHONY: picture-grade
+picture-grade: $(FINAL)/$(DESIGN).odb
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(FINAL_STAGE) PICTURE=doc/images/$(GRADE_LEVEL)_routed.png PICTURE_RESOLUTION=0.4 \
+	  openroad -no_splash -exit flow/picture.tcl > $(B)/picture_routed.log 2>&1
+
 # Release 1.0's RTL, for the layout flow: a copy of the RTL of record with
 # the reverse patch applied
 RELEASE_1_0_PATCH = eco/release_1_0_rtl.patch

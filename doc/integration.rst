@@ -96,7 +96,7 @@ uncertainty, against 417 ps at 1.125 GHz.
      - 1.25 GHz grade (run S9)
    * - power
      - 48.40 mW
-     - 52.67 mW
+     - 52.71 mW
    * - cell leakage at TT after leakage recovery
      - 17.53 uW
      - 19.16 uW

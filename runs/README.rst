@@ -308,3 +308,23 @@ file named in the last column.
      - 0 router violations
      - 9,277 (with memories), 56.1%
      - 1.25 GHz grade: closure
+   * - S9, 1.25 GHz grade, clean clone
+     - de7458d
+     - grade built from the RTL of record beside release 1.3's chain, whole sign-off with the frozen check against release 1.3, SIGNOFF PASS, every own check passed
+     - +14.2 (extracted)
+     - 0
+     - +14.1 (FF)
+     - 1 before repair
+     - 0 (default draw and 19 seeds; 171 of 187 windows)
+     - 9,277 (with memories), 56.08%
+     - sign-off run S9
+   * - release 1.4, ``--release`` on S9's database
+     - de7458d
+     - release sign-off of the 1.25 GHz grade
+     - +14.2 (extracted)
+     - 0
+     - +14.1 (FF)
+     - 1 before repair
+     - 0
+     - 9,277 (with memories), 56.08%
+     - sign-off run S9

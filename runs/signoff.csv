@@ -16,3 +16,20 @@ coosa_brc,setup_slack_ns,0.014115
 coosa_brc,synth_cells,45599
 coosa_brc,timed_endpoints,37602
 coosa_brc,wire_length_um,275019
+coosa_brc_g1250,bench_cycles,53473
+coosa_brc_g1250,bench_latency_cycles,8
+coosa_brc_g1250,bench_out_samples_per_cycle,4
+coosa_brc_g1250,bench_update_cycles,5572
+coosa_brc_g1250,cell_area_um2,8014.96
+coosa_brc_g1250,core_area_um2,16544.1
+coosa_brc_g1250,die_area_um2,17697
+coosa_brc_g1250,excepted_endpoints,170
+coosa_brc_g1250,exceptions,8
+coosa_brc_g1250,hold_slack_ns,0.014081
+coosa_brc_g1250,max_delays_ns,0.8
+coosa_brc_g1250,period_ns,0.8
+coosa_brc_g1250,power_mw,52.7127
+coosa_brc_g1250,setup_slack_ns,0.014229
+coosa_brc_g1250,synth_cells,45254
+coosa_brc_g1250,timed_endpoints,37602
+coosa_brc_g1250,wire_length_um,264918

@@ -16,6 +16,7 @@ SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 VIEW_NAME ?= $(DESIGN)
 SIGNOFF_LIMITS = $(SIGNOFF_CONFIG:.toml=.limits.toml)
 SHARED_SDC ?= constraints/shared.sdc
+FLOORPLAN_SETTINGS ?= flow/settings.mk
 export BUILD_DIR RTL_FILES
 
 B = $(BUILD_DIR)
@@ -104,6 +105,30 @@ slack-classes:
 	  $(LAYOUT) -log $(B)/classes/$(CLASS_STAGE).log scripts/slack_classes.tcl > /dev/null 2>&1 \
 	  || { tail -20 $(B)/classes/$(CLASS_STAGE).log; exit 1; }
 	@cat $(B)/classes/$(CLASS_STAGE).txt
+
+# Cell area by unit and density by region at one stage: the engine band and
+# the three filter stripes
+DENSITY_STAGE ?= detail_place
+.PHONY: region-density
+region-density: $(B)/$(DENSITY_STAGE)/$(DESIGN).odb
+	@mkdir -p $(B)/density
+	@DENSITY_STAGE=$(DENSITY_STAGE) DENSITY_OUT=$(B)/density/$(DENSITY_STAGE).txt ENGINE_DEPTH=$(ENGINE_DEPTH) \
+	  $(LAYOUT) -log $(B)/density/$(DENSITY_STAGE).log scripts/region_density.tcl > /dev/null 2>&1 \
+	  || { tail -20 $(B)/density/$(DENSITY_STAGE).log; exit 1; }
+	@cat $(B)/density/$(DENSITY_STAGE).txt
+
+# Cell area by kind at each stage, for the area budget
+AREA_STAGES ?= floorplan taps scan_swap detail_place $(BACKEND_STAGES)
+.PHONY: stage-areas
+stage-areas:
+	@mkdir -p $(B)/density
+	@printf "%-16s%10s%9s%9s%9s%9s%9s%9s%9s%9s%10s\n" stage logic flop tap repair holdcell spare port tree hold total \
+	  > $(B)/density/areas.txt
+	@for stage in $(AREA_STAGES); do \
+	  AREA_STAGE=$$stage AREA_OUT=$(B)/density/areas.txt $(LAYOUT) -log $(B)/density/areas_$$stage.log scripts/stage_areas.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(B)/density/areas_$$stage.log; exit 1; }; \
+	done
+	@cat $(B)/density/areas.txt
 
 floorplan: $(B)/floorplan/$(DESIGN).odb
 place: report check-floorplan-legal
@@ -248,13 +273,100 @@ signoff-grade: handoff
 	$(MAKE) --no-print-directory grade-drc || status=1; \
 	exit $$status
 
+# Sign-off of the compact outline derivative: its flow from the RTL of record
+# to GDS and its views, beside release 1.3's chain and the 1.25 GHz grade's
+# flow, whose final databases must come out byte for byte as runs S8 and S9
+# left them; then the sign-off command, the project's own checks on the
+# derivative's database and the DRC draws over its die
+.PHONY: signoff-compact signoff-derivative check-released-databases check-released-databases-fails
+signoff-compact:
+	@mkdir -p $(B)
+	@status=0; \
+	$(MAKE) --no-print-directory scan-gates $(B)/handoff/$(DESIGN).lef > $(B)/release_1_3_chain.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory GRADE=g1250 finish > $(B)/g1250_flow.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory GRADE=compact handoff || status=1; \
+	wait $$release || { tail -20 $(B)/release_1_3_chain.log; status=1; }; \
+	wait $$grade || { tail -20 $(B)/g1250_flow.log; status=1; }; \
+	$(MAKE) --no-print-directory check-released-databases || status=1; \
+	$(MAKE) --no-print-directory check-released-databases-fails || status=1; \
+	test $$status -eq 0 && $(MAKE) --no-print-directory GRADE=compact signoff-derivative || status=1; \
+	exit $$status
+
+# The sign-off command and the DRC draws side by side, then the own checks.
+# Sign-off times scan_en in shift on this level, so the own scan_out arc
+# check is not run here.
+signoff-derivative: handoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(B)/signoff.log 2>&1 & signoff=$$!; \
+	$(MAKE) --no-print-directory grade-drc-draws > $(B)/drc_draws.log 2>&1 & draws=$$!; \
+	wait $$signoff || status=1; tail -40 $(B)/signoff.log; \
+	wait $$draws || status=1; cat $(B)/drc_draws.log; \
+	$(MAKE) --no-print-directory grade-drc-union || status=1; \
+	$(MAKE) -k --no-print-directory project-checks $(FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-compact-fails || status=1; \
+	$(MAKE) --no-print-directory check-spares || status=1; \
+	$(MAKE) --no-print-directory compare-abstracts COMPARE_ABSTRACTS_FLAGS=--outline || status=1; \
+	$(MAKE) --no-print-directory compare-outline-abstracts-fails || status=1; \
+	exit $$status
+
+# Release 1.3's and the 1.25 GHz grade's final databases against the SHA-256
+# that runs S8 and S9 recorded; the failure case takes the derivative's
+# database for release 1.3's
+check-released-databases:
+	sha256sum --check runs/released_databases.sha256
+
+check-released-databases-fails:
+	@mkdir -p $(CHECK_DIR)/tests
+	@sed 's|build/scan_gates/coosa_brc.odb|build/compact/finish/coosa_brc.odb|' runs/released_databases.sha256 \
+	  > $(CHECK_DIR)/tests/released_databases_swapped.sha256
+	$(call expect_failure,check-released-databases,$(CHECK_DIR)/tests/released_databases_swapped.log,\
+	  sha256sum --check $(CHECK_DIR)/tests/released_databases_swapped.sha256,\
+	  "build/compact/finish/coosa_brc.odb: FAILED" "build/g1250/finish/coosa_brc.odb: OK")
+
+# The derivative's floorplan check with release 1.3's rules alone, which
+# want a 3:2 core, must fail on the derivative's placed database
+check-floorplan-compact-fails: $(B)/detail_place/$(DESIGN).odb
+	$(call expect_failure,check-floorplan,$(CHECK_DIR)/tests/compact_release_rules.log,\
+	  python3 scripts/check_floorplan.py --legal --def $(B)/detail_place/$(DESIGN).def --settings flow/settings.mk,\
+	  "FAIL core aspect 1.521 is not 3:2")
+
+# The derivative's abstract with two pins of the west edge swapped and one
+# pin moved to M5 must fail the comparison with release 1.3's
+compare-outline-abstracts-fails: $(HANDOFF)/$(VIEW_NAME).lef
+	@mkdir -p $(CHECK_DIR)/tests
+	@python3 -c 'import re,sys; t=open(sys.argv[1]).read(); \
+	  a=re.search(r"PIN band0_data\[0\].*?END band0_data\[0\]",t,re.S).group(0); b=re.search(r"PIN band0_data\[1\].*?END band0_data\[1\]",t,re.S).group(0); \
+	  ra=re.findall(r"RECT .*;",a); rb=re.findall(r"RECT .*;",b); \
+	  t=t.replace(a,a.replace(ra[0],rb[0])).replace(b,b.replace(rb[0],ra[0])); \
+	  c=re.search(r"PIN out_data\[7\].*?END out_data\[7\]",t,re.S).group(0); t=t.replace(c,c.replace("LAYER M4","LAYER M5")); \
+	  open(sys.argv[2],"w").write(t)' $(HANDOFF)/$(VIEW_NAME).lef $(CHECK_DIR)/tests/abstract_outline_bad.lef
+	$(call expect_failure,compare-abstracts,$(CHECK_DIR)/tests/abstract_outline_bad.log,\
+	  python3 scripts/compare_abstracts.py --outline --released $(RELEASED_ABSTRACT) --grade $(CHECK_DIR)/tests/abstract_outline_bad.lef,\
+	  "FAIL pin order on the west edge differs from place" "FAIL pin out_data.7. differs in layers or shape sizes")
+
+# Sign-off's timing and crossing checks on the final databases of releases
+# 1.3 and 1.4 as they stand, with shift constraint files that leave scan_en
+# free; each run in a folder of its own. A miss here is a finding for a
+# metal-only release, and the target fails on it.
+.PHONY: enable-timing-released
+enable-timing-released:
+	@status=0; \
+	signoff run signoff/coosa_brc_enable.toml --only timing,crossings -j 4 --out build/signoff/enable_r13 \
+	  > build/signoff/enable_r13.log 2>&1 & release=$$!; \
+	signoff run signoff/coosa_brc_g1250_enable.toml --only timing,crossings -j 4 --out build/signoff/enable_g1250 \
+	  > build/signoff/enable_g1250.log 2>&1 & grade=$$!; \
+	wait $$release || status=1; wait $$grade || status=1; \
+	grep -h -A6 "^SIGNOFF" build/signoff/enable_r13.log build/signoff/enable_g1250.log; \
+	exit $$status
+
 # The grade's abstract against release 1.3's, which the release chain writes
 # to build/handoff: size, pins and obstructions must be equal. The failure
 # case widens the die by one site and moves one pin by one track.
 RELEASED_ABSTRACT = build/handoff/$(DESIGN).lef
 .PHONY: compare-abstracts compare-abstracts-fails
 compare-abstracts: $(HANDOFF)/$(VIEW_NAME).lef
-	python3 scripts/compare_abstracts.py --released $(RELEASED_ABSTRACT) --grade $(HANDOFF)/$(VIEW_NAME).lef
+	python3 scripts/compare_abstracts.py $(COMPARE_ABSTRACTS_FLAGS) --released $(RELEASED_ABSTRACT) --grade $(HANDOFF)/$(VIEW_NAME).lef
 
 compare-abstracts-fails: $(HANDOFF)/$(VIEW_NAME).lef
 	@mkdir -p $(CHECK_DIR)/tests
@@ -268,7 +380,11 @@ compare-abstracts-fails: $(HANDOFF)/$(VIEW_NAME).lef
 # draw, whose union must judge 90% of the die's windows, as release 1.0's
 # draws did
 GRADE_DRC_RUNS = $(foreach seed,$(GRADE_DRC_SEEDS),$(B)/signoff/drc_seed$(seed))
-grade-drc: $(FINAL)/$(DESIGN).gds
+grade-drc: grade-drc-draws
+	@$(MAKE) --no-print-directory grade-drc-union
+
+.PHONY: grade-drc-draws grade-drc-union
+grade-drc-draws: $(FINAL)/$(DESIGN).gds
 	@mkdir -p $(B)/signoff
 	@status=0; running=0; pids=""; \
 	for seed in $(GRADE_DRC_SEEDS); do \
@@ -282,8 +398,10 @@ grade-drc: $(FINAL)/$(DESIGN).gds
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for seed in $(GRADE_DRC_SEEDS); do tail -1 $(B)/signoff/drc_seed$$seed.log; done; \
-	python3 scripts/drc_window_union.py --die $(DIE_SIZE) --goal 90 build/signoff/$(GRADE_LEVEL) $(GRADE_DRC_RUNS) || status=1; \
 	exit $$status
+
+grade-drc-union:
+	python3 scripts/drc_window_union.py --die $(DIE_SIZE) --goal 90 build/signoff/$(GRADE_LEVEL) $(GRADE_DRC_RUNS)
 
 # The scan_en to scan_out arc in shift, against the scan ports' budgets,
 # which the shift mode's case analysis leaves untimed; release 1.2, which
@@ -301,7 +419,7 @@ check-scan-out-arc-fails: $(B)/spares/$(DESIGN).odb
 	  "scan_out arc: FAIL$(comma) 32 faults")
 
 check-floorplan-final: $(FINAL)/$(DESIGN).odb
-	python3 scripts/check_floorplan.py --legal --routed --def $(FINAL)/$(DESIGN).def --settings flow/settings.mk
+	python3 scripts/check_floorplan.py --legal --routed --def $(FINAL)/$(DESIGN).def --settings $(FLOORPLAN_SETTINGS)
 
 # Checks on the first placement, as run in CI
 checks: $(B)/checks/passed
@@ -326,10 +444,10 @@ checks-fail: $(B)/scan_stitch/$(DESIGN).odb
 
 # Scan and floorplan targets on the placed design
 check-floorplan: $(B)/scan_stitch/$(DESIGN).odb
-	python3 scripts/check_floorplan.py --def $(B)/scan_stitch/$(DESIGN).def --settings flow/settings.mk
+	python3 scripts/check_floorplan.py --def $(B)/scan_stitch/$(DESIGN).def --settings $(FLOORPLAN_SETTINGS)
 
 check-floorplan-legal: $(B)/detail_place/$(DESIGN).odb
-	python3 scripts/check_floorplan.py --legal --def $(B)/detail_place/$(DESIGN).def --settings flow/settings.mk
+	python3 scripts/check_floorplan.py --legal --def $(B)/detail_place/$(DESIGN).def --settings $(FLOORPLAN_SETTINGS)
 
 # Show that the check fails a bad floorplan for the expected reasons
 BAD_FLOORPLAN_FAILURES = "not R0 or MY" "not flush" "not all north of band" "not the east edge" \
@@ -403,6 +521,28 @@ pictures: $(output_detail_place) $(FINAL)/$(DESIGN).odb
 	  PICTURE_SELECT="$(SPARE_PREFIX)*" PICTURE_CELLS_ONLY=1 openroad -gui -no_splash -exit flow/picture.tcl > $(B)/picture_spares.log 2>&1
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(FINAL_STAGE) PICTURE=doc/images/scan_gates.png PICTURE_RESOLUTION=0.2 PICTURE_AREA="0 0 $(DIE_SIZE)" \
 	  PICTURE_SELECT_NETS="scan_out_gate_*" PICTURE_CELLS_ONLY=1 openroad -gui -no_splash -exit flow/picture.tcl > $(B)/picture_scan_gates.log 2>&1
+
+# The global router's congestion over the placed cells of a level, routed
+# again from the global routing stage's database, with make GRADE=compact
+.PHONY: picture-congestion
+picture-congestion: $(B)/global_route/$(DESIGN).odb
+	@mkdir -p doc/images $(B)/pictures
+	STAGE_DATABASE=$< STAGE_DEF=$(B)/pictures/global_route.def $(LAYOUT) scripts/export_stage.tcl > /dev/null
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/pictures/global_route.def PICTURE=$(B)/pictures/congestion.png PICTURE_RESOLUTION=0.2 \
+	  openroad -gui -no_splash -exit flow/congestion.tcl > $(B)/pictures/congestion.log 2>&1
+	cp $(B)/pictures/congestion.png doc/images/$(GRADE_LEVEL)_congestion.png
+	@grep -A12 "Final congestion report" $(B)/pictures/congestion.log
+
+# The placed layout of a level, its cells coloured by unit, with the engine
+# band and the filter stripes marked, with make GRADE=compact
+.PHONY: picture-regions
+picture-regions: $(B)/detail_place/$(DESIGN).odb
+	@$(MAKE) --no-print-directory region-density DENSITY_STAGE=detail_place > /dev/null
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(B)/detail_place/$(DESIGN).def PICTURE_UNITS=$(B)/density/detail_place.units \
+	  PICTURE=doc/images/$(GRADE_LEVEL)_placed.png PICTURE_RESOLUTION=0.2 ENGINE_DEPTH=$(ENGINE_DEPTH) \
+	  openroad -gui -no_splash -exit flow/picture_regions.tcl > $(B)/picture_regions.log 2>&1
+	@grep "picture_regions:" $(B)/picture_regions.log
 
 # The speed grade's routed layout, with make GRADE=g1250
 .PHONY: picture-grade
@@ -619,7 +759,7 @@ $(B)/eco_finish/windows.txt: $(B)/eco_finish/$(DESIGN).odb scripts/eco_windows.p
 # check fails if a draw of the final layout falls elsewhere. A window that no
 # draw on release 1.0 ever took is listed as not judged instead.
 ECO_DRC_SEEDS = 37 18 13 42 1 2 3 4 5 8 45
-DIE_SIZE = 161.84 109.35
+DIE_SIZE ?= 161.84 109.35
 ECO_DRC_RUNS = $(foreach seed,$(ECO_DRC_SEEDS),$(B)/signoff/drc_seed$(seed))
 ECO_DRC_PARALLEL = 4
 eco-drc: $(B)/eco_finish/windows.txt $(B)/spares/windows.txt $(B)/scan_gates/windows.txt $(FINAL)/$(DESIGN).gds

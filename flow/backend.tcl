@@ -121,10 +121,10 @@ proc record_figures {stage started {extra ""}} {
   global build
   set wns [corner_slack ss max]
   set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-  set line [format "%s %s: %d s, setup WNS %s ps TNS %.1f ps (SS), hold %s ps (SS) %s ps (FF), shift hold %s ps (SS) %s ps (FF), %s%s" \
+  set line [format "%s %s: %d s, setup WNS %s ps TNS %.1f ps (SS), hold %s ps (SS) %s ps (FF), shift setup %s ps (SS), shift hold %s ps (SS) %s ps (FF), %s%s" \
     [clock format [clock seconds] -format {%Y-%m-%d %H:%M}] $stage [expr {[clock seconds] - $started}] \
-    $wns $tns [corner_slack ss min] [corner_slack ff min] [corner_slack shift_ss min] [corner_slack shift_ff min] \
-    [cell_figures] $extra]
+    $wns $tns [corner_slack ss min] [corner_slack ff min] [corner_slack shift_ss max] [corner_slack shift_ss min] \
+    [corner_slack shift_ff min] [cell_figures] $extra]
   puts "$stage: $line"
   file mkdir $build/$stage
   set out [open $build/$stage/figures.txt w]

@@ -7,7 +7,8 @@ read_verilog $build/synth/$design.v
 link_design $design
 read_timing
 
-# Size the core at 3:2 from its width, on whole sites and rows
+# Size the core at 3:2 from its width, on whole sites and rows, unless a
+# slot sets the number of rows
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite asap7sc7p5t]
   if {$found ne "NULL"} {
@@ -20,6 +21,9 @@ set site_um [expr {double($site) / $dbu}]
 set row_um [expr {double($row_height) / $dbu}]
 set sites [expr {round($::env(CORE_WIDTH) / $site_um)}]
 set rows [expr {round($::env(CORE_WIDTH) * 2.0 / 3.0 / $row_um)}]
+if {[info exists ::env(CORE_ROWS)] && $::env(CORE_ROWS) ne ""} {
+  set rows $::env(CORE_ROWS)
+}
 set core_width [expr {$sites * $site_um}]
 set core_height [expr {$rows * $row_um}]
 set margin $::env(CORE_MARGIN)

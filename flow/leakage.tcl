@@ -43,9 +43,10 @@ proc output_slack {name} {
   return $worst
 }
 
-# Worst slack over both modes and every corner, in ps
+# Worst slack over both modes and every corner, in ps. Shift setup counts
+# where the shift mode leaves scan_en free and so times its tree.
 proc worst_slacks {} {
-  set setup [corner_slack ss max]
+  set setup [expr {min([corner_slack ss max], [corner_slack shift_ss max])}]
   set hold 1e9
   foreach scene {ss ff shift_ss shift_ff} {
     set hold [expr {min($hold, [corner_slack $scene min])}]
@@ -86,8 +87,21 @@ puts "leakage: [llength $candidates] cells could move to RVT"
 set setup_floor [expr {min($::env(SETUP_MARGIN), $setup_before)}]
 set hold_floor [expr {min(0, $hold_before)}]
 set swapped 0
+
+# Where LEAKAGE_ELECTRICAL is set, a group must also break no further slew
+# or load limit. An RVT driver on the scan enable tree otherwise leaves its
+# SE pins' slews over the limit while its slack stays positive.
+proc electrical_count {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}
+}
+set electrical_floor ""
+if {[info exists ::env(LEAKAGE_ELECTRICAL)] && $::env(LEAKAGE_ELECTRICAL)} {
+  set electrical_floor [electrical_count]
+  puts "leakage: $electrical_floor slew and load violations before recovery"
+}
+
 proc try_group {group} {
-  global setup_floor hold_floor swapped
+  global setup_floor hold_floor swapped electrical_floor
   set old {}
   foreach entry $group {
     lassign $entry slack inst rvt
@@ -95,7 +109,7 @@ proc try_group {group} {
     $inst swapMaster $rvt
   }
   lassign [worst_slacks] setup hold
-  if {$setup >= $setup_floor && $hold >= $hold_floor} {
+  if {$setup >= $setup_floor && $hold >= $hold_floor && ($electrical_floor eq "" || [electrical_count] <= $electrical_floor)} {
     incr swapped [llength $group]
     return
   }

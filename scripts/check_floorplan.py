@@ -184,7 +184,9 @@ class Checker:
         width, height = right - left, top - bottom
         ratio = width / height
         self.note("core %.2f x %.2f um, aspect %.3f" % (width, height, ratio))
-        if abs(ratio - 1.5) > 0.015:
+        if self.settings.get("SLOT_WIDTH"):
+            self.check_slot(left, bottom, right, top)
+        elif abs(ratio - 1.5) > 0.015:
             self.fail("core aspect %.3f is not 3:2" % ratio)
         area = 0.0
         for name, component in self.design.components.items():
@@ -196,6 +198,13 @@ class Checker:
             size = self.lef[component["master"]]["size"]
             area += size[0] * size[1]
         utilization = 100.0 * area / (width * height)
+        if not self.settings.get("UTILIZATION_TARGET"):
+            # A slot sets the outline, so utilization is an outcome held to a ceiling
+            ceiling = float(self.settings["UTILIZATION_CEILING"])
+            self.note("utilization %.1f%% (cells, taps and memories over the core; ceiling %.1f%%)" % (utilization, ceiling))
+            if utilization > ceiling:
+                self.fail("utilization %.1f%% is over the ceiling of %.1f%%" % (utilization, ceiling))
+            return
         target = float(self.settings["UTILIZATION_TARGET"])
         self.note("utilization %.1f%% (cells, taps and memories over the core; target %.0f%% when routed)"
                   % (utilization, target))
@@ -205,6 +214,35 @@ class Checker:
                 self.fail("utilization %.1f%% on the routed database is not the %.0f%% target" % (utilization, target))
         elif utilization > target:
             self.fail("utilization %.1f%% is over the %.0f%% target before the tree and repair" % (utilization, target))
+
+    def check_slot(self, left, bottom, right, top):
+        """A slot's die: 3:2 on the site and row grid, each side within 0.2 um
+        under the slot, and a core of the most whole sites and rows that fit
+        inside it with the margin."""
+        die_left, die_bottom, die_right, die_top = self.design.die
+        die_width, die_height = die_right - die_left, die_top - die_bottom
+        slot_width, slot_height = float(self.settings["SLOT_WIDTH"]), float(self.settings["SLOT_HEIGHT"])
+        margin = float(self.settings["CORE_MARGIN"])
+        self.note("die %.3f x %.3f um, aspect %.3f, in a slot of %.1f x %.1f um"
+                  % (die_width, die_height, die_width / die_height, slot_width, slot_height))
+        if abs(die_width / die_height - 1.5) > 0.015:
+            self.fail("die aspect %.3f is not 3:2" % (die_width / die_height))
+        for name, size, slot in (("width", die_width, slot_width), ("height", die_height, slot_height)):
+            if size > slot + 1e-6 or size < slot - 0.2 - 1e-6:
+                self.fail("die %s %.3f um is not within 0.2 um under the slot's %.1f um" % (name, size, slot))
+        site = self.lef["SITE " + sorted(self.design.sites)[0]]["size"][0]
+        row_height = self.row_height()
+        for name, start, end, pitch, slot in (("width", left - die_left, die_right - right, site, slot_width),
+                                              ("height", bottom - die_bottom, die_top - top, row_height, slot_height)):
+            if abs(start - margin) > 1e-3 or abs(end - margin) > 1e-3:
+                self.fail("core %s leaves %.3f and %.3f um to the die, not the %.2f um margin" % (name, start, end, margin))
+        sites = round((right - left) / site)
+        rows = round((top - bottom) / row_height)
+        most_sites = int((slot_width - 2 * margin) / site + 1e-6)
+        most_rows = int((slot_height - 2 * margin) / row_height + 1e-6)
+        self.note("core %d sites x %d rows; the slot holds %d x %d" % (sites, rows, most_sites, most_rows))
+        if sites != most_sites or rows != most_rows:
+            self.fail("core of %d sites x %d rows is not the %d x %d that the slot holds" % (sites, rows, most_sites, most_rows))
 
     def check_macros(self):
         left, bottom, right, top = self.core()
@@ -497,13 +535,15 @@ def overlap(a, b):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", nargs="+", required=True, help="settings files, each read over the one before")
     parser.add_argument("--lef", nargs="*", default=None)
     parser.add_argument("--legal", action="store_true", help="the placement is legalized, so cells must clear the halos")
     parser.add_argument("--routed", action="store_true", help="the database is routed, so utilization must meet its target")
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings:
+        settings.update(read_settings(path))
     platform = os.environ.get("PLATFORM_DIR", settings.get("PLATFORM_DIR", ""))
     lefs = arguments.lef if arguments.lef else sorted(glob.glob(os.path.join(platform, "lef", "*.lef")))
     if not lefs:

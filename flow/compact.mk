@@ -1,0 +1,89 @@
+# Coosa-BRC compact outline derivative settings
+
+# The derivative is built with make GRADE=compact. Every setting that differs
+# from release 1.3's flow/settings.mk stands here, and the rest is read from
+# there.
+
+# Level, folders, threads and constraints
+GRADE_LEVEL = coosa_brc_compact
+BUILD_DIR = build/compact
+SIGNOFF_CONFIG = signoff/$(GRADE_LEVEL).toml
+VIEW_NAME = $(GRADE_LEVEL)
+THREADS = 8
+SHIFT_SDC = constraints/compact/shift.sdc
+
+# Synthesis at high effort for area, as for the 1.25 GHz grade: the slot
+# leaves no room for area that timing does not need
+SYNTH_EFFORT = high
+SYNTH_GOAL = area
+
+# The RTL of record, with each scan_out gated by scan_en in the scan stitch
+LAYOUT_RTL_FILES = $(RTL_FILES)
+SCAN_OUT_GATING = 1
+
+# The slot of 153.0 x 102.1 um. The core takes the most whole sites and rows
+# that fit inside it with the 2.16 um margin: 2,753 sites and 362 rows, a
+# core of 148.662 x 97.74 um and a die of 152.982 x 102.06 um. The die is
+# 3:2; the core, at 1.521, is not.
+SLOT_WIDTH = 153.0
+SLOT_HEIGHT = 102.1
+CORE_WIDTH = 148.662
+CORE_ROWS = 362
+DIE_SIZE = 152.98 102.06
+
+# The engine band keeps release 1.3's depth. Measured on release 1.3's
+# placed database, the engine's own units hold 3,312 um2 of cells against
+# 4,394 um2 in the filter stripes, and all six memories stand in the band;
+# at equal density in both, the band is 48 um deep on this core.
+ENGINE_DEPTH = 48
+
+# A 2 um halo round each memory, down from 5: the keep-out falls from 2,805
+# to about 1,780 um2, seven points of density in the rows. The 20 um
+# channels in front of each pin edge stay, because the launch flops and
+# hold cells of the memory inputs stand there.
+MACRO_HALO = 2
+
+# Global placement aims above the rows' mean density of about 62%
+PLACE_DENSITY = 0.70
+
+# The routed utilization is an outcome of the slot, not a target: the
+# floorplan check reports it and holds it to the area budget's ceiling
+UTILIZATION_TARGET =
+UTILIZATION_CEILING = 65
+
+# Release 1.2's spare clusters on a grid of the new core, placed after the
+# scan stitch and before detailed placement. No spare is used.
+STAGES = floorplan pdn taps scan_swap global_place scan_stitch spare_place detail_place
+previous_spare_place = scan_stitch
+previous_detail_place = spare_place
+SCAN_OUT_GATES =
+
+# The routed, recovered database is the derivative's final one
+FINAL_STAGE = finish
+FLOW_SETTINGS += $(SPARE_SETTINGS) CORE_ROWS
+export CORE_ROWS
+
+# Clock tree, then area recovery ahead of routing: cells off the critical
+# paths go down one size while setup keeps AREA_RECOVERY_SLACK ps
+BACKEND_STAGES = cts area_recovery global_route detail_route eco leakage finish
+previous_area_recovery = cts
+previous_global_route = area_recovery
+AREA_RECOVERY_SLACK = 20
+
+# The critical classes that the trial named at global routing, by top-level
+# instance: the only ones that keep SLVT from the repairs
+SLVT_CLASSES = u_correlator u_band_sum u_firN u_coef_synth
+
+# Leakage recovery keeps every slew and load within its limit. The scan
+# enable tree is timed in shift against 2.0 ns, so slack alone would let it
+# go to RVT with slews over the limit at the SE pins.
+LEAKAGE_ELECTRICAL = 1
+BACKEND_SETTINGS += AREA_RECOVERY_SLACK SLVT_CLASSES LEAKAGE_ELECTRICAL
+GRADE_BACKEND_INPUTS = flow/classes.tcl
+export AREA_RECOVERY_SLACK SLVT_CLASSES LEAKAGE_ELECTRICAL
+
+# The leakage record of the recovery stage goes into the hand-off
+LEAKAGE_RECORD = $(B)/leakage/leakage.txt
+
+# The floorplan check reads these settings over release 1.3's
+FLOORPLAN_SETTINGS = flow/settings.mk flow/compact.mk

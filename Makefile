@@ -219,7 +219,7 @@ $(HANDOFF)/$(VIEW_NAME).func.sdc $(HANDOFF)/$(VIEW_NAME).shift.sdc: $(HANDOFF)/$
 check-views: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	LAYOUT="$(LAYOUT)" python3 scripts/check_views.py --views $(HANDOFF) --name $(VIEW_NAME) --routed $(FINAL) \
 	  --liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(HANDOFF)/$(VIEW_NAME)_$(corner).lib) --work $(CHECK_DIR)/views \
-	  --limits $(SIGNOFF_LIMITS) --shared-sdc $(SHARED_SDC)
+	  --limits $(SIGNOFF_LIMITS) --shared-sdc $(SHARED_SDC) $(VIEW_CHECK_FLAGS)
 
 # Show that the model's agreement fails on the fast model taken for the slow
 # one. It needs the routed database, which CI does not build, so CI leaves
@@ -325,10 +325,10 @@ check-released-databases-fails:
 	  "build/compact/finish/coosa_brc.odb: FAILED" "build/g1250/finish/coosa_brc.odb: OK")
 
 # The derivative's floorplan check with release 1.3's rules alone, which
-# want a 3:2 core, must fail on the derivative's placed database
-check-floorplan-compact-fails: $(B)/detail_place/$(DESIGN).odb
+# want a 3:2 core, must fail on the derivative's stitched database
+check-floorplan-compact-fails: $(B)/scan_stitch/$(DESIGN).odb
 	$(call expect_failure,check-floorplan,$(CHECK_DIR)/tests/compact_release_rules.log,\
-	  python3 scripts/check_floorplan.py --legal --def $(B)/detail_place/$(DESIGN).def --settings flow/settings.mk,\
+	  python3 scripts/check_floorplan.py --def $(B)/scan_stitch/$(DESIGN).def --settings flow/settings.mk,\
 	  "FAIL core aspect 1.521 is not 3:2")
 
 # The derivative's abstract with two pins of the west edge swapped and one
@@ -483,7 +483,7 @@ FORCE:
 
 # The test command: each step runs, and the summary counts them
 CI_STEPS = ci-signoff ci-flow checks-fail check-floorplan-fails equivalence early check-reset formal unit project-checks-fails \
-  ci-g1250-signoff ci-g1250-flow
+  ci-g1250-signoff ci-g1250-flow ci-compact-signoff ci-compact-flow
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -508,6 +508,19 @@ ci-g1250-signoff:
 
 ci-g1250-flow:
 	$(MAKE) --no-print-directory GRADE=g1250 ci-flow early equivalence
+
+# The compact derivative: its lock, then its flow from the RTL of record
+# through the scan stitch, with the flow's checks, the floorplan check at
+# the slot's rules and its failure case with release 1.3's core rule, the
+# early sign-off and the equivalence of its stitched netlist. Its design
+# description and bench are release 1.3's, which ci-signoff runs. Routing,
+# sign-off, the DRC draws and the views are left to make signoff-compact.
+.PHONY: ci-compact-signoff ci-compact-flow
+ci-compact-signoff:
+	signoff run signoff/coosa_brc_compact.toml --only lock --out $(B)/signoff/ci_compact
+
+ci-compact-flow:
+	$(MAKE) --no-print-directory GRADE=compact ci-flow check-floorplan-compact-fails early equivalence
 
 # Layout pictures for the documents, drawn by OpenROAD from the stages' DEF
 # The ECO picture selects cells, which takes the graphical mode

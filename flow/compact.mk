@@ -85,5 +85,7 @@ export AREA_RECOVERY_SLACK SLVT_CLASSES LEAKAGE_ELECTRICAL
 # The leakage record of the recovery stage goes into the hand-off
 LEAKAGE_RECORD = $(B)/leakage/leakage.txt
 
-# The floorplan check reads these settings over release 1.3's
+# The floorplan check reads these settings over release 1.3's, and the
+# view check takes the outline from the plan's section for the derivative
 FLOORPLAN_SETTINGS = flow/settings.mk flow/compact.mk
+VIEW_CHECK_FLAGS = --plan-section "Compact outline derivative"

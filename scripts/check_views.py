@@ -50,8 +50,14 @@ def stop(message):
 
 
 # Specification
-def read_outline(path):
+def read_outline(path, section=None):
     text = open(path).read()
+    if section:
+        # A level with an outline of its own states it in its section
+        start = re.search(r"^%s\n[-~^=]+\n" % re.escape(section), text, re.M)
+        if not start:
+            stop(f"no section {section} in {path}")
+        text = text[start.end():]
     match = re.search(r"core was set to ([\d.]+) x ([\d.]+) um.*?inside a die of\s+([\d.]+) x ([\d.]+) um", text, re.S)
     if not match:
         stop(f"no core and die outline found in {path}")
@@ -474,6 +480,7 @@ def main():
     parser.add_argument("--parts", nargs="+", default=PARTS, help="some of " + ", ".join(PARTS))
     parser.add_argument("--work", default="build/check/views")
     parser.add_argument("--plan", default="doc/plan.rst")
+    parser.add_argument("--plan-section", help="section of the plan that states the level's outline")
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--limits", default="signoff/coosa_brc.limits.toml")
     parser.add_argument("--settings", default="flow/settings.mk")
@@ -526,7 +533,7 @@ def main():
         libraries = []
 
     # Read the specification
-    spec = {"outline": read_outline(args.plan), "ports": read_interface(args.interface),
+    spec = {"outline": read_outline(args.plan, args.plan_section), "ports": read_interface(args.interface),
             "layer_h": settings["PIN_LAYER_H"], "layer_v": settings["PIN_LAYER_V"]}
     spec["bits"] = port_bits(spec["ports"])
     limits = tomllib.load(open(args.limits, "rb"))

@@ -8,8 +8,10 @@ failing case, the plan was corrected, and the test or run named in the last
 column covers it. R1 to R11 come from the first review, S1 to S5 from a second
 reading of the corrected plan, F1 is a fault of release 1.0, F2 and F3 are
 faults of release 1.1 as a block handed to the chip, F4 and F5 are
-faults of release 1.2, and G1 to G3 come from a review of the 1.25 GHz
-grade's plan against its budgets.
+faults of release 1.2, G1 to G3 come from a review of the 1.25 GHz
+grade's plan against its budgets, C1 to C3 from a review of the compact
+derivative's plan against its budgets and mode changes, and E1 is a fault
+of releases 1.3 and 1.4 found in the review of release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +314,68 @@ grade's plan against its budgets.
        change.
      - The closure record: the Vt mix and the SLVT cells outside the named
        classes at each stage; the Vt mix on the routed netlist in run S9.
+   * - C1
+     - medium
+     - The core cannot be 3:2 and fill the compact slot. 362 rows (97.74 um)
+       are the most under 102.1 um with the 2.16 um margin; a 3:2 core on
+       them is 146.61 um wide, so the die is 150.93 um, 2.07 um short of
+       the slot. A core of the slot's width has an aspect of 1.521, which
+       the floorplan check failed at more than 0.015 from 1.5, and from
+       which the floorplan script derived 367 rows, a 103.41 um die, over
+       the slot.
+     - For the derivative the die is 3:2 (152.982 x 102.06 um, 1.499) and
+       the core is what the slot gives (148.662 x 97.74 um). The floorplan
+       script takes the row count from the settings, and the floorplan
+       check takes the slot's rules. Utilization, the area of one point
+       (145 um2) and the density in the rows are restated for the new core.
+     - The derivative's floorplan check in CI and at sign-off, and its
+       failure case with release 1.3's core rule; the die's width and
+       height goals in the derivative's sign-off run.
+   * - C2
+     - high
+     - Changing the released shift constraints breaks the release chain:
+       the shift constraints of release 1.3 and the 1.25 GHz grade are read
+       by every stage from the clock tree on and written into the shift
+       views, so freeing the enable there makes ``make signoff`` rebuild
+       releases 1.0 to 1.4 with other repairs, nothing holds their
+       databases to runs S8 and S9, and release 1.3's shift views no
+       longer equal release 1.2's.
+     - The released constraint files do not change. Releases 1.3 and 1.4
+       get one run of sign-off's timing and crossing checks each, on their
+       unchanged databases, with shift constraints that only sign-off
+       reads. A failing path there is a finding for a metal-only release of
+       its own.
+     - The derivative's sign-off run, which rebuilds release 1.3 and the
+       1.25 GHz grade and checks their databases against the SHA-256 of
+       runs S8 and S9; the record "Scan enable timing in shift on releases
+       1.3 and 1.4".
+   * - C3
+     - medium
+     - Freeing the enable in shift opens paths that shift did not time.
+       With ``scan_en`` at 1 the scan mux blocked the D pins of both reset
+       synchronizers' first stages, so the reset crossings were listed for
+       ``func`` only; with the enable free they are reached in shift and
+       fail the crossings check. The enable also reaches the SE pins of
+       chain 15's ``reg_clk`` flops, which an input delay on ``core_clk``
+       alone leaves as a crossing.
+     - The reset crossings name both modes, and the enable gets the scan
+       ports' budget on both clocks.
+     - The derivative's sign-off run (crossings, and timing in shift) and
+       the timing runs on releases 1.3 and 1.4.
+   * - E1
+     - medium
+     - The scan enable is never timed after leakage recovery. Functional
+       mode holds ``scan_en`` at 0 and shift holds it at 1 in every
+       released level, so sign-off never times the tree of about ten
+       inverters to 9,229 SE and clock-gate pins; the flow times it only
+       before leakage recovery, against the functional clock, which
+       over-builds it. With the enable free against the scan ports' budget
+       on both clocks, release 1.3 misses hold at SE pins by 25.1 ps at FF
+       and release 1.4 by 114.1 ps at SS, where the port drives two SE
+       pins with no buffer.
+     - The derivative times the enable in shift, in its flow from the tree
+       on and in sign-off, and its own scan_out arc check is retired. The
+       misses of releases 1.3 and 1.4 are recorded as findings for a
+       metal-only release of each, and are not fixed in release 1.5.
+     - The record "Scan enable timing in shift on releases 1.3 and 1.4";
+       the derivative's sign-off run, timing in shift at SS and FF.

@@ -503,3 +503,60 @@ At 200 MHz and 1.25 GHz a write acts 8.2 to 9.8 ns after the first
 ``reg_clk`` edge that sees ``host_req``, against 8.6 to 10.3 ns at
 1.125 GHz. Shift and the ``scan_en`` to ``scan_out`` arc are the same in both
 grades.
+
+The compact derivative
+----------------------
+
+The compact derivative, ``coosa_brc_compact``, has the same ports,
+registers and behaviour, cycle for cycle, as release 1.3, at the same
+0.889 ns core clock, in a die of 152.982 x 102.06 um. Every port stays on
+its edge, in its order and on its layer; only the positions change.
+
+.. list-table:: Pin positions of the compact derivative, um from the die's south-west corner
+   :header-rows: 1
+
+   * - pins
+     - edge, layer
+     - first pin
+     - last pin
+     - pitch
+   * - ``band0_data[0]`` .. ``[39]``, then ``band0_valid``
+     - west, M4
+     - y 35.532
+     - y 51.708
+     - 0.40
+   * - ``band1_data[0]`` .. ``[39]``, then ``band1_valid``
+     - west, M4
+     - y 18.924
+     - y 35.100
+     - 0.40
+   * - ``band2_data[0]`` .. ``[39]``, then ``band2_valid``
+     - west, M4
+     - y 2.364
+     - y 18.540
+     - 0.40
+   * - ``out_data[0]`` .. ``[55]``
+     - east, M4
+     - y 2.604
+     - y 51.468
+     - 0.89
+   * - ``quiet``, ``core_rst_n``, ``scan_en``, ``scan_in[0..15]``,
+       ``core_clk``, ``host_req``, ``host_we``, ``host_addr[0..11]``,
+       ``host_wdata[0..31]``, ``host_ack``, ``host_rdata[0..31]``,
+       ``reg_clk``, ``reg_rst_n``, ``scan_out[0..15]``
+     - south, M5, west to east
+     - x 2.796 (``quiet``)
+     - x 150.204 (``scan_out[15]``)
+     - 1.27
+
+The functional timing at the ports is release 1.3's: 355 ps of input delay
+on the band inputs, 445 ps on ``quiet`` and ``out_data``, 2.25 ns each way on
+the register port, 356 ps each way on the scan ports in functional mode,
+and one core period from each reset input to its synchronizer.
+
+In shift, ``scan_en`` is timed as a port of the tester, at 2.0 ns after the
+shift clock edge at the latest and at the edge at the earliest, against
+both ``core_clk`` and ``reg_clk``. You can change ``scan_en`` anywhere in
+that window: it reaches every scan flop and clock gate before the next
+edge, and holds past the edge at which it changes. The ``scan_out`` arc is
+as given above.

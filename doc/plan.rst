@@ -1212,6 +1212,327 @@ are. Retiming inside a stage pair, copying a register with a high fanout or
 restructuring a sum is allowed. A new pipeline stage is not, because it
 moves the latency or the engine's edges.
 
+Compact outline derivative
+--------------------------
+
+The compact derivative is the 1.125 GHz block for a cost-reduced
+acquisition ASIC, whose floorplan gives each channel a slot of
+153.0 x 102.1 um, 12% less die area than release 1.3's. It has the same
+function cycle for cycle, the same clocks, ports, pin edges and pin order,
+supply, layers, Vt caps and timing targets as release 1.3. Only the
+outline changes, and with it the floorplan, the pin positions, the power
+grid, the spare grid and the layout. Its sign-off level is
+``coosa_brc_compact``. The top module, the abstract's macro and the GDS top
+cell stay ``coosa_brc``. You build it with ``make GRADE=compact``: its
+settings are in flow/compact.mk, its shift constraints in
+constraints/compact/, and its build folder is build/compact. Release 1.3's
+functional constraints, design description and testbench serve it
+unchanged.
+
+.. list-table:: What differs from release 1.3
+   :header-rows: 1
+
+   * - item
+     - release 1.3
+     - compact derivative
+     - reason
+   * - die
+     - 161.84 x 109.35 um (17,697 um2)
+     - 152.982 x 102.06 um (15,613 um2), 3:2 at 1.499
+     - the ASIC's slot, each side within 0.2 um under it
+   * - core
+     - 2,917 sites x 389 rows, 157.52 x 105.03 um (16,544 um2), 3:2
+     - 2,753 sites x 362 rows, 148.662 x 97.74 um (14,530 um2), 1.521
+     - the most whole sites and rows that the slot holds with the 2.16 um
+       margin
+   * - utilization
+     - 56%, within 0.5 points
+     - an outcome of the slot, reported; at most 65% by the area budget
+     - the outline binds, not the target
+   * - halo round each memory
+     - 5 um
+     - 2 um
+     - keep-out from 2,805 to 1,785 um2
+   * - engine band
+     - 48 um
+     - 48 um
+     - from the measured unit areas, below
+   * - pins
+     - band inputs west (M4), ``out_data`` east (M4), the rest south (M5)
+     - the same edges, order and layers, at the new positions below
+     - the ASIC's channel wiring keeps its pattern
+   * - ``scan_en`` in shift
+     - held at 1
+     - free, 40% of the shift period on both clocks
+     - sign-off times the enable tree
+   * - synthesis
+     - medium effort, balanced
+     - high effort, for area
+     - as for release 1.4, the area budget below
+   * - spares
+     - 32 clusters of 27 RVT cells and two ties, added on the routed
+       database
+     - the same cells and names on an 8 x 4 grid of the new core, placed
+       by the flow
+     - metal-only ECO capacity is a product property
+   * - port timing, clocks, modes, IR drop, Vt mix, latency, update
+     - as specified above
+     - the same; latency exactly 8 cycles
+     - the trigger and timebase align to them
+
+The slot
+~~~~~~~~
+
+A 3:2 core that fills the slot's height cannot be had. 362 rows (97.74 um)
+are the most that fit under 102.1 um with the 2.16 um margin on each side.
+A 3:2 core on those rows is 146.61 um wide, which leaves the die 2.07 um
+short of the slot, while a core of the slot's width has an aspect of 1.521.
+The derivative therefore takes the core that the slot gives, 2,753 sites by
+362 rows. Its core was set to 148.662 x 97.74 um (14,530 um2),
+inside a die of 152.982 x 102.06 um (15,613 um2), the rectangle that is 3:2.
+The floorplan script takes ``CORE_ROWS`` from the settings in place of
+rows derived from a 3:2 core, and the floorplan check takes the slot's
+rules (``SLOT_WIDTH``, ``SLOT_HEIGHT``): the die within 0.2 um under each
+side of the slot and within 0.015 of 3:2, the margin on every side, and the
+core of exactly the sites and rows that the slot holds. With release 1.3's
+rules alone the check fails on the derivative, whose core is not 3:2.
+
+Utilization is defined as above. The core is 14,530 um2, so one point of
+utilization is 145 um2. The cells and memories of release 1.3 (9,341 um2)
+would stand at 64.3%, and about 63% with release 1.4's synthesis for area.
+
+Floorplan
+~~~~~~~~~
+
+Release 1.3's floorplan was measured before this one was set. On release
+1.3's placed database, the units that the engine band is for (correlator,
+coefficient synthesizer, register bank, weight unit, sequencer, capture,
+the memory wrappers and the clock gates) hold 3,312 um2 of cells, and the
+units of the filter stripes (filters, band input stages, coefficient bank
+and band sum) 4,394 um2. The filter bands are 3,540 um2 and the correlator
+2,314 um2, the two largest units by far. The run record "Compact
+derivative: unit areas on release 1.3's placement" gives each unit.
+
+All six memories stand in the engine band, so the band carries all of the
+keep-out. With 2 um halos that is 1,785 um2, and at one density for the
+engine's units in the band and the stripes' units below it, the band is
+48.9 um deep on the derivative's core. Release 1.3's 48 um is kept. It puts
+the engine's units at 61.9% and the stripes' at 59.4% before growth, and the
+three stripes below it are 16.58 um tall each. With 5 um halos the band would
+need 55 um and leave the stripes 14 um.
+
+.. list-table:: Memory places, from ``MACRO_ROW`` and ``CORNER_MACRO``
+   :header-rows: 1
+
+   * - memory
+     - place
+     - pins face
+     - reason
+   * - ``u_snap0``
+     - MY, north-west corner, x 2.16 um
+     - east
+     - beside band 0's input stage, whose capture writes it
+   * - ``u_snap1``
+     - R0, 20 um channel east of ``u_snap0``
+     - west
+     - faces ``u_snap0`` across one channel of launch flops and read
+       registers
+   * - ``u_snap2``
+     - MY, 2 um east of ``u_snap1``, back to back
+     - east
+     - the second pair's west half
+   * - ``u_noise_ram``
+     - R0, 20 um channel east of ``u_snap2``
+     - west
+     - faces ``u_snap2``; the correlator reads the snapshots and writes
+       the averages
+   * - ``u_weight_ram``
+     - MY, 2 um east of ``u_noise_ram``
+     - east
+     - faces the weight unit and the synthesizer
+   * - ``u_basis_ram``
+     - R0, north-east corner
+     - west
+     - faces the synthesizer; the output pins stand on the east edge below
+       it
+
+Every memory stands flush with the north edge in R0 or MY, so its M4 pins
+face a channel of logic, as in release 1.3. The channels in front of the pin
+edges stay 20 um wide, because the memory inputs' launch flops and hold
+cells (63 ps of hold at every corner) stand in them. The halo round each
+memory is 2 um, down from 5 um: the rows and a placement blockage stop 2 um
+from each memory, which leaves room for the router's access to the
+memories' edge pins. The trial showed no overflow next to any memory and
+hold after the tree positive.
+
+.. list-table:: Density by region at global routing, trial C1
+   :header-rows: 1
+
+   * - region
+     - free um2
+     - cells um2
+     - density
+   * - engine band, north 48 um
+     - 5,350.7
+     - 3,308.0
+     - 61.8%
+   * - band 0 stripe
+     - 2,464.8
+     - 1,661.1
+     - 67.4%
+   * - band 1 stripe
+     - 2,464.8
+     - 1,646.3
+     - 66.8%
+   * - band 2 stripe
+     - 2,464.8
+     - 1,326.1
+     - 53.8%
+   * - core
+     - 12,745.1
+     - 7,941.5
+     - 62.3%
+
+The placer does not keep units to their regions. As in release 1.3, the
+correlator takes the east third of the die, mostly in the engine band under
+the basis memory, and the filter bands the west two thirds; bands 0 and 1
+take the correlator's spill. Band 2 stays thin, because the south edge's
+117 pins and their wires take room there. Global placement aims at a
+density of 0.70, above the rows' mean of about 62%.
+
+Pins
+~~~~
+
+The pins keep release 1.3's edges, order and layers; only their positions
+change. The floorplan script spreads each group evenly along its span, on
+the layer's tracks.
+
+.. list-table:: Pin positions, um from the die's south-west corner
+   :header-rows: 1
+
+   * - pins
+     - edge, layer
+     - span
+     - pitch
+   * - ``band0_data[0]`` .. ``[39]``, ``band0_valid``
+     - west, M4
+     - y 35.53 to 51.71, band 0's stripe
+     - 0.40
+   * - ``band1_data``, ``band1_valid``
+     - west, M4
+     - y 18.92 to 35.10
+     - 0.40
+   * - ``band2_data``, ``band2_valid``
+     - west, M4
+     - y 2.36 to 18.54
+     - 0.40
+   * - ``out_data[0]`` .. ``[55]``
+     - east, M4
+     - y 2.60 to 51.47, below the basis memory
+     - 0.89
+   * - ``quiet``, ``core_rst_n``, ``scan_en``, ``scan_in``, ``core_clk``,
+       ``host_*``, ``reg_clk``, ``reg_rst_n``, ``scan_out``
+     - south, M5, in that order
+     - x 2.80 to 150.20
+     - 1.27
+
+The band pins face their own stripes, as in release 1.3, so the 123 pins
+take the 49.7 um of the west edge below the engine band rather than the
+whole edge; the snapshot buffer ``u_snap0`` stands at the edge's north end.
+
+Power grid and spares
+~~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.3's, laid on the new core by the same script: M1 and
+M2 rails, M7 straps at 10.8 um, and the M8 and M9 mesh at 10.8 um, whose
+M9 straps are the supply pins. One M8 pair stands in the top 6 um of the
+core, so every memory, flush with the north edge, meets both nets on M8.
+Over 12% less area the memories' 1.2 and 2.5 mW and the cells' power are
+the same, and the drop stays within the 3% a rail, which sign-off's drop
+analysis shows.
+
+Release 1.2's spare plan is kept: 32 clusters of 27 RVT cells and two tie
+cells, the same cells and names, on a grid of 8 columns and 4 rows over the
+new core (18.6 x 24.4 um cells), each centre moved to the middle of its DRC
+window. The flow places them after the scan stitch and before detailed
+placement, as for release 1.4. No point of the core is more than 28 um from
+a cluster.
+
+Scan enable in shift
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 and release 1.4, ``shift`` holds ``scan_en`` at 1, so
+sign-off never times the enable tree. The derivative's shift constraints
+leave ``scan_en`` free with the scan ports' budget of 40% of the shift
+period, 2,000 ps outside the block, on both ``core_clk`` and ``reg_clk``,
+because chain 15's tail and its SE pins are on ``reg_clk``. Sign-off then
+times the enable to every scan flop's SE pin and every clock gate's test
+enable, and through the ``scan_out`` gates to ``scan_out``, at SS and FF.
+With the enable free the reset inputs reach their synchronizers' first
+stages in shift too, so the configuration's reset crossings name both
+modes. The own scan_out arc check is not run on this level, because
+sign-off times the same arc against the same budgets.
+
+The flow times the enable the same way. From the clock tree on, every
+stage reads both modes, and the shift mode is the derivative's own, so the
+repairs after the tree and after global routing, the hold repair and the
+routed ECO see the enable against 2,000 ps on each clock at 5 ns, which
+leaves about 2.8 ns for the tree at SS. Leakage recovery counts shift setup
+with functional setup and keeps every slew and load within its limit, since
+slack alone would let the tree's buffers go to RVT with slews over the limit
+at the SE pins. Before the tree, the placement stages read the functional
+constraints alone, with the enable freed against the scan ports' functional
+budget of 356 ps so that it is buffered; nothing there repairs its timing,
+and its slews, loads and fanout are mended by placement's repair.
+
+Area and SLVT budgets
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Area budget by stage, um2 of standard cells
+   :header-rows: 1
+
+   * - stage
+     - budget
+     - from
+   * - synthesis
+     - 6,850
+     - release 1.4's synthesis for area, at the longer period
+   * - taps
+     - +55
+     - 362 rows, cut by the memories
+   * - scan flops
+     - +673
+     - 9,229 flops to SDFHx1
+   * - placement repair
+     - +150
+     - release 1.4: +151
+   * - spare clusters
+     - +80
+     - release 1.2's plan
+   * - clock tree and port buffers
+     - +100
+     - release 1.4: +102
+   * - repair and hold cells after the tree
+     - +90
+     - release 1.4: +88
+   * - area recovery
+     - -20
+     - release 1.4: -30
+   * - total
+     - 7,978 (63.2%)
+     -
+
+The ceiling is 65%, 8,242 um2 of cells with the memories' 1,203 um2; the
+floorplan check fails a routed database above it. Closure spends Vt first,
+sizing second and buffers last, and the area-recovery stage after the tree
+takes cells off the critical paths down one size while setup keeps 20 ps.
+
+Timing repair may use SLVT only in the classes that the trial named (the
+correlator, the band sum, the filter bands and the coefficient
+synthesizer) and for up to about 30% of the cells. The area-recovery stage
+moves every other SLVT cell to LVT where timing allows, so leakage recovery
+moves cells toward RVT only.
+
 Verification
 ------------
 

@@ -28,7 +28,7 @@ Commands
 --------
 
 Both sign-off runs ran side by side, four cores each, and took about 12
-minutes::
+minutes; ``make enable-timing-released`` runs the same two commands::
 
    signoff run signoff/coosa_brc_enable.toml --only timing,crossings -j 4 --out build/signoff/enable_r13 -v
    signoff run signoff/coosa_brc_g1250_enable.toml --only timing,crossings -j 4 --out build/signoff/enable_g1250 -v

@@ -92,6 +92,21 @@ def compare_outline(released, derived):
                 faults += 1
         old_form = sorted((layer, x2 - x1, y2 - y1) for layer, (x1, y1, x2, y2) in old[2])
         new_form = sorted((layer, x2 - x1, y2 - y1) for layer, (x1, y1, x2, y2) in new[2])
+        if new[1] in ("POWER", "GROUND") and old[1] == new[1]:
+            # A supply pin is the grid's top straps, whose count and length
+            # follow the core; only their layers must agree
+            old_layers = sorted({form[0] for form in old_form})
+            new_layers = sorted({form[0] for form in new_form})
+            if old_layers != new_layers:
+                print(f"compare_abstracts: FAIL supply pin {name} is on {', '.join(new_layers)}, released {', '.join(old_layers)}")
+                faults += 1
+            else:
+                lengths = lambda form: sorted({max(width, height) / 1000 for _, width, height in form})
+                print(f"compare_abstracts: supply pin {name} on {', '.join(new_layers)}: {len(new_form)} straps of "
+                      f"{', '.join(f'{length:g}' for length in lengths(new_form))} um, released {len(old_form)} of "
+                      f"{', '.join(f'{length:g}' for length in lengths(old_form))} um (differs by design)")
+            moved += 1
+            continue
         if old_form != new_form:
             print(f"compare_abstracts: FAIL pin {name} differs in layers or shape sizes: {new_form}, released {old_form}")
             faults += 1
@@ -135,7 +150,7 @@ def compare_outline(released, derived):
     if faults:
         print(f"compare_abstracts: FAIL, {faults} differences")
         return 1
-    print("compare_abstracts: PASS, only the size and the pin positions differ")
+    print("compare_abstracts: PASS, only the size, the pin positions and the supply straps differ")
     return 0
 
 

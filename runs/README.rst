@@ -328,3 +328,33 @@ file named in the last column.
      - 0
      - 9,277 (with memories), 56.08%
      - sign-off run S9
+   * - enable timing, releases 1.3 and 1.4
+     - 43d3faa with the enable files added
+     - sign-off's timing and crossing checks on the released databases with ``scan_en`` free in shift; hold fails at SE pins
+     - setup from ``scan_en`` +2,321.8 and +1,278.5 (SS)
+     - not run
+     - -25.1 (FF) and -114.1 (SS) at SE pins
+     - not run
+     - not run
+     - released databases, unchanged
+     - scan enable timing in shift on releases 1.3 and 1.4
+   * - compact trial C1
+     - 5fa0e44 with the register bank among the SLVT classes
+     - global routing, then taken on to the final database
+     - +19.4 (global route)
+     - 0
+     - +15.0 (FF, global route)
+     - 0
+     - not run
+     - 9,144 (with memories), 62.9%
+     - compact derivative: trial at placement and global route
+   * - compact closure C2
+     - 5fa0e44
+     - final database; working-build sign-off passed every check but record
+     - +10.0 (flow), +15.7 (sign-off)
+     - 0
+     - +6.9 (FF, flow), +7.3 (FF, sign-off)
+     - 0
+     - 0 router violations, 0 non-stock markers
+     - 9,140 (with memories), 62.90%
+     - compact derivative: closure

@@ -89,3 +89,12 @@ LEAKAGE_RECORD = $(B)/leakage/leakage.txt
 # view check takes the outline from the plan's section for the derivative
 FLOORPLAN_SETTINGS = flow/settings.mk flow/compact.mk
 VIEW_CHECK_FLAGS = --plan-section "Compact outline derivative"
+
+# DRC draws beside the sign-off run's own, whose union must judge 90% of the
+# die's 176 windows. The seeds are those whose draws cut windows that the
+# default draw and the seeds before them had not, chosen from planning draws
+# of seeds 1 to 150 on trial C1's layout that were stopped once their window
+# clips were cut: 19 seeds, which with the default draw cut 163 windows. No
+# draw of the 150 took the other 13.
+GRADE_DRC_SEEDS = 105 52 118 62 89 125 141 43 45 144 97 102 12 129 2 34 51 82 84
+GRADE_DRC_PARALLEL = 5

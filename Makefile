@@ -509,15 +509,17 @@ ci-g1250-signoff:
 ci-g1250-flow:
 	$(MAKE) --no-print-directory GRADE=g1250 ci-flow early equivalence
 
-# The compact derivative: its lock, then its flow from the RTL of record
-# through the scan stitch, with the flow's checks, the floorplan check at
-# the slot's rules and its failure case with release 1.3's core rule, the
-# early sign-off and the equivalence of its stitched netlist. Its design
-# description and bench are release 1.3's, which ci-signoff runs. Routing,
+# The compact derivative: its lock and design description, then its flow
+# from the RTL of record through the scan stitch, with the flow's checks,
+# the floorplan check at the slot's rules and its failure case with release
+# 1.3's core rule, the early sign-off and the equivalence of its stitched
+# netlist. Its bench is release 1.3's, which ci-signoff runs. The lock is
+# not applicable in a checkout with no lock folder beside it, and a run
+# that judges nothing fails, so the design check runs with it. Routing,
 # sign-off, the DRC draws and the views are left to make signoff-compact.
 .PHONY: ci-compact-signoff ci-compact-flow
 ci-compact-signoff:
-	signoff run signoff/coosa_brc_compact.toml --only lock --out $(B)/signoff/ci_compact
+	signoff run signoff/coosa_brc_compact.toml --only lock,design --out $(B)/signoff/ci_compact
 
 ci-compact-flow:
 	$(MAKE) --no-print-directory GRADE=compact ci-flow check-floorplan-compact-fails early equivalence

@@ -16,6 +16,23 @@ coosa_brc,setup_slack_ns,0.014115
 coosa_brc,synth_cells,45599
 coosa_brc,timed_endpoints,37602
 coosa_brc,wire_length_um,275019
+coosa_brc_compact,bench_cycles,51436
+coosa_brc_compact,bench_latency_cycles,8
+coosa_brc_compact,bench_out_samples_per_cycle,4
+coosa_brc_compact,bench_update_cycles,5581
+coosa_brc_compact,cell_area_um2,7884.32
+coosa_brc_compact,core_area_um2,14530.2
+coosa_brc_compact,die_area_um2,15613.3
+coosa_brc_compact,excepted_endpoints,170
+coosa_brc_compact,exceptions,7
+coosa_brc_compact,hold_slack_ns,0.007321
+coosa_brc_compact,max_delays_ns,0.889
+coosa_brc_compact,period_ns,0.889
+coosa_brc_compact,power_mw,48.0497
+coosa_brc_compact,setup_slack_ns,0.015655
+coosa_brc_compact,synth_cells,44461
+coosa_brc_compact,timed_endpoints,46834
+coosa_brc_compact,wire_length_um,255022
 coosa_brc_g1250,bench_cycles,53473
 coosa_brc_g1250,bench_latency_cycles,8
 coosa_brc_g1250,bench_out_samples_per_cycle,4

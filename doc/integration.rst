@@ -10,8 +10,8 @@ place, power, clock and time the block from its hand-off views. The function
 and the ports are in the Coosa-BRC specification and the Coosa-BRC interface
 guide.
 
-Figures name the run that made them. Release 1.3 is sign-off run S8's
-database, release 1.2 that of run S7, release 1.1 that of run S5, and
+Figures name the run that made them. The compact derivative is sign-off run
+S10's database, release 1.3 is sign-off run S8's database, release 1.2 that of run S7, release 1.1 that of run S5, and
 release 1.0 that of runs S3 and S4. Figures that the ECO of
 release 1.1 left as they were still name run S3, whose run record, "Sign-off
 run S3", gives more of them.
@@ -112,6 +112,125 @@ uncertainty, against 417 ps at 1.125 GHz.
 
 The power and the memories' figures rest on the memories' typical-only
 Liberty and the specification's memory power, so they are estimates.
+
+The compact derivative
+----------------------
+
+The compact derivative, ``coosa_brc_compact``, is release 1.3's function at
+1.125 GHz, laid out anew for a slot of 153.0 x 102.1 um. Its die is
+152.982 x 102.06 um. The views carry the derivative's name in their file
+names and keep ``coosa_brc`` as the cell name inside, and ``make
+GRADE=compact handoff`` writes them to build/compact/handoff. Figures in
+this section come from sign-off run S10.
+
+What you change in the chip:
+
+* The slot: each channel's block now takes 152.982 x 102.06 um. Put the
+  abstract in its place as before, in R0 or MY.
+* The pin positions: every port is on the same edge, in the same order and
+  on the same layer as in release 1.3, at the positions that the interface
+  guide's section The compact derivative gives. The band translators' and
+  the acquisition memory's wiring keeps its pattern, on a tighter pitch
+  (0.40 um for the band inputs, 0.89 um for ``out_data``, 1.27 um on the
+  south edge).
+* The supply: 13 VDD and 14 VSS straps on M9, each 97.758 um long, at the
+  same 10.8 um pitch, in place of release 1.3's 14 and 15 straps.
+* The timing models, netlist, parasitics and GDS, which are the
+  derivative's own. The functional constraints are release 1.3's. The shift
+  constraints leave ``scan_en`` free, with 40% of the shift period on both
+  clocks, so your chip's shift constraints should time it the same way.
+
+.. list-table:: The derivative's views against release 1.3's
+   :header-rows: 1
+
+   * - view
+     - file
+     - against release 1.3
+   * - abstract
+     - coosa_brc_compact.lef
+     - the same macro name, pin names, directions, layers, shape sizes,
+       edges and order along each edge, and the same obstruction layers,
+       each over the whole die; the size, the pin positions and the supply
+       straps differ (``make GRADE=compact compare-abstracts
+       COMPARE_ABSTRACTS_FLAGS=--outline``)
+   * - GDS
+     - coosa_brc_compact.gds
+     - top cell ``coosa_brc``, new outline, cells and wires
+   * - timing models
+     - coosa_brc_compact_SS.lib, _FF.lib, _TT.lib
+     - the same pins and arcs, the derivative's delays
+   * - netlist, parasitics
+     - coosa_brc_compact.v, .spef
+     - top module ``coosa_brc``, the same ports
+   * - constraints
+     - coosa_brc_compact.func.sdc, .shift.sdc
+     - the functional mode as in release 1.3; the shift mode times
+       ``scan_en``
+   * - leakage record, spare map
+     - leakage.txt, coosa_brc_compact.spares.csv
+     - the same 32 clusters of 27 cells under the same names, on a grid of
+       the new core, all 864 spares free
+
+The port budgets are release 1.3's. The models' slack against them, from
+the view check of the derivative's hand-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget at the neighbour
+     - model's slack, SS setup / SS hold / FF hold (ps)
+   * - ``band*``
+     - data at the pin at most 355 ps after the clock
+     - +300.2 / +30.3 / +10.5
+   * - ``quiet``
+     - at most 445 ps after the clock
+     - +235.3 / +46.6 / +15.0
+   * - ``out_data``
+     - wire and setup at most 445 ps, hold requirement at most 0
+     - +158.6 / +84.4 / +25.7
+   * - ``host_*`` inputs
+     - at most 2.25 ns after ``reg_clk``
+     - +2405.8 / +41.8 / +13.4
+   * - ``host_*`` outputs
+     - wire and setup at most 2.25 ns
+     - +2277.6 / +131.6 / +56.6
+
+The band inputs' hold at FF, +10.5 ps, is the least of the ports, against
++13.4 ps in release 1.0's view check (run S3).
+
+.. list-table:: The derivative against release 1.3, sustained workload at TT
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (run S8)
+     - compact derivative (run S10)
+   * - power
+     - 48.40 mW
+     - 48.05 mW
+   * - static IR drop, VDD / VSS
+     - 0.99 / 1.17%
+     - 1.12 / 0.97%
+   * - cell leakage at TT after leakage recovery
+     - 17.53 uW
+     - 15.06 uW
+   * - cell leakage at TT before leakage recovery
+     - 40.12 uW (release 1.0)
+     - 23.36 uW
+   * - Vt mix, RVT / LVT / SLVT
+     - 93.82 / 3.42 / 2.76%
+     - 92.7 / 5.2 / 2.1%
+   * - utilization
+     - 56.46%
+     - 62.90%
+   * - wire length
+     - 275,019 um
+     - 255,022 um
+
+The drop stays far inside the 3% a rail over 12% less area, because the
+power is the same and the M8 and M9 mesh keeps its pitch. The power and the
+memories' figures rest on the memories' typical-only Liberty and the
+specification's memory power, so they are estimates.
 
 Release 1.3
 -----------

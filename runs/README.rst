@@ -3,7 +3,11 @@ Runs
 
 One row per run that decided something. Slack is setup at the slow corner
 (SS, 0.63 V, 100 C); hold is the worst of SS and FF. Each row's record is the
-file named in the last column.
+file named in the last column. runs/signoff.csv holds the figures that each
+level's recorded sign-off run wrote with ``--record``, and
+runs/released_databases.sha256 the SHA-256 of release 1.3's and release
+1.4's final databases, written by sha256sum on the builds of runs S8 and S9,
+which ``make check-released-databases`` holds later builds to.
 
 .. list-table::
    :header-rows: 1
@@ -358,3 +362,13 @@ file named in the last column.
      - 0 router violations, 0 non-stock markers
      - 9,140 (with memories), 62.90%
      - compact derivative: closure
+   * - S10, compact derivative, clean clone
+     - 891bd01
+     - derivative built from the RTL of record beside release 1.3's chain and release 1.4's flow (both with S8's and S9's SHA-256), whole sign-off with the frozen check of ports and pin order against release 1.3, SIGNOFF PASS, every own check passed
+     - +15.7 (extracted)
+     - 0
+     - +7.3 (FF)
+     - 0
+     - 0 (default draw and 19 seeds; 161 of 176 windows)
+     - 9,087 (with memories, sign-off's cell area), 62.90%
+     - sign-off run S10

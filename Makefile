@@ -818,3 +818,4 @@ eco-fails: $(B)/eco_finish/windows.txt $(B)/spares/windows.txt $(B)/eco_diff/edi
 	  python3 scripts/eco_windows.py --start $(B)/finish/$(DESIGN).def --final $(B)/finish/$(DESIGN).def \
 	  --die $(DIE_SIZE) --out $(CHECK_DIR)/tests/eco_no_change.txt,\
 	  "the two DEFs have the same cells and wires")
+include flow/enable_hold.mk

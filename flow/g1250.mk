@@ -65,3 +65,10 @@ LEAKAGE_RECORD = $(B)/leakage/leakage.txt
 # together cut 171 windows.
 GRADE_DRC_SEEDS = 1 39 28 70 2 35 36 9 37 10 12 24 84 11 19 4 49 82 83
 GRADE_DRC_PARALLEL = 5
+
+# Release 1.6: the scan enable hold stage starts from the grade's final
+# database, with the grade's shift constraints that leave scan_en free, and
+# the DRC windows that run S9's draws did not judge
+ENABLE_HOLD_START = finish
+ENABLE_SHIFT_SDC = constraints/enable/g1250_shift.sdc
+ENABLE_HOLD_UNDRAWN = flow/drc_undrawn_g1250.txt

@@ -6,19 +6,23 @@ import os
 import re
 import sys
 
-from spare_map import (GATE_MASTERS, InputError, Plan, core_box, default_lefs, find_spares, read_def, read_lef,
-                       read_settings, read_uses)
+from spare_map import (CHAIN_MASTERS, GATE_MASTERS, InputError, Plan, chain_uses, core_box, default_lefs, find_spares,
+                       read_chains, read_def, read_lef, read_settings, read_uses)
 
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
 BUFFERS = re.compile(r"^(BUF|INV|HB|CKINV)")
+INVERTERS = re.compile(r"^(INV|CKINV)")
 
 
 class Check:
-    def __init__(self, design, lef, plan, uses):
+    def __init__(self, design, lef, plan, uses, chains=()):
         self.design = design
         self.lef = lef
         self.plan = plan
         self.uses = uses
+        self.chains = chains
+        self.chain_uses = chain_uses(chains)
+        self.used = set(uses) | set(self.chain_uses)
         self.faults = 0
         self.group_start = 0
 
@@ -133,7 +137,7 @@ class Check:
                     elif inst not in members:
                         self.fail("tie net %s reaches %s %s, which is no input of cluster %02d's spares"
                                   % (nets[0], inst, pin, index))
-            for name in sorted(members - set(self.uses)):
+            for name in sorted(members - self.used):
                 for pin in self.pins(name, "INPUT"):
                     nets = self.design.pin_nets.get((name, pin), [])
                     if not nets:
@@ -145,7 +149,7 @@ class Check:
     # Check that the outputs of the free spares are open
     def check_outputs(self):
         for name in self.spares:
-            if name in self.uses:
+            if name in self.used:
                 continue
             for pin in self.pins(name, "OUTPUT"):
                 for net in self.design.pin_nets.get((name, pin), []):
@@ -198,7 +202,7 @@ class Check:
     def check_scan(self):
         spares = set(self.spares)
         for name in self.spares:
-            if name in self.uses:
+            if name in self.used:
                 continue
             for pin in ("D", "SI", "SE"):
                 if pin not in self.pins(name, "INPUT"):
@@ -219,12 +223,16 @@ class Check:
                 if loads:
                     self.fail("%s %s feeds the scan chain at %s" % (name, pin, loads[0]))
 
-    def enable_tree(self, port):
-        """Nets of the scan enable's buffer tree, with 1 where it is inverted."""
-        spares = set(self.spares)
+    def enable_tree(self, port, chains=True):
+        """Nets of the scan enable's buffer tree, with 1 where it is inverted, also behind the delay chains if asked."""
         start = self.design.ports.get(port, {}).get("net")
-        tree = {start: 0} if start else {}
-        nets = list(tree)
+        return self.tree_below(start, chains) if start else {}
+
+    def tree_below(self, start, chains=True):
+        """Nets below one net through buffers and inverters, with 1 where they invert it."""
+        spares = set(self.spares) - (set(self.chain_uses) if chains else set())
+        tree = {start: 0}
+        nets = [start]
         while nets:
             net = nets.pop()
             for inst, pin in self.design.nets[net]["pins"]:
@@ -233,9 +241,15 @@ class Check:
                 master = self.design.components[inst]["master"]
                 output = self.net_of(inst, "Y")
                 if BUFFERS.match(master) and output and output not in tree:
-                    tree[output] = tree[net] ^ bool(re.match(r"^(INV|CKINV)", master))
+                    tree[output] = tree[net] ^ bool(INVERTERS.match(master))
                     nets.append(output)
         return tree
+
+    def enable_pins(self, net):
+        """SE pins of the scan flops on a net."""
+        spares = set(self.spares)
+        return [(inst, pin) for inst, pin in self.design.nets[net]["pins"]
+                if pin == "SE" and inst not in spares and self.design.components.get(inst, {}).get("master", "").startswith("SDF")]
 
     def chain_tail(self, chain):
         """The last flop of a chain, followed from its scan_in port along scan inputs and lockup latches."""
@@ -292,7 +306,7 @@ class Check:
         if gates and not tree:
             self.fail("there is no port %s for the scan_out gates" % enable_port)
         self.note("%d spares used by %d scan_out gates, %d free"
-                  % (len(self.uses), len(gates), len(spares - set(self.uses))))
+                  % (len(self.uses), len(gates), len(spares - self.used)))
         for bit, roles in sorted(gates.items()):
             nand, inverter = roles["NAND2"], roles["INVx1"]
             wrong = False
@@ -357,6 +371,135 @@ class Check:
                               % (inverter, net, " ".join("%s %s" % term for term in loads), buffers[-1]))
             self.note("scan_out[%d] gate %s and %s, chain tail %s, port buffer %s"
                       % (bit, nand, inverter, tail, buffers[-1] if buffers else "none"))
+
+    def is_free(self, name):
+        """A spare with every input on a tie net and every output open."""
+        ties = set(self.ties)
+        for pin in self.pins(name, "INPUT"):
+            net = self.net_of(name, pin)
+            if net is None or not any(inst in ties for inst, _ in self.design.nets[net]["pins"]):
+                return False
+        for pin in self.pins(name, "OUTPUT"):
+            for net in self.design.pin_nets.get((name, pin), []):
+                if len(self.design.nets[net]["pins"]) > 1:
+                    return False
+        return True
+
+    # Check each delay chain against its place in the enable tree
+    def check_chains(self, enable_port):
+        spares = set(self.spares)
+        tree = self.enable_tree(enable_port)
+        own_tree = self.enable_tree(enable_port, chains=False)
+        if not tree:
+            self.fail("there is no port %s for the delay chains" % enable_port)
+        self.note("%d spares used by %d delay chains" % (len(self.chain_uses), len(self.chains)))
+        allowed = "%s or %s" % (", ".join(CHAIN_MASTERS[:-1]), CHAIN_MASTERS[-1])
+        behind = {}
+        for chain in self.chains:
+            index, cells, tap, out = chain["index"], chain["cells"], chain["tap"], chain["out"]
+            below = self.tree_below(out) if out in self.design.nets else {}
+            for net in below:
+                behind.setdefault(net, index)
+
+            # Each cell a spare of a delay cell's master, wired in
+            wrong = False
+            for name in cells:
+                if name not in spares:
+                    self.fail("%s of delay chain %d is no spare in the DEF" % (name, index))
+                elif self.design.components[name]["master"] not in CHAIN_MASTERS:
+                    self.fail("%s of delay chain %d is %s, not %s"
+                              % (name, index, self.design.components[name]["master"], allowed))
+                elif name in self.uses:
+                    self.fail("%s of delay chain %d is also the scan_out[%d] gate's %s"
+                              % (name, index, self.uses[name]["bit"], self.uses[name]["role"]))
+                elif self.is_free(name):
+                    self.fail("%s of delay chain %d is free in the DEF" % (name, index))
+                else:
+                    continue
+                wrong = True
+            inverters = [name for name in cells
+                         if INVERTERS.match(self.design.components.get(name, {}).get("master", ""))]
+            if len(inverters) % 2:
+                self.fail("delay chain %d has %d inverter%s, an odd count"
+                          % (index, len(inverters), "" if len(inverters) == 1 else "s"))
+            if wrong:
+                continue
+            nets = {}
+            for name in cells:
+                for pin in ("A", "Y"):
+                    nets[name, pin] = self.net_of(name, pin)
+                    if nets[name, pin] is None:
+                        self.fail("%s %s of delay chain %d is on no net" % (name, pin, index))
+                        wrong = True
+            if wrong:
+                continue
+
+            # First cell on the tap, a net of the enable's own tree
+            if nets[cells[0], "A"] != tap:
+                self.fail("%s A is on net %s, not on tap net %s of delay chain %d" % (cells[0], nets[cells[0], "A"], tap, index))
+            if tap not in tree:
+                self.fail("tap net %s of delay chain %d is not on the %s tree" % (tap, index, enable_port))
+            elif tap not in own_tree:
+                self.fail("tap net %s of delay chain %d is on the %s tree only behind another chain" % (tap, index, enable_port))
+
+            # Each cell into the next alone
+            for name, following in zip(cells, cells[1:]):
+                others = [term for term in self.design.nets[nets[name, "Y"]]["pins"] if term != (name, "Y")]
+                if others != [(following, "A")]:
+                    self.fail("%s Y drives net %s with %s, not %s A alone"
+                              % (name, nets[name, "Y"], " ".join("%s %s" % term for term in others) or "no pin", following))
+
+            # Last cell into the listed loads and nothing else
+            last = cells[-1]
+            listed = [(inst, pin) for _, inst, pin in chain["loads"]]
+            if nets[last, "Y"] != out:
+                self.fail("%s Y is on net %s, not on out net %s of delay chain %d" % (last, nets[last, "Y"], out, index))
+            else:
+                reached = [term for term in self.design.nets[out]["pins"] if term != (last, "Y")]
+                for inst, pin in listed:
+                    if (inst, pin) not in reached:
+                        self.fail("delay chain %d load %s %s is on net %s, not on out net %s"
+                                  % (index, inst, pin, self.net_of(inst, pin) or "none", out))
+                for inst, pin in reached:
+                    if (inst, pin) not in listed:
+                        self.fail("out net %s of delay chain %d reaches %s %s, which the chains file does not list"
+                                  % (out, index, inst, pin))
+            for kind, inst, pin in chain["loads"]:
+                master = self.design.components.get(inst, {}).get("master")
+                if master is None:
+                    self.fail("delay chain %d load %s is not in the DEF" % (index, inst))
+                elif kind == "se" and (pin != "SE" or not master.startswith("SDF") or inst in spares):
+                    self.fail("delay chain %d load %s %s is no SE pin of a scan flop" % (index, inst, pin))
+                elif kind == "branch" and (pin != "A" or not BUFFERS.match(master) or inst in spares):
+                    self.fail("delay chain %d load %s %s is no input of a tree buffer or inverter" % (index, inst, pin))
+
+            # Same polarity at the out net as at the tap, and the SE pins behind
+            pins = sum(len(self.enable_pins(net)) for net in below)
+            if out not in tree:
+                self.fail("out net %s of delay chain %d is not on the %s tree" % (out, index, enable_port))
+            elif tap in tree and tree[out] != tree[tap]:
+                self.fail("out net %s of delay chain %d is inverted against tap net %s" % (out, index, tap))
+            if pins != chain["pins"]:
+                self.fail("delay chain %d reaches %d SE pins, not the %d that the chains file gives" % (index, pins, chain["pins"]))
+            self.note("delay chain %d from %s through %s (%d inverter%s) to %s, %d load%s, %d SE pins"
+                      % (index, tap, " ".join(cells), len(inverters), "" if len(inverters) == 1 else "s", out, len(listed),
+                         "" if len(listed) == 1 else "s", pins))
+
+        # Every scan flop's SE pin on a true net of the tree
+        wrong = {}
+        for name, component in sorted(self.design.components.items()):
+            if not component["master"].startswith("SDF") or name in spares:
+                continue
+            net = self.net_of(name, "SE")
+            if tree.get(net) == 0:
+                continue
+            wrong.setdefault((behind.get(net, -1), net in tree), []).append(name)
+        for (index, inverted), names in sorted(wrong.items()):
+            self.fail("%d SE pin%s %s %s, such as %s SE"
+                      % (len(names), "" if len(names) == 1 else "s",
+                         "of scan flops" if index < 0 else "behind delay chain %d" % index,
+                         ("%s on inverted nets of the %s tree" if inverted else "%s off the %s tree")
+                         % ("is" if len(names) == 1 else "are", enable_port), names[0]))
 
     def clock_network(self, clock_ports):
         """Nets of the clock tree: from the clock ports through buffers and gates, and every clock pin's net."""
@@ -494,6 +637,7 @@ def main():
     parser.add_argument("--lef", nargs="+")
     parser.add_argument("--grid", type=float, default=1.0, help="reach sampling pitch, um")
     parser.add_argument("--gates", help="scan_out gates (bit:NAND2:INVx1), in place of the settings' SCAN_OUT_GATES")
+    parser.add_argument("--chains", help="chains file of the scan enable hold stage")
     args = parser.parse_args()
 
     # Read the plan, the kit, the constraints' clocks and the design
@@ -502,14 +646,15 @@ def main():
         settings = read_settings(args.settings)
         plan = Plan(settings)
         uses = read_uses(settings.get("SCAN_OUT_GATES", "") if args.gates is None else args.gates)
+        chains = read_chains(args.chains) if args.chains else []
         lef, sites = read_lef(args.lef or default_lefs(settings))
         clocks = clock_ports(settings, os.path.dirname(os.path.dirname(os.path.abspath(args.settings))))
         design = read_def(args.def_file)
+        check = Check(design, lef, plan, uses, chains)
     except (OSError, InputError) as error:
         print("check_spares: FAIL %s" % error)
         print("check_spares: FAIL, 1 fault")
         sys.exit(1)
-    check = Check(design, lef, plan, uses)
 
     # Run the checks in turn
     check.begin()
@@ -528,6 +673,10 @@ def main():
     check.begin()
     check.check_gates(settings.get("SCAN_ENABLE", "scan_en"))
     check.verdict("scan_out gates")
+    if chains:
+        check.begin()
+        check.check_chains(settings.get("SCAN_ENABLE", "scan_en"))
+        check.verdict("delay chains")
     check.begin()
     check.check_clock(clocks)
     check.verdict("clock tree")

@@ -9,6 +9,7 @@ import sys
 
 THRESHOLDS = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
 GATE_MASTERS = {"NAND2": "NAND2x1_ASAP7_75t_R", "INVx1": "INVx1_ASAP7_75t_R"}
+CHAIN_MASTERS = ("INVx1_ASAP7_75t_R", "INVx2_ASAP7_75t_R", "BUFx2_ASAP7_75t_R")
 SECTIONS = {"COMPONENTS", "PINS", "NETS"}
 SKIPPED = {"VIAS", "NONDEFAULTRULES", "REGIONS", "GROUPS", "SPECIALNETS", "BLOCKAGES", "PROPERTYDEFINITIONS",
            "FILLS", "SCANCHAINS", "STYLES", "PINPROPERTIES"}
@@ -63,7 +64,52 @@ def read_uses(text):
         for role, name in zip(GATE_MASTERS, parts[1:]):
             if name in uses:
                 raise InputError("SCAN_OUT_GATES gives %s twice" % name)
-            uses[name] = {"bit": bit, "role": role, "change": "release 1.3 scan_out[%d] gate" % bit}
+            uses[name] = {"bit": bit, "role": role, "masters": (GATE_MASTERS[role],),
+                          "change": "release 1.3 scan_out[%d] gate" % bit}
+    return uses
+
+
+def read_chains(path):
+    """Delay chains of the scan enable, from the chains file of release 1.6's hold stage."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise InputError("cannot read %s: %s" % (path, error.strerror))
+    chains = []
+    for number, line in enumerate(lines, 1):
+        if not line.strip():
+            continue
+        head = re.match(r"^chain (\d+) tap (\S+) cells (\S+(?: \S+)*) out (\S+) loads (\d+) pins (\d+)\s*$", line)
+        load = re.match(r"^\s+load (branch|se) (\S+)/(\w+)\s*$", line)
+        if head:
+            if int(head.group(1)) != len(chains):
+                raise InputError("%s line %d: chain %s is not chain %d" % (path, number, head.group(1), len(chains)))
+            chains.append({"index": len(chains), "tap": head.group(2), "cells": head.group(3).split(),
+                           "out": head.group(4), "count": int(head.group(5)), "pins": int(head.group(6)), "loads": []})
+        elif load and chains:
+            chains[-1]["loads"].append((load.group(1), load.group(2), load.group(3)))
+        else:
+            raise InputError("%s line %d: cannot read %s" % (path, number, line.strip()[:80]))
+    if not chains:
+        raise InputError("%s lists no chains" % path)
+    for chain in chains:
+        if len(chain["loads"]) != chain["count"]:
+            raise InputError("%s: chain %d lists %d loads, not the %d of its head line"
+                             % (path, chain["index"], len(chain["loads"]), chain["count"]))
+    return chains
+
+
+def chain_uses(chains):
+    """Spares of the delay chains, by name."""
+    uses = {}
+    for chain in chains:
+        for number, name in enumerate(chain["cells"], 1):
+            if name in uses:
+                raise InputError("the chains file gives %s twice, in chains %d and %d"
+                                 % (name, uses[name]["chain"], chain["index"]))
+            uses[name] = {"chain": chain["index"], "cell": number, "masters": CHAIN_MASTERS,
+                          "change": "release 1.6 scan_en hold chain %d cell %d of %d"
+                                    % (chain["index"], number, len(chain["cells"]))}
     return uses
 
 
@@ -336,6 +382,7 @@ def main():
     parser.add_argument("--lef", nargs="+")
     parser.add_argument("--out", required=True)
     parser.add_argument("--gates", help="scan_out gates (bit:NAND2:INVx1), in place of the settings' SCAN_OUT_GATES")
+    parser.add_argument("--chains", help="chains file of the scan enable hold stage")
     args = parser.parse_args()
 
     # Read the plan, the kit and the design
@@ -344,6 +391,7 @@ def main():
         settings = read_settings(args.settings)
         plan = Plan(settings)
         uses = read_uses(settings.get("SCAN_OUT_GATES", "") if args.gates is None else args.gates)
+        chained = chain_uses(read_chains(args.chains)) if args.chains else {}
         lefs = args.lef or default_lefs(settings)
         lef, sites = read_lef(lefs)
         design = read_def(args.def_file)
@@ -360,15 +408,22 @@ def main():
         print("spare_map: FAIL no cells named %s* in %s" % (plan.prefix, args.def_file))
         sys.exit(1)
 
-    # Check that each spare in SCAN_OUT_GATES is in the DEF with the cell of its role
+    # Check that each spare in SCAN_OUT_GATES or the chains is in the DEF with the cell of its role
+    for name, use in sorted(chained.items()):
+        if name in uses:
+            print("spare_map: FAIL %s of the %s is also in the %s" % (name, use["change"], uses[name]["change"]))
+            sys.exit(1)
+    uses.update(chained)
     spare_names = {name for cluster in clusters.values() for name in cluster["cells"].values()}
     for name, use in sorted(uses.items()):
         if name not in spare_names:
             print("spare_map: FAIL %s of the %s is no spare of %s" % (name, use["change"], args.def_file))
             sys.exit(1)
-        if design.components[name]["master"] != GATE_MASTERS[use["role"]]:
+        if design.components[name]["master"] not in use["masters"]:
+            masters = use["masters"]
             print("spare_map: FAIL %s of the %s is %s, not %s"
-                  % (name, use["change"], design.components[name]["master"], GATE_MASTERS[use["role"]]))
+                  % (name, use["change"], design.components[name]["master"],
+                     " or ".join(filter(None, [", ".join(masters[:-1]), masters[-1]]))))
             sys.exit(1)
 
     # List the ties and spares, cluster by cluster, with the use of each spare

@@ -3,33 +3,35 @@
 include = "signoff/coosa_brc.limits.toml"
 design = "design.json"
 
-# Release 1.3: scan_out gated by scan_en, wired from spare cells on release
-# 1.2's final database by metal and vias alone. The netlist function is
-# release 1.1's, so that equiv proves the layout against the synthesized
-# netlist of the RTL of record, whose scan_out is 0.
+# Release 1.6: the scan_en tree's hold in shift, mended by chains of spare
+# cells on release 1.3's final database by metal and vias alone. The netlist
+# function is release 1.1's, so that equiv proves the layout against the
+# synthesized netlist of the RTL of record, whose scan_out is 0.
 [files]
 synth = "build/eco_synth/coosa_brc.v"
-def = "build/scan_gates/coosa_brc.def"
-gds = "build/scan_gates/coosa_brc.gds"
+def = "build/enable_hold/coosa_brc.def"
+gds = "build/enable_hold/coosa_brc.gds"
 
-# Release 1.2's final database, which make rebuilds from release 1.0's
-# sources, the ECO stages and the spare stage. M1 is left out of the layers:
-# every pin that the change connects anew takes a V1 via, whose landing pad
-# this check counts as an M1 change. The pads lie inside the cells' M1 pins,
-# so the M1 mask stays the same, which make check-masks shows on the GDS.
+# Release 1.3's final database, which make rebuilds from release 1.0's
+# sources, the ECO stages, the spare stage and the scan_out gates. M1 is left
+# out of the layers: every pin that the change connects anew takes a V1 via,
+# whose landing pad this check counts as an M1 change. The pads lie inside
+# the cells' M1 pins, so the M1 mask stays the same, which make check-masks
+# shows on the GDS.
 [frozen]
-start = "build/spares/coosa_brc.def"
+start = "build/scan_gates/coosa_brc.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.3 is a metal-only change: 16 spare NAND2 and 16 spare inverters gate scan_out with scan_en, by M2 to M7 and vias V1 to V6; cells, fill, taps, pins and the supply stay"
+reason = "release 1.6 is a metal-only change: spare inverters and buffers delay branches of the scan_en tree, by M2 to M7 and vias V1 to V6; cells, fill, taps, pins and the supply stay"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
 
+# From release 1.6 the enable is free in shift, so that sign-off times it
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/enable/shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -90,19 +92,21 @@ what = "latch"
 names = ["scan_lockup_15"]
 reason = "lockup latch between the core_clk and reg_clk parts of the last scan chain"
 
-# Clock-domain crossings, all inside the register bridge
+# Clock-domain crossings, all inside the register bridge. With scan_en free
+# in shift, the reset inputs reach their synchronizers' first stages in
+# both modes.
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_rst_sync.sync_stage1"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous core reset input, synchronized by two flops on core_clk"
 
 [[crossing]]
 scheme = "reset"
 from = ["reg_rst_n"]
 to = ["u_reg_rst_sync.sync_stage1"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous register reset input, synchronized by two flops on reg_clk"
 
 [[crossing]]

@@ -6,10 +6,11 @@ create_clock -name reg_clk -period 5000 -waveform {0 2500} [get_ports reg_clk]
 set_clock_uncertainty -setup 150 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Scan enable, free while the chains shift. Only sign-off's enable timing
-# runs read this file, not the flow. The enable is left free here so that
-# sign-off times the enable tree to every scan-flop SE pin and clock-gate
-# enable, and scan_en to scan_out.
+# Scan enable, free while the chains shift, so that sign-off times the
+# enable tree to every scan-flop SE pin and clock-gate enable, and scan_en
+# to scan_out. This is the level's shift mode from release 1.6, read by the
+# scan_en chain stage and sign-off. The flow that builds release 1.4 reads the
+# released shift constraints, which hold scan_en at 1, and does not change.
 
 source constraints/g1250/shared.sdc
 source /opt/signoff/sdc.tcl

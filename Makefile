@@ -10,6 +10,10 @@ endif
 
 include tools/tools.mk
 
+# Release 1.6 starts from the level's released final database, release
+# 1.3's here and release 1.4's for the 1.25 GHz grade
+ENABLE_HOLD_START ?= scan_gates
+
 BUILD_DIR ?= build
 RTL_FILES ?= $(wildcard rtl/*.sv)
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
@@ -181,14 +185,17 @@ $(B)/finish/$(DESIGN).gds: $(output_finish) flow/gds.py
 	@tail -1 $(@D)/gds.log
 
 # Timing views, each corner in a session of its own, and the abstract, from
-# the final stage: release 1.3's database with the scan_out gates
-FINAL_STAGE ?= scan_gates
+# the final stage: release 1.6's database with the scan_en chains. The
+# released level's views are kept in a folder of their own, because both
+# releases name their views alike.
+FINAL_STAGE ?= enable_hold
 FINAL = $(B)/$(FINAL_STAGE)
 HANDOFF = $(B)/handoff
+RELEASED_HANDOFF = $(B)/released_views
 $(HANDOFF)/$(VIEW_NAME)_%.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl
 	@mkdir -p $(@D)
 	@echo "layout: views $*"
-	@VIEW_STAGE=$(FINAL_STAGE) VIEW_CORNER=$* VIEW_NAME=$(VIEW_NAME) $(LAYOUT) -log $(@D)/views_$*.log flow/views.tcl > /dev/null 2>&1 \
+	@VIEW_STAGE=$(FINAL_STAGE) VIEW_CORNER=$* VIEW_NAME=$(VIEW_NAME) VIEW_DIR=$(HANDOFF) $(LAYOUT) -log $(@D)/views_$*.log flow/views.tcl > /dev/null 2>&1 \
 	  || { tail -30 $(@D)/views_$*.log; exit 1; }
 
 $(HANDOFF)/$(VIEW_NAME).lef: $(HANDOFF)/$(VIEW_NAME)_SS.lib
@@ -230,47 +237,75 @@ check-views-agreement-fails: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	  --liberty SS=$(HANDOFF)/$(DESIGN)_FF.lib --work $(CHECK_DIR)/tests/views_wrong_corner,\
 	  "FAIL SS setup: the model's slack at" "FAIL SS hold: the model's slack at" "ports beyond")
 
-# Sign-off from a clean checkout: the whole flow to GDS, the sign-off
-# command, then the project's own checks on the final database
+# The released level's views, from its final database, in their own folder
+.PHONY: released-views
+released-views:
+	@$(MAKE) --no-print-directory FINAL_STAGE=$(ENABLE_HOLD_START) LEAKAGE_RECORD=$(RELEASED_LEAKAGE) \
+	  HANDOFF=$(RELEASED_HANDOFF) SPARE_CHAINS= check-views
+
+# Sign-off from a clean checkout: the whole flow to GDS, release 1.3's and
+# release 1.6's views, then the sign-off command and the DRC draws side by
+# side, then the project's own checks on the final database. Sign-off times
+# scan_en in shift from release 1.6, so the own scan_out arc check is not
+# run.
 FINAL_CHECKS = SCAN_STAGE=$(FINAL_STAGE) VT_MIX_DESIGN=$(FINAL)/$(DESIGN).def
-signoff: handoff
-	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+signoff: handoff released-views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(B)/signoff.log 2>&1 & signoff=$$!; \
+	$(MAKE) --no-print-directory enable-hold-drc-draws > $(B)/drc_draws.log 2>&1 & draws=$$!; \
+	wait $$signoff || status=1; tail -40 $(B)/signoff.log; \
+	wait $$draws || status=1; cat $(B)/drc_draws.log; \
+	$(MAKE) --no-print-directory enable-hold-drc-union || status=1; \
+	$(MAKE) --no-print-directory check-released-databases RELEASED_DATABASES=build/scan_gates || status=1; \
+	$(MAKE) --no-print-directory check-released-databases-fails || status=1; \
 	$(MAKE) -k --no-print-directory project-checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory check-spares || status=1; \
-	$(MAKE) --no-print-directory eco-drc || status=1; \
 	$(MAKE) --no-print-directory eco-fails || status=1; \
 	$(MAKE) --no-print-directory check-spares-fails || status=1; \
 	$(MAKE) --no-print-directory check-reset-netlist-fails || status=1; \
-	$(MAKE) --no-print-directory check-scan-out-arc || status=1; \
-	$(MAKE) --no-print-directory check-scan-out-arc-fails || status=1; \
+	$(MAKE) --no-print-directory check-cells-kept-fails || status=1; \
 	$(MAKE) --no-print-directory check-masks || status=1; \
 	$(MAKE) --no-print-directory check-masks-fails || status=1; \
+	$(MAKE) --no-print-directory compare-abstracts RELEASED_ABSTRACT=$(RELEASED_HANDOFF)/$(VIEW_NAME).lef || status=1; \
+	$(MAKE) --no-print-directory compare-released-abstracts-fails || status=1; \
 	exit $$status
 
-# Sign-off of the 1.25 GHz grade: its flow from the RTL of record to GDS and
-# its views, beside release 1.3's chain, whose final database the grade's
-# frozen check reads; then the sign-off command, the project's own checks
-# on the grade's database and the DRC draws over its die
-.PHONY: signoff-g1250 signoff-grade grade-drc
+# Sign-off of the 1.25 GHz grade: its flow from the RTL of record to GDS,
+# release 1.4's and release 1.6's views, beside release 1.3's chain, whose
+# kept abstract the grade's drop-in comparison reads, and the compact
+# derivative's flow, whose database must come out as run S10 left it; then
+# the sign-off command, the project's own checks on the grade's database and
+# the DRC draws over its die
+.PHONY: signoff-g1250 signoff-grade
 signoff-g1250:
 	@mkdir -p $(B)
 	@status=0; \
-	$(MAKE) --no-print-directory scan-gates $(B)/handoff/$(DESIGN).lef > $(B)/release_1_3_chain.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory GRADE=g1250 handoff || status=1; \
+	$(MAKE) --no-print-directory released-views > $(B)/release_1_3_chain.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory GRADE=compact finish > $(B)/compact_flow.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory GRADE=g1250 handoff released-views || status=1; \
 	wait $$release || { tail -20 $(B)/release_1_3_chain.log; status=1; }; \
+	wait $$compact || { tail -20 $(B)/compact_flow.log; status=1; }; \
+	$(MAKE) --no-print-directory check-released-databases || status=1; \
+	$(MAKE) --no-print-directory check-released-databases-fails || status=1; \
 	test $$status -eq 0 && $(MAKE) --no-print-directory GRADE=g1250 signoff-grade || status=1; \
 	exit $$status
 
 signoff-grade: handoff
-	@status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(B)/signoff.log 2>&1 & signoff=$$!; \
+	$(MAKE) --no-print-directory enable-hold-drc-draws > $(B)/drc_draws.log 2>&1 & draws=$$!; \
+	wait $$signoff || status=1; tail -40 $(B)/signoff.log; \
+	wait $$draws || status=1; cat $(B)/drc_draws.log; \
+	$(MAKE) --no-print-directory enable-hold-drc-union || status=1; \
 	$(MAKE) -k --no-print-directory project-checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory check-spares || status=1; \
-	$(MAKE) --no-print-directory check-scan-out-arc || status=1; \
+	$(MAKE) --no-print-directory check-masks || status=1; \
 	$(MAKE) --no-print-directory compare-abstracts || status=1; \
 	$(MAKE) --no-print-directory compare-abstracts-fails || status=1; \
-	$(MAKE) --no-print-directory grade-drc || status=1; \
+	$(MAKE) --no-print-directory compare-abstracts RELEASED_ABSTRACT=$(RELEASED_HANDOFF)/$(VIEW_NAME).lef || status=1; \
+	$(MAKE) --no-print-directory compare-released-abstracts-fails || status=1; \
 	exit $$status
 
 # Sign-off of the compact outline derivative: its flow from the RTL of record
@@ -282,7 +317,7 @@ signoff-grade: handoff
 signoff-compact:
 	@mkdir -p $(B)
 	@status=0; \
-	$(MAKE) --no-print-directory scan-gates $(B)/handoff/$(DESIGN).lef > $(B)/release_1_3_chain.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory released-views > $(B)/release_1_3_chain.log 2>&1 & release=$$!; \
 	$(MAKE) --no-print-directory GRADE=g1250 finish > $(B)/g1250_flow.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory GRADE=compact handoff || status=1; \
 	wait $$release || { tail -20 $(B)/release_1_3_chain.log; status=1; }; \
@@ -310,19 +345,26 @@ signoff-derivative: handoff
 	$(MAKE) --no-print-directory compare-outline-abstracts-fails || status=1; \
 	exit $$status
 
-# Release 1.3's and the 1.25 GHz grade's final databases against the SHA-256
-# that runs S8 and S9 recorded; the failure case takes the derivative's
-# database for release 1.3's
+# The released final databases against the SHA-256 that runs S8, S9 and S10
+# recorded: release 1.3's, the 1.25 GHz grade's release 1.4 and the compact
+# derivative's release 1.5, or those of the folders named. The failure case
+# takes release 1.2's database for release 1.3's.
+RELEASED_DATABASES ?= build/scan_gates build/g1250/finish build/compact/finish
 check-released-databases:
-	sha256sum --check runs/released_databases.sha256
+	@mkdir -p $(B)
+	@grep -E "  ($(subst $(eval) ,|,$(strip $(RELEASED_DATABASES))))/" runs/released_databases.sha256 \
+	  > $(B)/released_databases.sha256
+	@test $$(wc -l < $(B)/released_databases.sha256) -eq $$((2 * $(words $(RELEASED_DATABASES)))) \
+	  || { echo "check-released-databases: runs/released_databases.sha256 lacks a database of $(RELEASED_DATABASES)"; exit 1; }
+	sha256sum --check $(B)/released_databases.sha256
 
 check-released-databases-fails:
 	@mkdir -p $(CHECK_DIR)/tests
-	@sed 's|build/scan_gates/coosa_brc.odb|build/compact/finish/coosa_brc.odb|' runs/released_databases.sha256 \
+	@grep "  build/scan_gates/" runs/released_databases.sha256 | sed 's|build/scan_gates/coosa_brc.odb|build/spares/coosa_brc.odb|' \
 	  > $(CHECK_DIR)/tests/released_databases_swapped.sha256
 	$(call expect_failure,check-released-databases,$(CHECK_DIR)/tests/released_databases_swapped.log,\
 	  sha256sum --check $(CHECK_DIR)/tests/released_databases_swapped.sha256,\
-	  "build/compact/finish/coosa_brc.odb: FAILED" "build/g1250/finish/coosa_brc.odb: OK")
+	  "build/spares/coosa_brc.odb: FAILED" "build/scan_gates/coosa_brc.def: OK")
 
 # The derivative's floorplan check with release 1.3's rules alone, which
 # want a 3:2 core, must fail on the derivative's stitched database
@@ -360,10 +402,10 @@ enable-timing-released:
 	grep -h -A6 "^SIGNOFF" build/signoff/enable_r13.log build/signoff/enable_g1250.log; \
 	exit $$status
 
-# The grade's abstract against release 1.3's, which the release chain writes
-# to build/handoff: size, pins and obstructions must be equal. The failure
-# case widens the die by one site and moves one pin by one track.
-RELEASED_ABSTRACT = build/handoff/$(DESIGN).lef
+# The grade's abstract against release 1.3's, which the release chain keeps
+# in build/released_views: size, pins and obstructions must be equal. The
+# failure case widens the die by one site and moves one pin by one track.
+RELEASED_ABSTRACT = build/released_views/$(DESIGN).lef
 .PHONY: compare-abstracts compare-abstracts-fails
 compare-abstracts: $(HANDOFF)/$(VIEW_NAME).lef
 	python3 scripts/compare_abstracts.py $(COMPARE_ABSTRACTS_FLAGS) --released $(RELEASED_ABSTRACT) --grade $(HANDOFF)/$(VIEW_NAME).lef
@@ -402,21 +444,6 @@ grade-drc-draws: $(FINAL)/$(DESIGN).gds
 
 grade-drc-union:
 	python3 scripts/drc_window_union.py --die $(DIE_SIZE) --goal 90 build/signoff/$(GRADE_LEVEL) $(GRADE_DRC_RUNS)
-
-# The scan_en to scan_out arc in shift, against the scan ports' budgets,
-# which the shift mode's case analysis leaves untimed; release 1.2, which
-# has no such arc, must fail
-.PHONY: check-scan-out-arc check-scan-out-arc-fails
-check-scan-out-arc: $(FINAL)/$(DESIGN).odb
-	@mkdir -p $(CHECK_DIR)
-	@ARC_STAGE=$(FINAL_STAGE) $(LAYOUT) -log $(CHECK_DIR)/scan_out_arc.log scripts/check_scan_out_arc.tcl > /dev/null 2>&1; \
-	status=$$?; grep "^scan_out arc" $(CHECK_DIR)/scan_out_arc.log; exit $$status
-
-check-scan-out-arc-fails: $(B)/spares/$(DESIGN).odb
-	$(call expect_failure,check-scan-out-arc,$(CHECK_DIR)/tests/scan_out_arc_release_1_2.log,\
-	  ARC_STAGE=spares $(LAYOUT) scripts/check_scan_out_arc.tcl,\
-	  "FAIL no max path from scan_en to scan_out.0. at shift_ss" "FAIL no min path from scan_en to scan_out.15. at shift_ff" \
-	  "scan_out arc: FAIL$(comma) 32 faults")
 
 check-floorplan-final: $(FINAL)/$(DESIGN).odb
 	python3 scripts/check_floorplan.py --legal --routed --def $(FINAL)/$(DESIGN).def --settings $(FLOORPLAN_SETTINGS)
@@ -483,7 +510,7 @@ FORCE:
 
 # The test command: each step runs, and the summary counts them
 CI_STEPS = ci-signoff ci-flow checks-fail check-floorplan-fails equivalence early check-reset formal unit project-checks-fails \
-  ci-g1250-signoff ci-g1250-flow ci-compact-signoff ci-compact-flow
+  ci-g1250-signoff ci-g1250-flow ci-enable-shift ci-compact-signoff ci-compact-flow
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -508,6 +535,15 @@ ci-g1250-signoff:
 
 ci-g1250-flow:
 	$(MAKE) --no-print-directory GRADE=g1250 ci-flow early equivalence
+
+# Release 1.6's shift constraints, which leave scan_en free, on the
+# stitched placements of both levels that ci-flow and ci-g1250-flow build,
+# and their failure case. The sign-off configurations that read them are
+# checked by ci-signoff and ci-g1250-signoff.
+.PHONY: ci-enable-shift
+ci-enable-shift:
+	$(MAKE) --no-print-directory check-shift-constraints check-shift-constraints-fails
+	$(MAKE) --no-print-directory GRADE=g1250 check-shift-constraints
 
 # The compact derivative: its lock and design description, then its flow
 # from the RTL of record through the scan stitch, with the flow's checks,

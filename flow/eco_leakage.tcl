@@ -6,6 +6,12 @@ lappend corners tt
 set corner_name(tt) TT
 set stage $::env(LEAKAGE_STAGE)
 set release_name $::env(LEAKAGE_RELEASE)
+
+# The release whose leakage recovery the stage's database started from
+set recovered 1.0
+if {[info exists ::env(LEAKAGE_RECOVERED)]} {
+  set recovered $::env(LEAKAGE_RECOVERED)
+}
 read_stage_corners $stage
 read_modes 1
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
@@ -61,13 +67,13 @@ if {[llength $spare_cells] > 0} {
 }
 
 set report [open $out/leakage.txt w]
-puts $report [format "%-28s %12s %12s %12s" "" "1.0 before" "1.0 after" $release_name]
+puts $report [format "%-28s %12s %12s %12s" "" "$recovered before" "$recovered after" $release_name]
 puts $report [format "%-28s %12.2f %12.2f %12.3f" "cell leakage at TT, uW" $cells_before $cells_recovered $cells]
 if {$spares ne ""} {
   puts $report "  $spares"
 }
 puts $report [format "%-28s %12.2f %12.2f %12.2f" "memory leakage at TT, uW *" $memories_before $memories_recovered $memories]
-puts $report "before and after: release 1.0's leakage recovery; $release_name: the final database of stage $stage"
+puts $report "before and after: release $recovered's leakage recovery; $release_name: the final database of stage $stage"
 puts $report "cells in $release_name: [cell_figures]"
 puts $report "* estimate from the memories' typical-only Liberty"
 close $report

@@ -31,8 +31,9 @@ previous_spare_place = scan_stitch
 previous_detail_place = spare_place
 SCAN_OUT_GATES =
 
-# The routed, recovered database is the grade's final one
-FINAL_STAGE = finish
+# Release 1.6's database, with the scan_en chains on release 1.4's routed,
+# recovered one, is the grade's final one
+FINAL_STAGE = enable_hold
 FLOW_SETTINGS += $(SPARE_SETTINGS)
 
 # Clock tree, then area recovery ahead of routing: cells off the critical
@@ -56,8 +57,11 @@ BACKEND_SETTINGS += AREA_RECOVERY_SLACK SLVT_CLASSES ARC_MARGIN SLEW_MARGIN
 GRADE_BACKEND_INPUTS = flow/classes.tcl
 export AREA_RECOVERY_SLACK SLVT_CLASSES ARC_MARGIN SLEW_MARGIN
 
-# The leakage record of the recovery stage goes into the hand-off
-LEAKAGE_RECORD = $(B)/leakage/leakage.txt
+# Release 1.6's leakage record goes into the hand-off, and the recovery
+# stage's into release 1.4's kept views
+LEAKAGE_RECORD = $(B)/enable_hold_leakage/leakage.txt
+RELEASED_LEAKAGE = $(B)/leakage/leakage.txt
+LEAKAGE_RECOVERED = 1.4
 
 # DRC draws beside the sign-off run's own, whose union must judge 90% of the
 # die's 187 windows. The seeds are those whose draws, on run 4's layout, cut
@@ -72,3 +76,8 @@ GRADE_DRC_PARALLEL = 5
 ENABLE_HOLD_START = finish
 ENABLE_SHIFT_SDC = constraints/enable/g1250_shift.sdc
 ENABLE_HOLD_UNDRAWN = flow/drc_undrawn_g1250.txt
+
+# DRC draws on release 1.6's layout of the grade: 18 of seeds 1 to 45 and
+# run S9's seeds, which with the default draw take 170 of the 187 windows
+# and every window that the chains touch, chosen as for release 1.3's level
+ENABLE_HOLD_DRC_SEEDS = 22 27 83 12 15 2 34 30 36 37 38 4 84 19 24 31 49 70

@@ -12,17 +12,18 @@ comma := ,
 # them in its section Metal-only ECOs
 MASK_LAYERS_CHANGEABLE = M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
 
-MASK_BASE_GDS ?= $(B)/spares/$(DESIGN).gds
+MASK_BASE_GDS ?= $(B)/$(ENABLE_HOLD_START)/$(DESIGN).gds
 MASK_FINAL_GDS ?= $(FINAL)/$(DESIGN).gds
 MASK_TECH ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
 compare_masks = $(PYTHON_EXE) scripts/compare_masks.py --base $(MASK_BASE_GDS) --final $(1) --top $(DESIGN) \
   --tech $(MASK_TECH) --allow $(MASK_LAYERS_CHANGEABLE) --report $(2)
 
-# Release 1.2's masks against the final stage's, layer by layer and cell by cell
+# The released level's masks against release 1.6's, layer by layer and cell
+# by cell: release 1.3's on this level, release 1.4's on the 1.25 GHz grade
 check-masks: $$(MASK_FINAL_GDS) $(MASK_BASE_GDS)
 	$(call compare_masks,$(MASK_FINAL_GDS),$(CHECK_DIR)/masks/report.txt)
 
-# Show that the comparison fails copies of release 1.2's GDS with a spare
+# Show that the comparison fails copies of the released level's GDS with a spare
 # moved by one site or an M1 rail widened, and passes one with an M2 wire
 # moved by one track
 MASK_CASES = $(CHECK_DIR)/tests/masks

@@ -16,6 +16,9 @@ if {[info exists ::env(VIEW_STAGE)]} {
 }
 read_stage_corners $view_stage
 set out $build/handoff
+if {[info exists ::env(VIEW_DIR)]} {
+  set out $::env(VIEW_DIR)
+}
 file mkdir $out
 
 # Name the views for the speed grade, where one is built

@@ -10,8 +10,10 @@ reading of the corrected plan, F1 is a fault of release 1.0, F2 and F3 are
 faults of release 1.1 as a block handed to the chip, F4 and F5 are
 faults of release 1.2, G1 to G3 come from a review of the 1.25 GHz
 grade's plan against its budgets, C1 to C3 from a review of the compact
-derivative's plan against its budgets and mode changes, and E1 is a fault
-of releases 1.3 and 1.4 found in the review of release 1.4.
+derivative's plan against its budgets and mode changes, E1 is a fault
+of releases 1.3 and 1.4 found in the review of release 1.4, and D1 to D4
+come from a review of the scan enable hold ECO's plan at its limits and
+mode changes.
 
 .. list-table::
    :header-rows: 1
@@ -377,5 +379,53 @@ of releases 1.3 and 1.4 found in the review of release 1.4.
        on and in sign-off, and its own scan_out arc check is retired. The
        misses of releases 1.3 and 1.4 are recorded as findings for a
        metal-only release of each, and are not fixed in release 1.5.
+       Release 1.6 mends both by chains of spare cells in the enable tree.
      - The record "Scan enable timing in shift on releases 1.3 and 1.4";
-       the derivative's sign-off run, timing in shift at SS and FF.
+       the derivative's sign-off run, timing in shift at SS and FF; runs
+       S11 and S12, timing in shift at SS, TT and FF.
+   * - D1
+     - high
+     - Spare loads sized by the capacitance limit break the slew limit. At
+       SS an INVx1 reaches the 320 ps limit at about 22 fF, half its 46 fF
+       capacitance limit; one driving 15 SE pins with 42 um of wire slews
+       about 323 ps, and a tapped tree net near 304 ps goes over with one
+       more input. A metal-only change cannot resize.
+     - Every spare and every tapped net keeps its slew at SS within 95% of
+       the limit in the stage's own extraction; a cut with more than 20
+       loads is split, each group behind its own buffer, and the stage
+       fails on a net over the share.
+     - The ECO records' maximum slew on every touched net (183.6 ps on
+       ``coosa_brc``, 84.3 ps on the grade); sign-off's electrical items in
+       both modes in runs S11 and S12.
+   * - D2
+     - high
+     - The DRC bar cannot be met where no draw has looked: release 1.3's
+       draws in run S8 judged 153 of 187 windows, 16 windows were never
+       drawn, three of them hold spare wiring, and the ``scan_en`` port is
+       in window 0,0, so an ECO wire there could never be judged.
+     - Spares only from clusters outside the undrawn windows, no tap on a
+       net with a pin in one, and seeds chosen on each 1.6 layout so that
+       the union judges 90% of the die and every window that the chains'
+       wires touch, with no allowance for undrawn windows.
+     - The ECO records (no cluster barred, no touched window undrawn); the
+       window union of runs S11 and S12.
+   * - D3
+     - medium
+     - The abstract comparison would compare a file with itself: the levels
+       keep their names, so 1.6's views overwrite release 1.3's and 1.4's,
+       an abstract with a moved pin would pass, and the grade's drop-in
+       comparison would read 1.6's abstract.
+     - The released views are kept in folders of their own, each 1.6
+       abstract is compared with its release's kept one, and the drop-in
+       comparison reads release 1.3's kept abstract.
+     - ``make compare-abstracts`` against the kept views and its moved-pin
+       failure case, in runs S11 and S12.
+   * - D4
+     - medium
+     - The TT figure cannot come from the flow's timing: the backend stages
+       load SS and FF, and that file is an input of every stage from the
+       clock tree on, so adding TT there reruns both released chains and
+       breaks the S8 and S9 SHA-256 checks.
+     - The ECO stage loads TT itself.
+     - The ECO records' figures at TT; the released databases' SHA-256
+       checks in runs S11 and S12.

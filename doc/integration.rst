@@ -10,11 +10,58 @@ place, power, clock and time the block from its hand-off views. The function
 and the ports are in the Coosa-BRC specification and the Coosa-BRC interface
 guide.
 
-Figures name the run that made them. The compact derivative is sign-off run
+Figures name the run that made them. Release 1.6 of ``coosa_brc`` is
+sign-off run S11's database and release 1.6 of the 1.25 GHz grade that of
+run S12. The compact derivative is sign-off run
 S10's database, release 1.3 is sign-off run S8's database, release 1.2 that of run S7, release 1.1 that of run S5, and
 release 1.0 that of runs S3 and S4. Figures that the ECO of
 release 1.1 left as they were still name run S3, whose run record, "Sign-off
 run S3", gives more of them.
+
+Release 1.6
+-----------
+
+Release 1.6 lets the tester move ``scan_en`` anywhere in the scan ports'
+budget in shift, on ``coosa_brc`` and on the 1.25 GHz grade. Releases 1.3
+and 1.4 missed hold at the scan-flop SE pins nearest the enable's port when
+the enable moved at the clock edge (the Coosa-BRC specification, section
+Scan enable hold ECO, gives the cause). Release 1.6 of each level is a
+metal-only change of its release: chains of spare inverters and buffers
+delay the early branches of the enable tree. The function, the netlist
+function, the pins, their order, the outline, the cells and their places,
+the clock tree and the supply are unchanged, which sign-off's frozen check
+confirms (runs S11 and S12), and the masks outside M2 to M7 and V1 to V6 are
+the release's (``make check-masks``).
+
+What you change:
+
+- The shift SDC views. ``coosa_brc.shift.sdc`` and
+  ``coosa_brc_g1250.shift.sdc`` no longer hold ``scan_en`` at 1. They give
+  it an input delay of 0 to 2,000 ps on both ``core_clk`` and ``reg_clk``,
+  as the compact derivative's do. Time the chip's shift mode with them, and
+  give ``scan_en`` the same window at the top, where the tester's enable
+  reaches the block.
+- The test program's enable timing. The enable may now change at the clock
+  edge. With releases 1.3 and 1.4 it had to stay still for 25.1 ps and
+  114.1 ps after the edge.
+- The spare map. ``coosa_brc.spares.csv`` marks the 33 spares of release
+  1.6's chains on ``coosa_brc`` (799 stay free) and the 20 on the grade
+  (844 stay free). On the grade the chain on the port net takes every
+  inverter and buffer of cluster 00.
+
+Nothing else changes. The abstract equals the release's in size, pins and
+obstructions (``make compare-abstracts`` against the kept
+views), and the functional SDC views are the release's but for 16 lines
+that the release's views lacked, the 10% derates of the four memories'
+delays and checks, which the block's constraints set and release 1.6's
+stage writes out. Time memory paths with them. The functional
+timing models differ from the release's only within the routing's noise
+(functional hold at FF 12.3 ps against 12.4 ps on ``coosa_brc``). Leakage at
+TT is 17.53 uW on ``coosa_brc``, as in release 1.3, and 19.26 uW on the
+grade, against 19.16 uW in release 1.4's recovery record. The released views of 1.3 and 1.4
+are kept beside the new ones, in build/released_views and
+build/g1250/released_views, so that a chip on the older release keeps its
+views.
 
 The 1.25 GHz grade
 ------------------
@@ -794,8 +841,10 @@ wired in as follows.
 Release 1.3 uses 32 spares, a NAND2 and an INVx1 for each ``scan_out`` bit,
 from clusters 01, 03, 09, 11, 13, 15, 16, 21, 26 and 30. The Coosa-BRC
 specification, section Scan output gates, lists them, and the map marks
-them. 832 spares stay free, among them 144 NAND2 and 240 INVx1, and every
-cluster keeps at least two NAND2 and five INVx1.
+them. Release 1.6 uses 33 more on ``coosa_brc`` (23 BUFx2 and 10 INVx1) and
+20 on the 1.25 GHz grade, as chains in the scan enable tree (section Scan
+enable hold ECO of the specification). 799 spares stay free on
+``coosa_brc`` and 844 on the grade.
 
 A trial of these steps (``make spare-trial``, not released) wired a NAND2
 and the flop of cluster 09 into an observation register of two filter

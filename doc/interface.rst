@@ -448,6 +448,32 @@ tester changes ``scan_en`` at most 2.0 ns after a clock edge, ``scan_out``
 follows, rising to the chain's value or falling to 0, at least 2.0 ns before
 the next edge.
 
+Scan enable in shift
+~~~~~~~~~~~~~~~~~~~~
+
+From release 1.6, on both ``coosa_brc`` and ``coosa_brc_g1250``, and on the
+compact derivative, ``scan_en`` may change anywhere from 0 to 2,000 ps after
+a rising edge of either shift clock, the scan ports' budget of 40% of the
+5 ns shift period. Every scan flop's SE pin, every clock gate's test enable
+and every ``scan_out`` bit meets setup and hold at SS, TT and FF against that
+window, on ``core_clk`` and on ``reg_clk`` alike, because both clocks come
+from one source in shift.
+
+.. list-table:: Sign-off slack from ``scan_en`` in shift, release 1.6, ps
+   :header-rows: 1
+
+   * - endpoint
+     - ``coosa_brc`` hold, SS / TT / FF
+     - ``coosa_brc_g1250`` hold, SS / TT / FF
+   * - worst scan-flop SE pin
+     - 47.9 / 26.7 / 10.9
+     - 67.1 / 34.0 / 12.4
+
+Releases 1.3 and 1.4 meet this window only if the enable stays still for
+25.1 ps (release 1.3) or 114.1 ps (release 1.4) after the clock edge at
+the budget's reference, because their nearest SE pins see the enable before
+their clock. Their release 1.6 removes that restriction.
+
 Releases 1.0 to 1.2 drove ``scan_out`` from the last flop of each chain
 alone, so in functional mode it followed internal data and came out of reset
 unknown wherever the chain ended on a flop without reset. Release 1.3 adds

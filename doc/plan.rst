@@ -567,7 +567,8 @@ Modes
 ~~~~~
 
 The sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is
-high. All flops are scan flops in 16 chains, from ``scan_in[i]`` to
+high while the chains shift, and from release 1.6 sign-off times it as a
+free input at the scan ports' budget. All flops are scan flops in 16 chains, from ``scan_in[i]`` to
 ``scan_out[i]``, each within 5% of the mean length. The clock gates' test
 enable is ``scan_en``. There is no separate capture mode, since only these two
 are required. In functional mode ``scan_en`` must be low.
@@ -1008,7 +1009,7 @@ release chain leaves the setting at 0, so that release 1.0's database is
 rebuilt as it was. With the setting on, the stages up to the clock tree,
 which free ``scan_en`` to buffer its tree, leave the path from ``scan_en``
 to ``scan_out`` untimed. Function holds ``scan_en`` low, so the path exists
-only in shift, where sign-off and the scan_out arc check time it.
+only in shift, where sign-off times it.
 
 Sizes
 -----
@@ -1533,6 +1534,202 @@ synthesizer) and for up to about 30% of the cells. The area-recovery stage
 moves every other SLVT cell to LVT where timing allows, so leakage recovery
 moves cells toward RVT only.
 
+Scan enable hold ECO (release 1.6)
+----------------------------------
+
+Releases 1.3 and 1.4 hold ``scan_en`` at 1 in ``shift``, so their sign-off
+never timed the enable. The record "Scan enable timing in shift on releases
+1.3 and 1.4" timed it on both released databases with the enable free at
+the scan ports' budget (0 to 2,000 ps of the 5 ns shift period, on both
+``core_clk`` and ``reg_clk``). Setup had more than 1.2 ns at every SE pin,
+but hold failed at ``core_clk`` scan-flop SE pins: release 1.3 by 22.0 ps at
+SS and 25.1 ps at FF (13 pins at FF), release 1.4 by 114.1 ps at SS and
+72.7 ps at FF (140 pins at FF). In release 1.4 the port also drove the SE
+pins of ``u_band2.delayed[2][34]`` and ``u_band2.delayed[3][34]`` with no
+buffer, which fails sign-off's port-buffer item.
+
+The cause is the reference of the budget. Against ``reg_clk`` the enable
+starts at that clock's mean arrival (52.9 ps at FF in release 1.3), which is
+earlier than the late leaves of the ``core_clk`` tree (126.3 ps at the worst
+pin), so the enable reaches the SE pins nearest the port in the tree before
+their clock does. A tester that moves the enable at the clock edge would
+shift wrong values into those flops. The compact derivative, whose flow times
+the enable in shift, passes the same check.
+
+Release 1.6 mends both released layouts by metal and vias alone, from their
+spare cells, as release 1.3's ``scan_out`` gates were wired. Function, RTL,
+netlist function, bench, limits, outline, pins, base layers, placement and
+clock tree do not change. The levels keep their names (``coosa_brc`` and
+``coosa_brc_g1250``). The compact derivative is not touched.
+
+The fix
+~~~~~~~
+
+The stage (flow/enable_hold.tcl, settings in flow/enable_hold.mk and, for
+the grade, flow/g1250.mk) starts from the released final database, release
+1.3's ``scan_gates`` database or release 1.4's ``finish`` database, and
+reads the shift constraints that leave ``scan_en`` free. It proceeds as
+follows.
+
+1. Walk the enable tree from the port through its buffers and inverters.
+   Each load of a tree net is a tree cell, a scan flop's SE pin, or a load
+   that keeps its path: the clock gates' test enables and, in release 1.3,
+   the ``scan_out`` gates' NAND2 inputs.
+2. Select every SE pin whose hold from ``scan_en`` is under 20 ps at SS, TT
+   or FF. The bound is above the aim, because the move below makes the
+   tapped net lighter and so faster for what stays on it.
+3. Cut each branch as near the port as its loads allow. At a net that holds
+   selected SE pins, or a branch that holds them and no load that keeps its
+   path, every load except those that keep their paths moves behind one
+   chain, so no pin is left on a net that the move speeds up. A branch that
+   holds both kinds is cut further down. A net is tapped only where none of
+   its pins lies in a DRC window that no draw has judged.
+4. Feed each cut through a chain of spares: inverter pairs (INVx1, then
+   INVx2) and buffers (BUFx2) for delay, ending in a BUFx2 that drives the
+   moved loads. Inverters come in pairs, so every SE pin keeps its polarity.
+   The delay is planned from an estimate per cell at FF (BUFx2 10 ps, INVx1
+   5.5 ps, INVx2 5 ps) and taken from the clusters nearest both the tap's
+   driver and the loads.
+5. Route the changed nets incrementally, extract and time. Where an SE pin
+   behind a chain is still under the aim at any corner, lengthen that chain
+   at its head and route again, for at most three rounds.
+6. Stop if any cell differs from the start in master, place or orientation,
+   or came in or went away, and fail unless every SE pin holds the aim at
+   SS, TT and FF and every touched net keeps the load rule.
+
+The branches to the ``scan_out`` gates and the clock gates' test enables
+keep their paths. A run showed that they need no delay: their hold in shift
+stays at least +28 ps at FF (below).
+
+.. list-table:: The chains
+   :header-rows: 1
+
+   * - level
+     - chains
+     - spares
+     - clusters
+     - SE pins behind chains
+   * - release 1.3
+     - 23: 20 of one BUFx2, two of an inverter pair and a BUFx2, one of
+       three inverter pairs and a BUFx2
+     - 33: 23 BUFx2, 10 INVx1
+     - 00, 01, 02, 08 to 13, 19, 20
+     - 7,490 of 9,229
+   * - release 1.4
+     - 2: one on the port net itself (13 cells), one on ``net2223`` (7
+       cells)
+     - 20: 14 INVx1, 4 BUFx2, 2 INVx2
+     - 00, 08
+     - 1,823 of 9,229
+
+In release 1.4 the chain on the port net takes the two SE pins that the
+port drove, and the port now meets its four tree inverters and buffers, the
+``scan_out`` enable buffer and the chain's first inverter, so every port
+meets a buffer. That chain takes every inverter and buffer of cluster 00,
+which has none left for a later change.
+
+Load rule, clusters and aim
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change cannot resize, so load is sized from the transition
+tables at SS and not from the capacitance limit. At SS an INVx1 reaches the
+320 ps slew limit at about 21 fF and a BUFx2 at about 42 fF. Every net that
+the stage touches, the tapped tree nets and the chain nets, must keep its
+slew at SS within 95% of the limit (304 ps) in the stage's own extraction,
+and a cut with more than 20 loads is split by place into groups of one
+buffer each. The worst touched net slews 183.6 ps (22.0 fF) in release 1.3
+and 84.3 ps in release 1.4.
+
+Spares are taken only from clusters whose centre lies outside the DRC
+windows that no draw has judged on the release (flow/drc_undrawn.txt for
+release 1.3, flow/drc_undrawn_g1250.txt for release 1.4), and no net is
+tapped whose pins lie in one. In release 1.3 the port net lies in window
+0,0, which no draw has taken, so the cuts start below it. No cluster was
+barred on either level, and none of the windows that the chains' wires touch
+(56 in release 1.3, 10 in release 1.4) is among the undrawn ones.
+
+The aim is hold of at least +10 ps at every SE pin at SS, TT and FF in the
+stage's own timing, so that the metal's parasitics cannot take it below zero
+in sign-off, whose bar is 0. The stage loads TT itself, because the released
+backend stages time SS and FF only and must not change.
+
+.. list-table:: The stage's own timing in shift with the enable free, ps
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 before
+     - release 1.3 after
+     - release 1.4 before
+     - release 1.4 after
+   * - worst ``core_clk`` SE hold, SS / TT / FF
+     - -20.3 / -20.8 / -23.6
+     - 51.7 / 29.5 / 13.4
+     - -113.7 / -85.6 / -72.3
+     - 71.5 / 37.0 / 14.3
+   * - worst ``reg_clk`` SE hold, SS / FF
+     - 105.8 / 51.2
+     - 110.2 / 55.6
+     - 340.6 / 158.1
+     - 279.2 / 129.5
+   * - clock-gate SE hold, SS / FF
+     - 168.2 / 83.6
+     - 168.0 / 82.7
+     - 474.6 / 232.1
+     - 424.2 / 205.2
+   * - ``scan_out`` hold, SS / FF
+     - 141.0 / 62.1
+     - 134.4 / 55.0
+     - 84.1 / 31.6
+     - 76.2 / 28.2
+   * - worst ``core_clk`` SE setup, SS
+     - 2,316.4
+     - 2,215.5
+     - 1,246.4
+     - 1,328.9
+   * - ``scan_out`` setup, SS
+     - 242.3
+     - 284.5
+     - 403.4
+     - 414.1
+   * - functional setup, SS
+     - 9.8
+     - 9.8
+     - 10.1
+     - 10.1
+   * - functional hold, SS / TT / FF
+     - 37.0 / 22.7 / 12.4
+     - 37.1 / 22.8 / 12.3
+     - 42.5 / 25.9 / 14.7
+     - 42.5 / 25.9 / 14.7
+
+Functional timing is unchanged within the routing's noise: release 1.3's
+hold at FF moved from 12.4 to 12.3 ps, one tenth of a picosecond.
+
+Constraints and checks
+~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.6 both levels' ``shift`` mode leaves ``scan_en`` free at the
+scan ports' budget on both clocks, in constraints/enable/shift.sdc and
+constraints/enable/g1250_shift.sdc, as the compact derivative's does. The
+configurations read these files in shift, the reset crossings name both
+modes, and the shift SDC views carry them. The constraint files that the
+release 1.3 and 1.4 builds read do not change, so both rebuild byte for
+byte. The own scan_out arc check is retired, because sign-off times the
+same arc against the same budgets.
+
+Sign-off's frozen check on each level starts at the released final database
+and keeps ``base_layers``, ``placement``, ``clock_tree``, ``pins``,
+``pin_order`` and ``outline`` and the layers V7, M8, V8 and M9. M1 is left out
+for the V1 landing pads, and the mask comparison holds the M1 mask to the
+released GDS, as in release 1.3. The released views of 1.3 and 1.4 are kept
+in folders of their own (build/released_views and
+build/g1250/released_views), because the levels keep their names, and each
+1.6 abstract is compared with its release's, where no difference is
+expected. The 1.25 GHz grade's drop-in comparison still reads release 1.3's
+abstract. The DRC draws are chosen on each 1.6 layout, so that their union
+judges 90% of the die's windows and every window that the chains' wires
+touch, with no allowance for windows never drawn.
+
 Verification
 ------------
 
@@ -1553,7 +1750,7 @@ the netlist, all 16 ``scan_out`` bits, which must be 0 in every core cycle
 from the reset's release to the end of the run, with ``scan_en`` low.
 
 The scan shift check shifts a pattern through all 16 chains of the netlist,
-through the ``scan_out`` gates, with both clocks from one source. The
-scan_out arc check times the path from ``scan_en`` to ``scan_out`` in shift,
-which sign-off's case analysis leaves untimed, against the scan ports'
-budgets of 2.0 ns each way at 5 ns, setup at SS and hold at FF.
+through the ``scan_out`` gates, with both clocks from one source. Sign-off
+times the path from ``scan_en`` to ``scan_out`` in shift, against the scan
+ports' budgets of 2.0 ns each way at 5 ns, since release 1.6 leaves the
+enable free there.

@@ -37,7 +37,7 @@ check-masks-fails: $(MASK_BASE_GDS)
 	  "instance moved or changed: spare_00_00 (INVx1_ASAP7_75t_R) moved from" "FAIL 1 instance differs" \
 	  "FAIL 16 layers outside the allowed set differ" "18/0 V0$(comma) 19/0 M1$(comma) 19/251 M1.PIN")
 	$(call expect_failure,check-masks,$(MASK_CASES)/m1_changed.log,$(call mask_case,m1_changed),\
-	  "19/0 M1: 1255840 and 1255840 polygons$(comma) 2 differing" "FAIL 1 layer outside the allowed set differs: 19/0 M1")
+	  "19/0 M1: 1255868 and 1255868 polygons$(comma) 2 differing" "FAIL 1 layer outside the allowed set differs: 19/0 M1")
 	@$(call mask_case,m2_changed) > $(MASK_CASES)/m2_changed.log 2>&1; status=$$?; \
 	if [ $$status -ne 0 ]; then \
 	  cat $(MASK_CASES)/m2_changed.log; echo "check-masks: exit $$status on the M2 case, not 0"; exit 1; \

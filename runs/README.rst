@@ -5,8 +5,9 @@ One row per run that decided something. Slack is setup at the slow corner
 (SS, 0.63 V, 100 C); hold is the worst of SS and FF. Each row's record is the
 file named in the last column. runs/signoff.csv holds the figures that each
 level's recorded sign-off run wrote with ``--record``, and
-runs/released_databases.sha256 the SHA-256 of release 1.3's and release
-1.4's final databases, written by sha256sum on the builds of runs S8 and S9,
+runs/released_databases.sha256 the SHA-256 of the final databases of
+releases 1.3, 1.4 and 1.5, written by sha256sum on the builds of runs S8,
+S9 and S10,
 which ``make check-released-databases`` holds later builds to.
 
 .. list-table::
@@ -372,3 +373,23 @@ which ``make check-released-databases`` holds later builds to.
      - 0 (default draw and 19 seeds; 161 of 176 windows)
      - 9,087 (with memories, sign-off's cell area), 62.90%
      - sign-off run S10
+   * - release 1.6 chain stage, attempts 1 to 4
+     - 3098d61 (attempt 4)
+     - metal-only chains of spare cells in the ``scan_en`` tree on releases 1.3 and 1.4; attempts 1 to 3 fell short on one level or the other
+     - +9.8 and +10.1 (flow, SS, func)
+     - 0
+     - SE pins +13.4 and +14.3 (FF, flow), func +12.3 and +14.7 (FF)
+     - not run
+     - 0 router violations
+     - 8,137.7 and 8,075.1 (cells, flow), no cell changed
+     - release 1.6: scan enable hold from spare cells
+   * - S11 and S12, release 1.6 of both levels, working build
+     - ce80c5b
+     - whole sign-off with the frozen check metal-only against releases 1.3 and 1.4, SIGNOFF PASS on both; own checks passed but the DRC window union (6 of 17 and 18 seeds drawn)
+     - +14.1 and +14.2 (extracted)
+     - 0
+     - +10.9 and +12.4 (FF, SE pins in shift)
+     - 0
+     - 0 markers; 140 and 143 of 187 windows
+     - 8,077.6 and 8,015.0 (sign-off's cell area), 56.46% and 56.08%
+     - sign-off runs S11 and S12: release 1.6

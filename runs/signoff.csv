@@ -7,15 +7,15 @@ coosa_brc,cell_area_um2,8077.55
 coosa_brc,core_area_um2,16544.1
 coosa_brc,die_area_um2,17697
 coosa_brc,excepted_endpoints,170
-coosa_brc,exceptions,8
-coosa_brc,hold_slack_ns,0.011533
+coosa_brc,exceptions,7
+coosa_brc,hold_slack_ns,0.010946
 coosa_brc,max_delays_ns,0.889
 coosa_brc,period_ns,0.889
-coosa_brc,power_mw,48.3997
+coosa_brc,power_mw,48.4011
 coosa_brc,setup_slack_ns,0.014115
 coosa_brc,synth_cells,45599
-coosa_brc,timed_endpoints,37602
-coosa_brc,wire_length_um,275019
+coosa_brc,timed_endpoints,46834
+coosa_brc,wire_length_um,275563
 coosa_brc_compact,bench_cycles,51436
 coosa_brc_compact,bench_latency_cycles,8
 coosa_brc_compact,bench_out_samples_per_cycle,4
@@ -41,12 +41,12 @@ coosa_brc_g1250,cell_area_um2,8014.96
 coosa_brc_g1250,core_area_um2,16544.1
 coosa_brc_g1250,die_area_um2,17697
 coosa_brc_g1250,excepted_endpoints,170
-coosa_brc_g1250,exceptions,8
-coosa_brc_g1250,hold_slack_ns,0.014081
+coosa_brc_g1250,exceptions,7
+coosa_brc_g1250,hold_slack_ns,0.012404
 coosa_brc_g1250,max_delays_ns,0.8
 coosa_brc_g1250,period_ns,0.8
-coosa_brc_g1250,power_mw,52.7127
+coosa_brc_g1250,power_mw,52.7128
 coosa_brc_g1250,setup_slack_ns,0.014229
 coosa_brc_g1250,synth_cells,45254
-coosa_brc_g1250,timed_endpoints,37602
-coosa_brc_g1250,wire_length_um,264918
+coosa_brc_g1250,timed_endpoints,46834
+coosa_brc_g1250,wire_length_um,264948

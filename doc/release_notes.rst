@@ -1,7 +1,7 @@
 Coosa-BRC release notes
 =======================
 
-Coosa-BRC has had six releases. Releases 1.0 to 1.3 are the level
+Coosa-BRC has had seven releases. Releases 1.0 to 1.3 are the level
 ``coosa_brc`` at 1.125 GHz. Release 1.0 is the first layout, and each of
 releases 1.1 to 1.3 was made on the final routed database of the release
 before it. Release 1.1 fixed one fault by a functional ECO, release 1.2
@@ -11,7 +11,9 @@ Release 1.4 is the level ``coosa_brc_g1250``, a second layout of release
 1.3's function closed at 1.25 GHz on the same outline and pins. Release 1.5
 is the level ``coosa_brc_compact``, release 1.3's function laid out anew for
 a slot 12% smaller. Releases 1.3 and 1.4 stay buildable beside it, byte for
-byte.
+byte. Release 1.6 is a metal-only change of release 1.3 on level
+``coosa_brc`` and of release 1.4 on level ``coosa_brc_g1250``, which mends
+the hold of the scan enable in shift.
 
 .. list-table:: Releases
    :header-rows: 1
@@ -21,6 +23,12 @@ byte.
      - change
      - sign-off run
      - commit
+   * - 1.6
+     - ``coosa_brc`` and ``coosa_brc_g1250``
+     - ``scan_en`` may move anywhere in its shift budget: chains of spare
+       cells in the enable tree, in metal and vias; DRC window union open
+     - S11 and S12
+     - ce80c5b
    * - 1.5
      - ``coosa_brc_compact``
      - release 1.3's function in a slot of 153.0 x 102.1 um
@@ -75,6 +83,61 @@ releases 1.1 to 1.3 work, from a copy of rtl/ with eco/release_1_0_rtl.patch
 applied (``make release-1.0-source``). The outline of releases 1.0 to 1.4
 is fixed at a core of 157.52 x 105.03 um (3:2) and a die of 161.84 x 109.35
 um, 17,697 um2.
+
+Release 1.6
+-----------
+
+.. image:: images/coosa_brc_enable_hold.png
+   :width: 430
+   :alt: release 1.3's routed layout with release 1.6's chain nets selected
+
+Release 1.6 is a metal-only change on two levels: release 1.3's final
+database on level ``coosa_brc`` and release 1.4's on level
+``coosa_brc_g1250``. Both releases missed hold at scan-flop SE pins once
+``scan_en`` was timed free in shift (record "Scan enable timing in shift on
+releases 1.3 and 1.4"): the enable's budget against ``reg_clk`` starts at
+that clock's mean arrival, earlier than the late ``core_clk`` leaves. The
+stage flow/enable_hold.tcl (``make enable-hold``, with ``GRADE=g1250`` for
+the grade) cuts the enable tree where selected SE pins hang and feeds each
+cut through a chain of spare inverter pairs and buffers, lengthened after
+routing until every SE pin holds 10 ps at SS, TT and FF. It took 23 chains
+of 33 spares on ``coosa_brc`` and 2 chains of 20 spares on the grade, where
+the chain on the port net also puts a buffer between the port and the two
+SE pins that it drove. No cell moved, and functional timing is unchanged
+within 0.4 ps. The picture shows ``coosa_brc``'s chains
+(``make picture-enable-hold``).
+
+From release 1.6 the shift mode of both levels leaves ``scan_en`` free at
+the scan ports' budget (constraints/enable/), the reset crossings name both
+modes, and the own scan_out arc check is retired, because sign-off times the
+arc. The constraint files that the release 1.3 and 1.4 builds read do not
+change. The released views are kept in build/released_views and
+build/g1250/released_views, and each 1.6 abstract equals its release's.
+
+Sign-off runs S11 and S12, in the working build at commit ce80c5b, gave
+SIGNOFF PASS on both levels with 29 checks passed, the frozen check
+metal-only against the released databases among them, and hold from
+``scan_en`` of at least +10.9 ps (``coosa_brc``) and +12.4 ps (grade) at
+FF. Every own check passed but the DRC window union, which signoff/pending
+lists, and, in S11, the expected line of the masks' M1 failure case, which
+still gave release 1.2's polygon count and was corrected after the run: only 6 of each level's seeds were drawn, for lack of time, and they
+judged every window that the chains touch but 140 and 143 of the 187
+windows. The records "Release 1.6: scan enable hold from spare cells" and
+"Sign-off runs S11 and S12: release 1.6" give the stage and the runs.
+
+What was checked less than fully in release 1.6:
+
+- The DRC union stays under 90% on both levels until the committed seeds
+  (17 and 18) are drawn, as ``make signoff`` and ``make signoff-g1250`` do.
+- Runs S11 and S12 were made in the working build, not in clean clones, so
+  the rebuild of every level from a clean checkout was not run for this
+  release; releases 1.4 and 1.5 were checked by SHA-256 without a rebuild.
+- ``signoff run --release`` was started on both builds after the runs;
+  the README's Status gives its outcome.
+- The chain on the grade's port net leaves spare cluster 00 with no
+  inverter or buffer.
+- The functional SDC views of releases 1.3 and 1.4 lacked the memories'
+  derates, which release 1.6's views carry.
 
 Release 1.5
 -----------

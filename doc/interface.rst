@@ -459,14 +459,14 @@ and every ``scan_out`` bit meets setup and hold at SS, TT and FF against that
 window, on ``core_clk`` and on ``reg_clk`` alike, because both clocks come
 from one source in shift.
 
-.. list-table:: Sign-off slack from ``scan_en`` in shift, release 1.6, ps
+.. list-table:: Sign-off slack from ``scan_en`` in shift, release 1.6 (runs S11 and S12), ps
    :header-rows: 1
 
    * - endpoint
      - ``coosa_brc`` hold, SS / TT / FF
      - ``coosa_brc_g1250`` hold, SS / TT / FF
    * - worst scan-flop SE pin
-     - 47.9 / 26.7 / 10.9
+     - 48.0 / 26.7 / 10.9
      - 67.1 / 34.0 / 12.4
 
 Releases 1.3 and 1.4 meet this window only if the enable stays still for

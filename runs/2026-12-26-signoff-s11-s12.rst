@@ -159,6 +159,15 @@ Against runs S8 and S9
      - 0
      - 0
 
+After the runs, ``signoff run signoff/coosa_brc.toml --release -j 4 --out
+build/signoff/release16`` and the same for the grade (``--out
+build/signoff/release16_g1250``) gave:
+
+::
+
+   SIGNOFF PASS coosa_brc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS coosa_brc_g1250: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 Hold in functional mode moved by at most 0.4 ps, the routing's noise. The
 worst ``scan_en`` setup to a ``reg_clk`` SE pin of the grade, now timed in
 shift, is the grade's worst ``reg_clk`` setup (+1.614 ns). In shift every
@@ -189,8 +198,6 @@ Not checked
 - The runs were made in the working build, not in clean clones; releases
   1.4 and 1.5 were not rebuilt in them, and their databases are those of
   runs S9 and S10 by SHA-256.
-- ``signoff run --release`` was started on both builds in folders of their
-  own after the runs; see the README's Status for its outcome.
 - Sign-off's check of the netlist against the RTL settles 519 of 28,337
   compare points by random cycles, as before. Power, IR drop and every
   figure that involves the memories are estimates from their typical-only

@@ -8,8 +8,8 @@ at SS and -72.7 ps at FF, where the port also drove two SE pins with no
 buffer. Release 1.6 mends both released layouts with chains of spare cells
 in the enable tree, by metal and vias alone. This record gives the stage's
 attempts on each level, the spares used, the timing before and after, and
-the slews of the touched nets. Sign-off runs S11 and S12 have records of
-their own.
+the slews of the touched nets. Sign-off runs S11 and S12, and runs S13
+and S14 from clean clones, have records of their own.
 
 Every figure here is from the stage's own timing (flow/enable_hold.tcl:
 SS, TT and FF, the shift mode with the enable free, parasitics extracted
@@ -247,5 +247,5 @@ Not checked here
 ----------------
 
 The stage's own figures rest on the flow's extraction and its timing; the
-sign-off figures are in the records of runs S11 and S12. The stage does not
+sign-off figures are in the records of runs S11 to S14. The stage does not
 judge DRC; the windows it touched are listed in windows.txt for the draws.

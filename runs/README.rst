@@ -393,3 +393,13 @@ which ``make check-released-databases`` holds later builds to.
      - 0 markers; 140 and 143 of 187 windows
      - 8,077.6 and 8,015.0 (sign-off's cell area), 56.46% and 56.08%
      - sign-off runs S11 and S12: release 1.6
+   * - S13 and S14, release 1.6 of both levels, clean clones
+     - 123a490
+     - ``make signoff`` and ``make signoff-g1250`` from clean checkouts, every level rebuilt, SIGNOFF PASS on both with the frozen check metal-only, every own check and failure case passed
+     - +14.1 and +14.2 (extracted)
+     - 0
+     - +10.9 and +12.4 (FF, SE pins in shift)
+     - 0
+     - 0 markers; 170 of 187 windows on each die (90.9%)
+     - 8,077.6 and 8,015.0 (sign-off's cell area), 56.46% and 56.08%
+     - sign-off runs S13 and S14: release 1.6 from clean clones

@@ -382,7 +382,7 @@ mode changes.
        Release 1.6 mends both by chains of spare cells in the enable tree.
      - The record "Scan enable timing in shift on releases 1.3 and 1.4";
        the derivative's sign-off run, timing in shift at SS and FF; runs
-       S11 and S12, timing in shift at SS, TT and FF.
+       S13 and S14, timing in shift at SS, TT and FF.
    * - D1
      - high
      - Spare loads sized by the capacitance limit break the slew limit. At
@@ -396,7 +396,7 @@ mode changes.
        fails on a net over the share.
      - The ECO records' maximum slew on every touched net (183.6 ps on
        ``coosa_brc``, 84.3 ps on the grade); sign-off's electrical items in
-       both modes in runs S11 and S12.
+       both modes in runs S13 and S14.
    * - D2
      - high
      - The DRC bar cannot be met where no draw has looked: release 1.3's
@@ -408,7 +408,8 @@ mode changes.
        the union judges 90% of the die and every window that the chains'
        wires touch, with no allowance for undrawn windows.
      - The ECO records (no cluster barred, no touched window undrawn); the
-       window union of runs S11 and S12.
+       window union of runs S13 and S14, 170 of 187 windows on each
+       die.
    * - D3
      - medium
      - The abstract comparison would compare a file with itself: the levels
@@ -419,7 +420,7 @@ mode changes.
        abstract is compared with its release's kept one, and the drop-in
        comparison reads release 1.3's kept abstract.
      - ``make compare-abstracts`` against the kept views and its moved-pin
-       failure case, in runs S11 and S12.
+       failure case, in runs S13 and S14.
    * - D4
      - medium
      - The TT figure cannot come from the flow's timing: the backend stages
@@ -428,4 +429,4 @@ mode changes.
        breaks the S8 and S9 SHA-256 checks.
      - The ECO stage loads TT itself.
      - The ECO records' figures at TT; the released databases' SHA-256
-       checks in runs S11 and S12.
+       checks in runs S13 and S14.

@@ -11,8 +11,8 @@ and the ports are in the Coosa-BRC specification and the Coosa-BRC interface
 guide.
 
 Figures name the run that made them. Release 1.6 of ``coosa_brc`` is
-sign-off run S11's database and release 1.6 of the 1.25 GHz grade that of
-run S12. The compact derivative is sign-off run
+sign-off run S13's database and release 1.6 of the 1.25 GHz grade that of
+run S14. The compact derivative is sign-off run
 S10's database, release 1.3 is sign-off run S8's database, release 1.2 that of run S7, release 1.1 that of run S5, and
 release 1.0 that of runs S3 and S4. Figures that the ECO of
 release 1.1 left as they were still name run S3, whose run record, "Sign-off
@@ -30,7 +30,7 @@ metal-only change of its release: chains of spare inverters and buffers
 delay the early branches of the enable tree. The function, the netlist
 function, the pins, their order, the outline, the cells and their places,
 the clock tree and the supply are unchanged, which sign-off's frozen check
-confirms (runs S11 and S12), and the masks outside M2 to M7 and V1 to V6 are
+confirms (runs S13 and S14), and the masks outside M2 to M7 and V1 to V6 are
 the release's (``make check-masks``).
 
 What you change:

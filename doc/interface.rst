@@ -459,7 +459,7 @@ and every ``scan_out`` bit meets setup and hold at SS, TT and FF against that
 window, on ``core_clk`` and on ``reg_clk`` alike, because both clocks come
 from one source in shift.
 
-.. list-table:: Sign-off slack from ``scan_en`` in shift, release 1.6 (runs S11 and S12), ps
+.. list-table:: Sign-off slack from ``scan_en`` in shift, release 1.6 (runs S13 and S14), ps
    :header-rows: 1
 
    * - endpoint

@@ -26,9 +26,9 @@ the hold of the scan enable in shift.
    * - 1.6
      - ``coosa_brc`` and ``coosa_brc_g1250``
      - ``scan_en`` may move anywhere in its shift budget: chains of spare
-       cells in the enable tree, in metal and vias; DRC window union open
-     - S11 and S12
-     - ce80c5b
+       cells in the enable tree, in metal and vias
+     - S13 and S14
+     - 123a490
    * - 1.5
      - ``coosa_brc_compact``
      - release 1.3's function in a slot of 153.0 x 102.1 um
@@ -114,25 +114,29 @@ arc. The constraint files that the release 1.3 and 1.4 builds read do not
 change. The released views are kept in build/released_views and
 build/g1250/released_views, and each 1.6 abstract equals its release's.
 
-Sign-off runs S11 and S12, in the working build at commit ce80c5b, gave
-SIGNOFF PASS on both levels with 29 checks passed, the frozen check
-metal-only against the released databases among them, and hold from
-``scan_en`` of at least +10.9 ps (``coosa_brc``) and +12.4 ps (grade) at
-FF. Every own check passed but the DRC window union, which signoff/pending
-lists, and, in S11, the expected line of the masks' M1 failure case, which
-still gave release 1.2's polygon count and was corrected after the run: only 6 of each level's seeds were drawn, for lack of time, and they
-judged every window that the chains touch but 140 and 143 of the 187
-windows. ``signoff run --release`` on both builds gave SIGNOFF PASS with 30
-checks passed. The records "Release 1.6: scan enable hold from spare cells" and
-"Sign-off runs S11 and S12: release 1.6" give the stage and the runs.
+Sign-off runs S13 (``make signoff``) and S14 (``make signoff-g1250``),
+each with ``--record`` in a clean clone of commit 123a490, rebuilt every
+level from the checkout and gave SIGNOFF PASS on both levels with 28 checks
+passed, the frozen check metal-only against the released databases among
+them, and hold from ``scan_en`` of at least +10.9 ps (``coosa_brc``) and
++12.4 ps (grade) at FF. Every own check and failure case passed. The DRC
+draws of each run, with every committed seed, judged 170 of the die's 187
+windows (90.9%) and every window that the chains touch. Releases 1.3, 1.4
+and 1.5 rebuilt with the SHA-256 of runs S8, S9 and S10. ``signoff run
+--release`` on both builds gave SIGNOFF PASS with 29 checks passed. Runs
+S11 and S12, made before them in the working build at commit ce80c5b with
+6 seeds drawn, gave the same databases and timing reports but left the
+window union under the bar, and found the masks' M1 failure case expecting
+release 1.2's polygon count, which was then corrected. The records "Release
+1.6: scan enable hold from spare cells", "Sign-off runs S11 and S12:
+release 1.6" and "Sign-off runs S13 and S14: release 1.6 from clean clones"
+give the stage and the runs.
 
 What was checked less than fully in release 1.6:
 
-- The DRC union stays under 90% on both levels until the committed seeds
-  (17 and 18) are drawn, as ``make signoff`` and ``make signoff-g1250`` do.
-- Runs S11 and S12 were made in the working build, not in clean clones, so
-  the rebuild of every level from a clean checkout was not run for this
-  release; releases 1.4 and 1.5 were checked by SHA-256 without a rebuild.
+- 17 windows of each die were judged by no DRC draw.
+- The lock item of the sign-off command does not apply in a clone outside
+  the working tree; ``signoff lock`` passes in the working tree.
 - The chain on the grade's port net leaves spare cluster 00 with no
   inverter or buffer.
 - The functional SDC views of releases 1.3 and 1.4 lacked the memories'

@@ -468,6 +468,12 @@ from one source in shift.
    * - worst scan-flop SE pin
      - 48.0 / 26.7 / 10.9
      - 67.1 / 34.0 / 12.4
+   * - worst ``reg_clk`` scan-flop SE pin
+     - 109.4 / 77.3 / 55.1
+     - 271.1 / 180.9 / 126.1
+   * - worst clock-gate test enable
+     - 164.4 / 111.9 / 80.4
+     - 413.1 / 277.3 / 200.5
 
 Releases 1.3 and 1.4 meet this window only if the enable stays still for
 25.1 ps (release 1.3) or 114.1 ps (release 1.4) after the clock edge at

@@ -68,6 +68,73 @@ release 1.3's kept abstract. In S14 the released databases' swapped case and
 the abstract cases (a wider die and a moved pin against release 1.3's kept
 abstract, a moved pin against release 1.4's) failed as they must.
 
+Against runs S8 and S9
+----------------------
+
+The figures are those of the S11 and S12 record, whose reports S13 and S14
+repeat byte for byte. The worst SE-pin hold per clock in shift is read from
+sign-off's timing tables of S13 and S14 (timing/shift/CORNER/sta.tsv, each
+SE endpoint's minimum slack, grouped by the clock of its register).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - S8 (1.3)
+     - S13 (1.6 of 1.3)
+     - S9 (1.4)
+     - S14 (1.6 of 1.4)
+   * - setup, func SS (ps)
+     - +14.1
+     - +14.1
+     - +14.2
+     - +14.2
+   * - hold, func SS / FF (ps)
+     - +34.6 / +11.5
+     - +34.9 / +11.8
+     - +43.2 / +14.1
+     - +43.2 / +13.7
+   * - ``scan_en`` to a ``core_clk`` SE pin, hold SS / TT / FF (ps)
+     - not timed
+     - +48.0 / +26.7 / +10.9
+     - not timed
+     - +67.1 / +34.0 / +12.4
+   * - ``scan_en`` to a ``reg_clk`` SE pin, hold SS / TT / FF (ps)
+     - not timed
+     - +109.4 / +77.3 / +55.1
+     - not timed
+     - +271.1 / +180.9 / +126.1
+   * - ``scan_en`` to a clock gate's SE pin, hold SS / TT / FF (ps)
+     - not timed
+     - +164.4 / +111.9 / +80.4
+     - not timed
+     - +413.1 / +277.3 / +200.5
+   * - ``scan_en`` to ``scan_out``, setup SS / hold FF (ps)
+     - own arc check only
+     - +325.1 / +73.5
+     - own arc check only
+     - +445.6 / +48.9
+   * - Vt mix SLVT / LVT / RVT
+     - 2.8% / 3.4% / 93.8%
+     - 2.8% / 3.4% / 93.8%
+     - 2.75% / 7.39% / 89.85%
+     - 2.8% / 7.4% / 89.9%
+   * - DRC windows judged
+     - 153 of 187
+     - 170 of 187
+     - 171 of 187
+     - 170 of 187
+   * - DRC markers beyond the stock ones
+     - 0
+     - 0
+     - 0
+     - 0
+
+The worst ``core_clk`` SE pins are ``u_fir0.history[67]`` (FF) and
+``u_fir0.folded[3][1][7]`` (SS, TT) on ``coosa_brc`` and
+``u_band2.delayed[3][34]`` on the grade; the worst ``reg_clk`` SE pins are
+``u_bridge.held_wdata[29]`` and ``u_bridge.held_addr[1]``.
+
 DRC window union
 ----------------
 

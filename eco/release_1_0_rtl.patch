@@ -1,5 +1,26 @@
-Release 1.0's RTL from the RTL of record: takes back release 1.1's update cancel fix.
+Release 1.0's RTL from the RTL of record: takes back release 1.1's update cancel fix and
+release 1.7's snapshot capture mend.
 
+--- a/rtl/brc_band_input.sv
++++ b/rtl/brc_band_input.sv
+@@ -7,7 +7,6 @@
+   input  logic [2:0]  deskew,
+   output logic        in_valid,
+   output logic [39:0] in_word,
+-  output logic [39:0] capture_word,
+   output logic [39:0] dsk_word
+ );
+ 
+@@ -30,9 +29,6 @@
+       delayed[d] <= delayed[d-1];
+   end
+ 
+-  // port word one cycle late, for the snapshot
+-  assign capture_word = delayed[0];
+-
+   // deskew select
+   assign taps[0] = in_word;
+   for (genvar d = 1; d < 8; d++) begin : tap
 --- a/rtl/brc_coef_bank.sv
 +++ b/rtl/brc_coef_bank.sv
 @@ -13,13 +13,14 @@
@@ -50,7 +71,15 @@ Release 1.0's RTL from the RTL of record: takes back release 1.1's update cancel
    end
 --- a/rtl/coosa_brc.sv
 +++ b/rtl/coosa_brc.sv
-@@ -66,7 +66,6 @@
+@@ -59,7 +59,6 @@
+   // datapath
+   logic [2:0]        in_valid;
+   logic [39:0]       dsk_word [3];
+-  logic [39:0]       capture_word [3];
+   logic [4*PW-1:0]   phase_sum [3];
+   logic [3*J*12-1:0] active_flat;
+   logic [3*J*12-1:0] shadow_flat;
+@@ -67,7 +66,6 @@
  
    // coefficient bank
    logic              swap_pending;
@@ -58,7 +87,65 @@ Release 1.0's RTL from the RTL of record: takes back release 1.1's update cancel
    logic              swap_done;
    logic              swap_request;
    logic              swap_cancel;
-@@ -314,7 +313,6 @@
+@@ -230,36 +228,33 @@
+   // band inputs
+ 
+   brc_band_input u_band0 (
+-    .clk          (core_clk),
+-    .valid        (band0_valid),
+-    .data         (band0_data),
+-    .deskew       (deskew[0]),
+-    .in_valid     (in_valid[0]),
+-    .in_word      (),
+-    .capture_word (capture_word[0]),
+-    .dsk_word     (dsk_word[0])
++    .clk      (core_clk),
++    .valid    (band0_valid),
++    .data     (band0_data),
++    .deskew   (deskew[0]),
++    .in_valid (in_valid[0]),
++    .in_word  (),
++    .dsk_word (dsk_word[0])
+   );
+ 
+   brc_band_input u_band1 (
+-    .clk          (core_clk),
+-    .valid        (band1_valid),
+-    .data         (band1_data),
+-    .deskew       (deskew[1]),
+-    .in_valid     (in_valid[1]),
+-    .in_word      (),
+-    .capture_word (capture_word[1]),
+-    .dsk_word     (dsk_word[1])
++    .clk      (core_clk),
++    .valid    (band1_valid),
++    .data     (band1_data),
++    .deskew   (deskew[1]),
++    .in_valid (in_valid[1]),
++    .in_word  (),
++    .dsk_word (dsk_word[1])
+   );
+ 
+   brc_band_input u_band2 (
+-    .clk          (core_clk),
+-    .valid        (band2_valid),
+-    .data         (band2_data),
+-    .deskew       (deskew[2]),
+-    .in_valid     (in_valid[2]),
+-    .in_word      (),
+-    .capture_word (capture_word[2]),
+-    .dsk_word     (dsk_word[2])
++    .clk      (core_clk),
++    .valid    (band2_valid),
++    .data     (band2_data),
++    .deskew   (deskew[2]),
++    .in_valid (in_valid[2]),
++    .in_word  (),
++    .dsk_word (dsk_word[2])
+   );
+ 
+   /* verilator lint_on PINCONNECTEMPTY */
+@@ -318,7 +313,6 @@
      .swap_request (swap_request),
      .swap_cancel  (swap_cancel),
      .swap_pending (swap_pending),
@@ -66,7 +153,34 @@ Release 1.0's RTL from the RTL of record: takes back release 1.1's update cancel
      .swap_done    (swap_done),
      .frame_count  (),
      .active_flat  (active_flat),
-@@ -535,7 +533,6 @@
+@@ -328,20 +322,17 @@
+ 
+   // capture
+ 
+-  // The snapshot takes each port word one cycle after its port register, as
+-  // a band at zero deskew, so that a DESKEW write can neither pair a word with
+-  // another cycle's address nor skip a run cycle.
+   brc_capture u_capture (
+     .clk            (core_clk),
+     .rst            (rst),
+     .quiet          (quiet),
+     .in_valid       (in_valid),
+-    .dsk_word0      (capture_word[0]),
+-    .dsk_word1      (capture_word[1]),
+-    .dsk_word2      (capture_word[2]),
+-    .deskew0        (3'd0),
+-    .deskew1        (3'd0),
+-    .deskew2        (3'd0),
++    .dsk_word0      (dsk_word[0]),
++    .dsk_word1      (dsk_word[1]),
++    .dsk_word2      (dsk_word[2]),
++    .deskew0        (deskew[0]),
++    .deskew1        (deskew[1]),
++    .deskew2        (deskew[2]),
+     .armed          (armed),
+     .snap_end       (snap_end),
+     .capture_active (capture_active),
+@@ -542,7 +533,6 @@
      .corr_busy       (corr_busy),
      .wgt_busy        (wgt_busy),
      .syn_busy        (syn_busy),

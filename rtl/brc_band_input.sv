@@ -7,6 +7,7 @@ module brc_band_input (
   input  logic [2:0]  deskew,
   output logic        in_valid,
   output logic [39:0] in_word,
+  output logic [39:0] capture_word,
   output logic [39:0] dsk_word
 );
 
@@ -28,6 +29,9 @@ module brc_band_input (
     for (int d = 1; d < 7; d++)
       delayed[d] <= delayed[d-1];
   end
+
+  // port word one cycle late, for the snapshot
+  assign capture_word = delayed[0];
 
   // deskew select
   assign taps[0] = in_word;

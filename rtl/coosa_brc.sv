@@ -59,6 +59,7 @@ module coosa_brc #(
   // datapath
   logic [2:0]        in_valid;
   logic [39:0]       dsk_word [3];
+  logic [39:0]       capture_word [3];
   logic [4*PW-1:0]   phase_sum [3];
   logic [3*J*12-1:0] active_flat;
   logic [3*J*12-1:0] shadow_flat;
@@ -229,33 +230,36 @@ module coosa_brc #(
   // band inputs
 
   brc_band_input u_band0 (
-    .clk      (core_clk),
-    .valid    (band0_valid),
-    .data     (band0_data),
-    .deskew   (deskew[0]),
-    .in_valid (in_valid[0]),
-    .in_word  (),
-    .dsk_word (dsk_word[0])
+    .clk          (core_clk),
+    .valid        (band0_valid),
+    .data         (band0_data),
+    .deskew       (deskew[0]),
+    .in_valid     (in_valid[0]),
+    .in_word      (),
+    .capture_word (capture_word[0]),
+    .dsk_word     (dsk_word[0])
   );
 
   brc_band_input u_band1 (
-    .clk      (core_clk),
-    .valid    (band1_valid),
-    .data     (band1_data),
-    .deskew   (deskew[1]),
-    .in_valid (in_valid[1]),
-    .in_word  (),
-    .dsk_word (dsk_word[1])
+    .clk          (core_clk),
+    .valid        (band1_valid),
+    .data         (band1_data),
+    .deskew       (deskew[1]),
+    .in_valid     (in_valid[1]),
+    .in_word      (),
+    .capture_word (capture_word[1]),
+    .dsk_word     (dsk_word[1])
   );
 
   brc_band_input u_band2 (
-    .clk      (core_clk),
-    .valid    (band2_valid),
-    .data     (band2_data),
-    .deskew   (deskew[2]),
-    .in_valid (in_valid[2]),
-    .in_word  (),
-    .dsk_word (dsk_word[2])
+    .clk          (core_clk),
+    .valid        (band2_valid),
+    .data         (band2_data),
+    .deskew       (deskew[2]),
+    .in_valid     (in_valid[2]),
+    .in_word      (),
+    .capture_word (capture_word[2]),
+    .dsk_word     (dsk_word[2])
   );
 
   /* verilator lint_on PINCONNECTEMPTY */
@@ -324,17 +328,20 @@ module coosa_brc #(
 
   // capture
 
+  // The snapshot takes each port word one cycle after its port register, as
+  // a band at zero deskew, so that a DESKEW write can neither pair a word with
+  // another cycle's address nor skip a run cycle.
   brc_capture u_capture (
     .clk            (core_clk),
     .rst            (rst),
     .quiet          (quiet),
     .in_valid       (in_valid),
-    .dsk_word0      (dsk_word[0]),
-    .dsk_word1      (dsk_word[1]),
-    .dsk_word2      (dsk_word[2]),
-    .deskew0        (deskew[0]),
-    .deskew1        (deskew[1]),
-    .deskew2        (deskew[2]),
+    .dsk_word0      (capture_word[0]),
+    .dsk_word1      (capture_word[1]),
+    .dsk_word2      (capture_word[2]),
+    .deskew0        (3'd0),
+    .deskew1        (3'd0),
+    .deskew2        (3'd0),
     .armed          (armed),
     .snap_end       (snap_end),
     .capture_active (capture_active),

@@ -41,7 +41,6 @@
   // functions are built once
   localparam int MODEL_WRITE = 0;
   localparam int MODEL_EARLY_WRITE = 1;
-  localparam int MODEL_REPLAY = 2;
 
   bit model_go = 0;
   int model_kind;
@@ -63,7 +62,6 @@
           candidate_valid = 0;
       end
       MODEL_EARLY_WRITE: take_early_write();
-      MODEL_REPLAY: replay_update();
       default: fail("bench: unknown model step");
     endcase
     model_go = 0;
@@ -286,24 +284,6 @@
     candidate = brc_model::shadow;
   endfunction
 
-  // Redo the model's update for a snapshot changed after its end, from the copies kept at that end
-  function automatic void replay_update();
-    if (brc_model::restart_req)
-      fail("bench: settings written since the snapshot end");
-    brc_model::seq = (brc_model::seq + 255) % 256;
-    brc_model::noise = brc_model::noise_alt;
-    brc_model::noise_known = brc_model::noise_known_before;
-    for (int k = 0; k < 32; k++)
-      if (brc_model::weight_known_before[k])
-        brc_model::weight_mem[k] = brc_model::weight_alt[k];
-    brc_model::weight_known = brc_model::weight_known_before;
-    brc_model::weights_valid = brc_model::weights_valid_before;
-    brc_model::restart_req = brc_model::work_restart;
-    brc_model::shadow = brc_model::shadow_alt;
-    brc_model::snapshot_end(snapshot_cycle);
-    start_candidate(1, snapshot_cycle);
-  endfunction
-
   // Port cycles from the one after the swap edge to the cycle just logged, which the model spent busy
   function automatic void replay_rearmed_run(longint last);
     logic [39:0] data [3];
@@ -362,33 +342,6 @@
     $display("  deskew %0d %0d %0d acted at edge %0d, %0d output words compared across it", setting[0], setting[1],
              setting[2], deskew_edge, mixed_words - compared);
   endtask
-
-  // Snapshot words that a deskew change at the given edge leaves wrong, for a run from port cycle first. The
-  // capture write in the cycle after the change takes the new address with the old alignment's word, and with
-  // a lower setting the words between the two alignments are never written.
-  function automatic void deskew_capture_effect(longint change_edge, longint first, int length, int old_setting [3],
-                                                int new_setting [3], brc_model::buffer_t saved,
-                                                bit saved_known [3][64]);
-    longint p;
-    int changed;
-    changed = 0;
-    for (int band = 0; band < 3; band++) begin
-      for (p = change_edge - 1 - old_setting[band]; p <= change_edge - 2 - new_setting[band]; p++)
-        if (p >= first && p < first + length) begin
-          changed += brc_model::snap[band][p - first] != saved[band][p - first];
-          brc_model::snap[band][p - first] = saved[band][p - first];
-          brc_model::snap_known[band][p - first] = saved_known[band][p - first];
-        end
-      p = change_edge - 1 - new_setting[band];
-      if (p >= first && p < first + length) begin
-        changed += brc_model::snap[band][p - first] != history_word(band, change_edge - 1 - old_setting[band]);
-        brc_model::snap[band][p - first] = history_word(band, change_edge - 1 - old_setting[band]);
-      end
-    end
-    if (changed == 0)
-      fail("bench: the deskew change leaves every snapshot word as it was");
-    $display("  %0d snapshot words differ from the port words of their run cycles", changed);
-  endfunction
 
   task automatic check_capture_words(longint change_edge, longint first, int length, int old_setting [3],
                                      int new_setting [3]);
@@ -710,8 +663,6 @@
   // DESKEW changed during a capture run, while its writes are in flight after the snapshot end, and later in
   // the update
   task automatic test_deskew_at_capture();
-    brc_model::buffer_t saved;
-    bit saved_known [3][64];
     int old_setting [3], new_setting [3];
     longint change_edge, first;
     int taken_before;
@@ -732,13 +683,10 @@
     change_edge = act_edge(request);
     first = change_edge - 24;
     quiet_window(first, 44);
-    saved = brc_model::snap;
-    saved_known = brc_model::snap_known;
     old_setting = brc_model::deskew;
     new_setting = '{6, 1, 3};
     timed_deskew(request, new_setting);
     wait_core(first + 44 + 12 - cycle);
-    deskew_capture_effect(change_edge, first, 44, old_setting, new_setting, saved, saved_known);
     check_capture_words(change_edge, first, 44, old_setting, new_setting);
 
     $display("  deskew changed in the first BUSY cycle, capture writes still in flight");
@@ -748,16 +696,12 @@
     first = change_edge - 66;
     taken_before = snapshots;
     quiet_window(first, 64);
-    saved = brc_model::snap;
-    saved_known = brc_model::snap_known;
     old_setting = brc_model::deskew;
     new_setting = '{2, 5, 3};
     timed_deskew(request, new_setting);
     wait_core(first + 64 + 12 - cycle);
     if (snapshots != taken_before + 1)
       fail("bench: the dead time gave no snapshot in the model");
-    deskew_capture_effect(change_edge, first, 64, old_setting, new_setting, saved, saved_known);
-    model_step(MODEL_REPLAY, 0, 0);
 
     $display("  deskew changed while the correlator runs");
     wait_core(300);

@@ -10,10 +10,6 @@ endif
 
 include tools/tools.mk
 
-# Release 1.6 starts from the level's released final database, release
-# 1.3's here and release 1.4's for the 1.25 GHz grade
-ENABLE_HOLD_START ?= scan_gates
-
 BUILD_DIR ?= build
 RTL_FILES ?= $(wildcard rtl/*.sv)
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
@@ -25,16 +21,14 @@ export BUILD_DIR RTL_FILES
 
 B = $(BUILD_DIR)
 
-# The layout flow builds release 1.0's database, which later releases change
-# by ECO stages, from release 1.0's RTL: the RTL of record with the reverse
-# patch in eco/ applied to a copy. CI sets LAYOUT_RTL_FILES to the RTL of
-# record, to place and prove the shipped RTL.
+# Every level is laid out from the RTL of record. Release 1.0's RTL, the
+# RTL of record with the reverse patch in eco/ applied to a copy, serves the
+# bench's failure case of release 1.0's fault.
 RELEASE_1_0_SOURCE = $(B)/release_1_0
 RELEASE_1_0_RTL_FILES = $(patsubst rtl/%,$(RELEASE_1_0_SOURCE)/rtl/%,$(RTL_FILES))
-LAYOUT_RTL_FILES ?= $(RELEASE_1_0_RTL_FILES)
+LAYOUT_RTL_FILES ?= $(RTL_FILES)
 include flow/checks.mk
 include flow/spares.mk
-include flow/masks.mk
 STAGES ?= floorplan pdn taps scan_swap global_place scan_stitch detail_place
 LAYOUT_INPUTS = flow/common.tcl $(FUNC_SDC) $(SHARED_SDC)
 
@@ -56,7 +50,7 @@ endef
 # Synthesis
 synth: $(B)/synth/$(DESIGN).v
 
-$(B)/synth/inputs.sha: FORCE | $(RELEASE_1_0_SOURCE)/applied
+$(B)/synth/inputs.sha: FORCE
 	$(call record_inputs,$(LAYOUT_RTL_FILES) tools/synth.tcl $(FUNC_SDC) $(SHARED_SDC),DESIGN TAPS SYNTH_EFFORT SYNTH_GOAL MACROS PLATFORM_DIR LAYOUT_RTL_FILES)
 
 $(B)/synth/$(DESIGN).v: $(B)/synth/inputs.sha
@@ -185,13 +179,10 @@ $(B)/finish/$(DESIGN).gds: $(output_finish) flow/gds.py
 	@tail -1 $(@D)/gds.log
 
 # Timing views, each corner in a session of its own, and the abstract, from
-# the final stage: release 1.6's database with the scan_en chains. The
-# released level's views are kept in a folder of their own, because both
-# releases name their views alike.
-FINAL_STAGE ?= enable_hold
+# the final stage
+FINAL_STAGE ?= finish
 FINAL = $(B)/$(FINAL_STAGE)
 HANDOFF = $(B)/handoff
-RELEASED_HANDOFF = $(B)/released_views
 $(HANDOFF)/$(VIEW_NAME)_%.lib: $(FINAL)/$(DESIGN).odb flow/views.tcl
 	@mkdir -p $(@D)
 	@echo "layout: views $*"
@@ -210,7 +201,7 @@ $(HANDOFF)/$(VIEW_NAME).gds: $(FINAL)/$(DESIGN).gds
 	@mkdir -p $(@D) && cp $< $@
 $(HANDOFF)/$(VIEW_NAME).v $(HANDOFF)/$(VIEW_NAME).spef: $(HANDOFF)/$(VIEW_NAME).%: $(FINAL)/$(DESIGN).odb
 	@mkdir -p $(@D) && cp $(FINAL)/$(DESIGN).$* $@
-LEAKAGE_RECORD ?= $(B)/$(FINAL_STAGE)_leakage/leakage.txt
+LEAKAGE_RECORD ?= $(B)/leakage/leakage.txt
 $(HANDOFF)/leakage.txt: $(LEAKAGE_RECORD)
 	@mkdir -p $(@D) && cp $< $@
 
@@ -237,134 +228,43 @@ check-views-agreement-fails: $(addprefix $(HANDOFF)/,$(HANDOFF_VIEWS))
 	  --liberty SS=$(HANDOFF)/$(DESIGN)_FF.lib --work $(CHECK_DIR)/tests/views_wrong_corner,\
 	  "FAIL SS setup: the model's slack at" "FAIL SS hold: the model's slack at" "ports beyond")
 
-# The released level's views, from its final database, in their own folder
-.PHONY: released-views
-released-views:
-	@$(MAKE) --no-print-directory FINAL_STAGE=$(ENABLE_HOLD_START) LEAKAGE_RECORD=$(RELEASED_LEAKAGE) \
-	  HANDOFF=$(RELEASED_HANDOFF) SPARE_CHAINS= check-views
-
-# Sign-off from a clean checkout: the whole flow to GDS, release 1.3's and
-# release 1.6's views, then the sign-off command and the DRC draws side by
-# side, then the project's own checks on the final database. Sign-off times
-# scan_en in shift from release 1.6, so the own scan_out arc check is not
-# run.
+# Sign-off from a clean checkout: the level's flow to GDS and its views, then
+# the sign-off command and the DRC draws side by side, then the project's own
+# checks on the final database. Sign-off times scan_en in shift, so no own
+# scan_out arc check is run.
 FINAL_CHECKS = SCAN_STAGE=$(FINAL_STAGE) VT_MIX_DESIGN=$(FINAL)/$(DESIGN).def
-signoff: handoff released-views
+SIGNOFF_LEVEL = $(notdir $(basename $(SIGNOFF_CONFIG)))
+.PHONY: signoff-g1250 signoff-compact signoff-level
+signoff: handoff
+	@$(MAKE) --no-print-directory signoff-level
+
+# The 1.25 GHz grade and the compact derivative beside the 1.125 GHz level's
+# flow, whose routed database and abstract give the grade's outline, pins and
+# pin order, and the derivative's pin order
+signoff-g1250 signoff-compact: signoff-%:
+	@mkdir -p $(B)
+	@status=0; \
+	$(MAKE) --no-print-directory handoff > $(B)/base_flow_$*.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory GRADE=$* handoff || status=1; \
+	wait $$base || { tail -20 $(B)/base_flow_$*.log; status=1; }; \
+	test $$status -eq 0 && $(MAKE) --no-print-directory GRADE=$* signoff-level || status=1; \
+	exit $$status
+
+signoff-level: handoff
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(B)/signoff.log 2>&1 & signoff=$$!; \
-	$(MAKE) --no-print-directory enable-hold-drc-draws > $(B)/drc_draws.log 2>&1 & draws=$$!; \
+	$(MAKE) --no-print-directory drc-draws > $(B)/drc_draws.log 2>&1 & draws=$$!; \
 	wait $$signoff || status=1; tail -40 $(B)/signoff.log; \
 	wait $$draws || status=1; cat $(B)/drc_draws.log; \
-	$(MAKE) --no-print-directory enable-hold-drc-union || status=1; \
-	$(MAKE) --no-print-directory check-released-databases RELEASED_DATABASES=build/scan_gates || status=1; \
-	$(MAKE) --no-print-directory check-released-databases-fails || status=1; \
+	$(MAKE) --no-print-directory drc-union || status=1; \
 	$(MAKE) -k --no-print-directory project-checks $(FINAL_CHECKS) || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory check-spares || status=1; \
-	$(MAKE) --no-print-directory eco-fails || status=1; \
 	$(MAKE) --no-print-directory check-spares-fails || status=1; \
-	$(MAKE) --no-print-directory check-reset-netlist-fails || status=1; \
-	$(MAKE) --no-print-directory check-cells-kept-fails || status=1; \
-	$(MAKE) --no-print-directory check-masks || status=1; \
-	$(MAKE) --no-print-directory check-masks-fails || status=1; \
-	$(MAKE) --no-print-directory compare-abstracts RELEASED_ABSTRACT=$(RELEASED_HANDOFF)/$(VIEW_NAME).lef || status=1; \
-	$(MAKE) --no-print-directory compare-released-abstracts-fails || status=1; \
+	$(MAKE) --no-print-directory check-reset-netlist-fails $(FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory check-shift-constraints || status=1; \
+	for check in $(LEVEL_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
-
-# Sign-off of the 1.25 GHz grade: its flow from the RTL of record to GDS,
-# release 1.4's and release 1.6's views, beside release 1.3's chain, whose
-# kept abstract the grade's drop-in comparison reads, and the compact
-# derivative's flow, whose database must come out as run S10 left it; then
-# the sign-off command, the project's own checks on the grade's database and
-# the DRC draws over its die
-.PHONY: signoff-g1250 signoff-grade
-signoff-g1250:
-	@mkdir -p $(B)
-	@status=0; \
-	$(MAKE) --no-print-directory released-views > $(B)/release_1_3_chain.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory GRADE=compact finish > $(B)/compact_flow.log 2>&1 & compact=$$!; \
-	$(MAKE) --no-print-directory GRADE=g1250 handoff released-views || status=1; \
-	wait $$release || { tail -20 $(B)/release_1_3_chain.log; status=1; }; \
-	wait $$compact || { tail -20 $(B)/compact_flow.log; status=1; }; \
-	$(MAKE) --no-print-directory check-released-databases || status=1; \
-	$(MAKE) --no-print-directory check-released-databases-fails || status=1; \
-	test $$status -eq 0 && $(MAKE) --no-print-directory GRADE=g1250 signoff-grade || status=1; \
-	exit $$status
-
-signoff-grade: handoff
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(B)/signoff.log 2>&1 & signoff=$$!; \
-	$(MAKE) --no-print-directory enable-hold-drc-draws > $(B)/drc_draws.log 2>&1 & draws=$$!; \
-	wait $$signoff || status=1; tail -40 $(B)/signoff.log; \
-	wait $$draws || status=1; cat $(B)/drc_draws.log; \
-	$(MAKE) --no-print-directory enable-hold-drc-union || status=1; \
-	$(MAKE) -k --no-print-directory project-checks $(FINAL_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
-	$(MAKE) --no-print-directory check-spares || status=1; \
-	$(MAKE) --no-print-directory check-masks || status=1; \
-	$(MAKE) --no-print-directory compare-abstracts || status=1; \
-	$(MAKE) --no-print-directory compare-abstracts-fails || status=1; \
-	$(MAKE) --no-print-directory compare-abstracts RELEASED_ABSTRACT=$(RELEASED_HANDOFF)/$(VIEW_NAME).lef || status=1; \
-	$(MAKE) --no-print-directory compare-released-abstracts-fails || status=1; \
-	exit $$status
-
-# Sign-off of the compact outline derivative: its flow from the RTL of record
-# to GDS and its views, beside release 1.3's chain and the 1.25 GHz grade's
-# flow, whose final databases must come out byte for byte as runs S8 and S9
-# left them; then the sign-off command, the project's own checks on the
-# derivative's database and the DRC draws over its die
-.PHONY: signoff-compact signoff-derivative check-released-databases check-released-databases-fails
-signoff-compact:
-	@mkdir -p $(B)
-	@status=0; \
-	$(MAKE) --no-print-directory released-views > $(B)/release_1_3_chain.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory GRADE=g1250 finish > $(B)/g1250_flow.log 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory GRADE=compact handoff || status=1; \
-	wait $$release || { tail -20 $(B)/release_1_3_chain.log; status=1; }; \
-	wait $$grade || { tail -20 $(B)/g1250_flow.log; status=1; }; \
-	$(MAKE) --no-print-directory check-released-databases || status=1; \
-	$(MAKE) --no-print-directory check-released-databases-fails || status=1; \
-	test $$status -eq 0 && $(MAKE) --no-print-directory GRADE=compact signoff-derivative || status=1; \
-	exit $$status
-
-# The sign-off command and the DRC draws side by side, then the own checks.
-# Sign-off times scan_en in shift on this level, so the own scan_out arc
-# check is not run here.
-signoff-derivative: handoff
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) > $(B)/signoff.log 2>&1 & signoff=$$!; \
-	$(MAKE) --no-print-directory grade-drc-draws > $(B)/drc_draws.log 2>&1 & draws=$$!; \
-	wait $$signoff || status=1; tail -40 $(B)/signoff.log; \
-	wait $$draws || status=1; cat $(B)/drc_draws.log; \
-	$(MAKE) --no-print-directory grade-drc-union || status=1; \
-	$(MAKE) -k --no-print-directory project-checks $(FINAL_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
-	$(MAKE) --no-print-directory check-floorplan-compact-fails || status=1; \
-	$(MAKE) --no-print-directory check-spares || status=1; \
-	$(MAKE) --no-print-directory compare-abstracts COMPARE_ABSTRACTS_FLAGS=--outline || status=1; \
-	$(MAKE) --no-print-directory compare-outline-abstracts-fails || status=1; \
-	exit $$status
-
-# The released final databases against the SHA-256 that runs S8, S9 and S10
-# recorded: release 1.3's, the 1.25 GHz grade's release 1.4 and the compact
-# derivative's release 1.5, or those of the folders named. The failure case
-# takes release 1.2's database for release 1.3's.
-RELEASED_DATABASES ?= build/scan_gates build/g1250/finish build/compact/finish
-check-released-databases:
-	@mkdir -p $(B)
-	@grep -E "  ($(subst $(eval) ,|,$(strip $(RELEASED_DATABASES))))/" runs/released_databases.sha256 \
-	  > $(B)/released_databases.sha256
-	@test $$(wc -l < $(B)/released_databases.sha256) -eq $$((2 * $(words $(RELEASED_DATABASES)))) \
-	  || { echo "check-released-databases: runs/released_databases.sha256 lacks a database of $(RELEASED_DATABASES)"; exit 1; }
-	sha256sum --check $(B)/released_databases.sha256
-
-check-released-databases-fails:
-	@mkdir -p $(CHECK_DIR)/tests
-	@grep "  build/scan_gates/" runs/released_databases.sha256 | sed 's|build/scan_gates/coosa_brc.odb|build/spares/coosa_brc.odb|' \
-	  > $(CHECK_DIR)/tests/released_databases_swapped.sha256
-	$(call expect_failure,check-released-databases,$(CHECK_DIR)/tests/released_databases_swapped.log,\
-	  sha256sum --check $(CHECK_DIR)/tests/released_databases_swapped.sha256,\
-	  "build/spares/coosa_brc.odb: FAILED" "build/scan_gates/coosa_brc.def: OK")
 
 # The derivative's floorplan check with release 1.3's rules alone, which
 # want a 3:2 core, must fail on the derivative's stitched database
@@ -374,7 +274,7 @@ check-floorplan-compact-fails: $(B)/scan_stitch/$(DESIGN).odb
 	  "FAIL core aspect 1.521 is not 3:2")
 
 # The derivative's abstract with two pins of the west edge swapped and one
-# pin moved to M5 must fail the comparison with release 1.3's
+# pin moved to M5 must fail the comparison with the 1.125 GHz level's
 compare-outline-abstracts-fails: $(HANDOFF)/$(VIEW_NAME).lef
 	@mkdir -p $(CHECK_DIR)/tests
 	@python3 -c 'import re,sys; t=open(sys.argv[1]).read(); \
@@ -384,66 +284,70 @@ compare-outline-abstracts-fails: $(HANDOFF)/$(VIEW_NAME).lef
 	  c=re.search(r"PIN out_data\[7\].*?END out_data\[7\]",t,re.S).group(0); t=t.replace(c,c.replace("LAYER M4","LAYER M5")); \
 	  open(sys.argv[2],"w").write(t)' $(HANDOFF)/$(VIEW_NAME).lef $(CHECK_DIR)/tests/abstract_outline_bad.lef
 	$(call expect_failure,compare-abstracts,$(CHECK_DIR)/tests/abstract_outline_bad.log,\
-	  python3 scripts/compare_abstracts.py --outline --released $(RELEASED_ABSTRACT) --grade $(CHECK_DIR)/tests/abstract_outline_bad.lef,\
+	  python3 scripts/compare_abstracts.py --outline --released $(BASE_ABSTRACT) --grade $(CHECK_DIR)/tests/abstract_outline_bad.lef,\
 	  "FAIL pin order on the west edge differs from place" "FAIL pin out_data.7. differs in layers or shape sizes")
 
-# Sign-off's timing and crossing checks on the final databases of releases
-# 1.3 and 1.4 as they stand, with shift constraint files that leave scan_en
-# free; each run in a folder of its own. A miss here is a finding for a
-# metal-only release, and the target fails on it.
-.PHONY: enable-timing-released
-enable-timing-released:
-	@status=0; \
-	signoff run signoff/coosa_brc_enable.toml --only timing,crossings -j 4 --out build/signoff/enable_r13 \
-	  > build/signoff/enable_r13.log 2>&1 & release=$$!; \
-	signoff run signoff/coosa_brc_g1250_enable.toml --only timing,crossings -j 4 --out build/signoff/enable_g1250 \
-	  > build/signoff/enable_g1250.log 2>&1 & grade=$$!; \
-	wait $$release || status=1; wait $$grade || status=1; \
-	grep -h -A6 "^SIGNOFF" build/signoff/enable_r13.log build/signoff/enable_g1250.log; \
-	exit $$status
-
-# The grade's abstract against release 1.3's, which the release chain keeps
-# in build/released_views: size, pins and obstructions must be equal. The
-# failure case widens the die by one site and moves one pin by one track.
-RELEASED_ABSTRACT = build/released_views/$(DESIGN).lef
+# A level's abstract against the 1.125 GHz level's: size, pins and
+# obstructions must be equal, or with --outline the pins' edges, order,
+# layers and shapes. The failure case widens the die by one site and moves
+# one pin by one track.
+BASE_ABSTRACT = build/handoff/$(DESIGN).lef
 .PHONY: compare-abstracts compare-abstracts-fails
 compare-abstracts: $(HANDOFF)/$(VIEW_NAME).lef
-	python3 scripts/compare_abstracts.py $(COMPARE_ABSTRACTS_FLAGS) --released $(RELEASED_ABSTRACT) --grade $(HANDOFF)/$(VIEW_NAME).lef
+	python3 scripts/compare_abstracts.py $(COMPARE_ABSTRACTS_FLAGS) --released $(BASE_ABSTRACT) --grade $(HANDOFF)/$(VIEW_NAME).lef
 
 compare-abstracts-fails: $(HANDOFF)/$(VIEW_NAME).lef
 	@mkdir -p $(CHECK_DIR)/tests
 	@sed -e 's/^\( *SIZE\) 161.838 BY/\1 161.892 BY/' -e '0,/RECT  0 40.416 0.084 40.44 ;/s//RECT  0 40.464 0.084 40.488 ;/' \
 	  $(HANDOFF)/$(VIEW_NAME).lef > $(CHECK_DIR)/tests/abstract_moved.lef
 	$(call expect_failure,compare-abstracts,$(CHECK_DIR)/tests/abstract_moved.log,\
-	  python3 scripts/compare_abstracts.py --released $(RELEASED_ABSTRACT) --grade $(CHECK_DIR)/tests/abstract_moved.lef,\
+	  python3 scripts/compare_abstracts.py --released $(BASE_ABSTRACT) --grade $(CHECK_DIR)/tests/abstract_moved.lef,\
 	  "FAIL size 161.892 x 109.35 um" "FAIL pin band0_data.0. differs in shapes" "FAIL$(comma) 2 differences")
 
-# Draws of the DRC deck on the grade's GDS, beside the sign-off run's own
-# draw, whose union must judge 90% of the die's windows, as release 1.0's
-# draws did
-GRADE_DRC_RUNS = $(foreach seed,$(GRADE_DRC_SEEDS),$(B)/signoff/drc_seed$(seed))
-grade-drc: grade-drc-draws
-	@$(MAKE) --no-print-directory grade-drc-union
+# The shift constraints on the stitched placement: every name matches, no
+# endpoint is left open, and each scan output is timed on the clock of the
+# flop that drives it. The failure cases name a port that the block lacks,
+# and time scan_out[15] on core_clk.
+.PHONY: check-shift-constraints check-shift-constraints-fails
+check-shift-constraints: $(B)/scan_stitch/$(DESIGN).odb
+	@mkdir -p $(CHECK_DIR)
+	@CHECK_SHIFT_SDC=$(SHIFT_SDC) $(LAYOUT) -log $(CHECK_DIR)/shift_constraints.log flow/check_shift.tcl \
+	  > /dev/null 2>&1; status=$$?; grep "^shift constraints:" $(CHECK_DIR)/shift_constraints.log; exit $$status
 
-.PHONY: grade-drc-draws grade-drc-union
-grade-drc-draws: $(FINAL)/$(DESIGN).gds
+check-shift-constraints-fails: $(B)/scan_stitch/$(DESIGN).odb
+	@mkdir -p $(CHECK_DIR)/tests
+	@sed 's/get_ports scan_en\]/get_ports scan_enable]/' $(SHIFT_SDC) > $(CHECK_DIR)/tests/shift_dead_name.sdc
+	$(call expect_failure,check-shift-constraints,$(CHECK_DIR)/tests/shift_dead_name.log,\
+	  CHECK_SHIFT_SDC=$(CHECK_DIR)/tests/shift_dead_name.sdc $(LAYOUT) flow/check_shift.tcl,\
+	  "shift constraints: FAIL" "scan_enable")
+	@sed 's/{\*}$$reg_outside \(-m[axin]* [0-9]*\) \[get_ports {scan_out\[15\]}\]/{*}$$core_outside \1 [get_ports {scan_out[15]}]/' \
+	  $(SHIFT_SDC) > $(CHECK_DIR)/tests/shift_tail_on_core.sdc
+	$(call expect_failure,check-shift-constraints,$(CHECK_DIR)/tests/shift_tail_on_core.log,\
+	  CHECK_SHIFT_SDC=$(CHECK_DIR)/tests/shift_tail_on_core.sdc $(LAYOUT) flow/check_shift.tcl,\
+	  "shift constraints: FAIL scan_out.15. is timed on core_clk" "from a reg_clk flop")
+
+# Draws of the DRC deck on the level's GDS, beside the sign-off run's own
+# draw, whose union must judge 90% of the die's windows
+DRC_RUNS = $(foreach seed,$(DRC_SEEDS),$(B)/signoff/drc_seed$(seed))
+.PHONY: drc-draws drc-union
+drc-draws: $(FINAL)/$(DESIGN).gds
 	@mkdir -p $(B)/signoff
 	@status=0; running=0; pids=""; \
-	for seed in $(GRADE_DRC_SEEDS); do \
+	for seed in $(DRC_SEEDS); do \
 	  echo "drc: draw with seed $$seed"; \
 	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out $(B)/signoff/drc_seed$$seed -j 3 \
 	    > $(B)/signoff/drc_seed$$seed.log 2>&1 & \
 	  pids="$$pids $$!"; running=$$((running + 1)); \
-	  if [ $$running -eq $(GRADE_DRC_PARALLEL) ]; then \
+	  if [ $$running -eq $(DRC_PARALLEL) ]; then \
 	    for pid in $$pids; do wait $$pid || status=1; done; pids=""; running=0; \
 	  fi; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
-	for seed in $(GRADE_DRC_SEEDS); do tail -1 $(B)/signoff/drc_seed$$seed.log; done; \
+	for seed in $(DRC_SEEDS); do tail -1 $(B)/signoff/drc_seed$$seed.log; done; \
 	exit $$status
 
-grade-drc-union:
-	python3 scripts/drc_window_union.py --die $(DIE_SIZE) --goal 90 build/signoff/$(GRADE_LEVEL) $(GRADE_DRC_RUNS)
+drc-union:
+	python3 scripts/drc_window_union.py --die $(DIE_SIZE) --goal 90 build/signoff/$(SIGNOFF_LEVEL) $(DRC_RUNS)
 
 check-floorplan-final: $(FINAL)/$(DESIGN).odb
 	python3 scripts/check_floorplan.py --legal --routed --def $(FINAL)/$(DESIGN).def --settings $(FLOORPLAN_SETTINGS)
@@ -510,7 +414,7 @@ FORCE:
 
 # The test command: each step runs, and the summary counts them
 CI_STEPS = ci-signoff ci-flow checks-fail check-floorplan-fails equivalence early check-reset formal unit project-checks-fails \
-  ci-g1250-signoff ci-g1250-flow ci-enable-shift ci-compact-signoff ci-compact-flow
+  ci-g1250-signoff ci-g1250-flow ci-compact-signoff ci-compact-flow ci-shift-constraints
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -536,14 +440,15 @@ ci-g1250-signoff:
 ci-g1250-flow:
 	$(MAKE) --no-print-directory GRADE=g1250 ci-flow early equivalence
 
-# Release 1.6's shift constraints, which leave scan_en free, on the
-# stitched placements of both levels that ci-flow and ci-g1250-flow build,
-# and their failure case. The sign-off configurations that read them are
-# checked by ci-signoff and ci-g1250-signoff.
-.PHONY: ci-enable-shift
-ci-enable-shift:
+# The shift constraints of every level on the stitched placements that the
+# flow steps build, and their failure cases on the 1.125 GHz level. The
+# sign-off configurations that read them are checked by the lock and design
+# steps.
+.PHONY: ci-shift-constraints
+ci-shift-constraints:
 	$(MAKE) --no-print-directory check-shift-constraints check-shift-constraints-fails
 	$(MAKE) --no-print-directory GRADE=g1250 check-shift-constraints
+	$(MAKE) --no-print-directory GRADE=compact check-shift-constraints
 
 # The compact derivative: its lock and design description, then its flow
 # from the RTL of record through the scan stitch, with the flow's checks,
@@ -560,18 +465,14 @@ ci-compact-signoff:
 ci-compact-flow:
 	$(MAKE) --no-print-directory GRADE=compact ci-flow check-floorplan-compact-fails early equivalence
 
-# Layout pictures for the documents, drawn by OpenROAD from the stages' DEF
-# The ECO picture selects cells, which takes the graphical mode
+# Layout pictures for the documents, drawn by OpenROAD from the stages' DEF.
+# The spare picture selects cells, which takes the graphical mode.
 pictures: $(output_detail_place) $(FINAL)/$(DESIGN).odb
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=detail_place PICTURE=doc/images/placed.png PICTURE_RESOLUTION=0.25 openroad -no_splash -exit flow/picture.tcl > $(B)/picture_placed.log 2>&1
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(FINAL_STAGE) PICTURE=doc/images/routed.png PICTURE_RESOLUTION=0.4 openroad -no_splash -exit flow/picture.tcl > $(B)/picture_routed.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(FINAL_STAGE) PICTURE=doc/images/eco.png PICTURE_RESOLUTION=0.08 PICTURE_AREA="50 55 100 95" \
-	  PICTURE_SELECT="eco_*" PICTURE_CELLS_ONLY=1 openroad -gui -no_splash -exit flow/picture.tcl > $(B)/picture_eco.log 2>&1
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(FINAL_STAGE) PICTURE=doc/images/spares.png PICTURE_RESOLUTION=0.2 PICTURE_AREA="0 0 $(DIE_SIZE)" \
 	  PICTURE_SELECT="$(SPARE_PREFIX)*" PICTURE_CELLS_ONLY=1 openroad -gui -no_splash -exit flow/picture.tcl > $(B)/picture_spares.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(FINAL_STAGE) PICTURE=doc/images/scan_gates.png PICTURE_RESOLUTION=0.2 PICTURE_AREA="0 0 $(DIE_SIZE)" \
-	  PICTURE_SELECT_NETS="scan_out_gate_*" PICTURE_CELLS_ONLY=1 openroad -gui -no_splash -exit flow/picture.tcl > $(B)/picture_scan_gates.log 2>&1
 
 # The global router's congestion over the placed cells of a level, routed
 # again from the global routing stage's database, with make GRADE=compact
@@ -602,11 +503,11 @@ picture-grade: $(FINAL)/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(FINAL_STAGE) PICTURE=doc/images/$(GRADE_LEVEL)_routed.png PICTURE_RESOLUTION=0.4 \
 	  openroad -no_splash -exit flow/picture.tcl > $(B)/picture_routed.log 2>&1
 
-# Release 1.0's RTL, for the layout flow: a copy of the RTL of record with
-# the reverse patch applied
+# Release 1.0's RTL: a copy of the RTL of record with the reverse patch
+# applied
 RELEASE_1_0_PATCH = eco/release_1_0_rtl.patch
 
-.PHONY: release-1.0-source eco-synth eco-diff eco-route eco-repair eco-finish eco-gds eco-windows eco-drc eco-fails
+.PHONY: release-1.0-source
 release-1.0-source: $(RELEASE_1_0_SOURCE)/applied
 
 $(RELEASE_1_0_SOURCE)/inputs.sha: FORCE
@@ -618,240 +519,3 @@ $(RELEASE_1_0_SOURCE)/applied: $(RELEASE_1_0_SOURCE)/inputs.sha
 	@echo "release 1.0: applying $(RELEASE_1_0_PATCH)"
 	@patch -d $(RELEASE_1_0_SOURCE) -p1 --quiet --no-backup-if-mismatch < $(RELEASE_1_0_PATCH)
 	@touch $@
-
-# Release 1.1: a functional ECO on release 1.0's routed database, from the
-# RTL of record
-ECO_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-ECO_COMPARE_DIR = $(B)/eco_diff/compare
-ECO_STAGE_INPUTS = flow/common.tcl flow/backend.tcl $(FUNC_SDC) $(SHIFT_SDC) constraints/shared.sdc
-ECO_START_STAGE = finish
-export ECO_START_STAGE
-
-# Synthesis of the changed RTL, with the release's settings
-eco-synth: $(B)/eco_synth/$(DESIGN).v
-
-$(B)/eco_synth/inputs.sha: FORCE
-	$(call record_inputs,$(RTL_FILES) tools/synth.tcl $(FUNC_SDC) constraints/shared.sdc,DESIGN TAPS SYNTH_EFFORT SYNTH_GOAL MACROS PLATFORM_DIR)
-
-$(B)/eco_synth/$(DESIGN).v: $(B)/eco_synth/inputs.sha
-	@echo "eco: synthesis of the changed RTL"
-	@SYNTH_DIR=$(@D) SYNTH_SDC=$(FUNC_SDC) $(SYNTHESIZE) > $(@D)/synth.log 2>&1 \
-	  || { tail -20 $(@D)/synth.log; exit 1; }
-	@cat $(@D)/vt_count.txt
-
-# The netlist difference: register inputs whose logic changed, then the cells
-# to add, the pins to move and the cells left without a load
-eco-diff: $(B)/eco_diff/edits.txt
-
-$(B)/eco_diff/inputs.sha: $(B)/eco_synth/inputs.sha $(B)/finish/inputs.sha FORCE
-	$(call record_inputs,scripts/eco_netlist_diff.py tools/eqcheck_points.py tools/tools.mk $(B)/eco_synth/inputs.sha $(B)/finish/inputs.sha,)
-
-$(B)/eco_diff/edits.txt: $(B)/eco_diff/inputs.sha | $(B)/eco_synth/$(DESIGN).v $(output_finish)
-	@echo "eco: netlist difference"
-	$(call eco_compare,$(B)/synth/$(DESIGN).v,$(B)/eco_synth/$(DESIGN).v,$(B)/eco_diff/points.txt)
-	python3 scripts/eco_netlist_diff.py --released $(B)/synth/$(DESIGN).v --changed $(B)/eco_synth/$(DESIGN).v \
-	  --layout $(B)/finish/$(DESIGN).v --lef $(ECO_LEFS) --points $(B)/eco_diff/points.txt \
-	  --edits $@.new --report $(@D)/report.json > $(@D)/diff.log 2>&1 || { cat $(@D)/diff.log; exit 1; }
-	@grep -v "eco diff: changed" $(@D)/diff.log
-	@mv $@.new $@
-
-# Edits, placement and routing on the release's routed database
-eco-route: $(B)/eco_route/$(DESIGN).odb
-
-$(B)/eco_route/inputs.sha: $(B)/eco_diff/inputs.sha FORCE
-	$(call record_inputs,flow/eco_route.tcl flow/eco_edit.tcl flow/eco_common.tcl $(ECO_STAGE_INPUTS) $<,$(FLOW_SETTINGS) $(BACKEND_SETTINGS) ECO_START_STAGE)
-
-$(B)/eco_route/$(DESIGN).odb: $(B)/eco_route/inputs.sha | $(B)/eco_diff/edits.txt
-	@echo "layout: eco_route"
-	@start=$$(date +%s); \
-	ECO_EDITS=$(B)/eco_diff/edits.txt $(LAYOUT_ROUTE) -log $(@D)/eco_route.log flow/eco_route.tcl > /dev/null 2>&1 \
-	  || { tail -30 $(@D)/eco_route.log; exit 1; }; \
-	echo "layout: eco_route took $$(( $$(date +%s) - start )) s"
-	@cat $(@D)/figures.txt
-
-# Setup and hold repair of what the change made critical
-eco-repair: $(B)/eco_repair/$(DESIGN).odb
-
-$(B)/eco_repair/inputs.sha: $(B)/eco_route/inputs.sha FORCE
-	$(call record_inputs,flow/eco_repair.tcl flow/eco_common.tcl $(ECO_STAGE_INPUTS) $<,$(FLOW_SETTINGS) $(BACKEND_SETTINGS))
-
-$(B)/eco_repair/$(DESIGN).odb: $(B)/eco_repair/inputs.sha | $(B)/eco_route/$(DESIGN).odb
-	@echo "layout: eco_repair"
-	@start=$$(date +%s); \
-	$(LAYOUT_ROUTE) -log $(@D)/eco_repair.log flow/eco_repair.tcl > /dev/null 2>&1 || { tail -30 $(@D)/eco_repair.log; exit 1; }; \
-	echo "layout: eco_repair took $$(( $$(date +%s) - start )) s"
-	@cat $(@D)/figures.txt
-
-# Fill, and the final database, netlist, constraints and parasitics
-eco-finish: $(B)/eco_finish/$(DESIGN).odb
-
-$(B)/eco_finish/inputs.sha: $(B)/eco_repair/inputs.sha FORCE
-	$(call record_inputs,flow/eco_finish.tcl $(ECO_STAGE_INPUTS) $<,$(FLOW_SETTINGS) $(BACKEND_SETTINGS))
-
-$(B)/eco_finish/$(DESIGN).odb: $(B)/eco_finish/inputs.sha | $(B)/eco_repair/$(DESIGN).odb
-	@echo "layout: eco_finish"
-	@start=$$(date +%s); \
-	$(LAYOUT) -log $(@D)/eco_finish.log flow/eco_finish.tcl > /dev/null 2>&1 || { tail -30 $(@D)/eco_finish.log; exit 1; }; \
-	echo "layout: eco_finish took $$(( $$(date +%s) - start )) s"
-	@cat $(@D)/figures.txt
-
-eco-gds: $(B)/eco_finish/$(DESIGN).gds
-
-$(B)/eco_finish/$(DESIGN).gds: $(B)/eco_finish/$(DESIGN).odb flow/gds.py
-	@echo "layout: eco gds"
-	@$(PYTHON_EXE) flow/gds.py --def $(B)/eco_finish/$(DESIGN).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(CELL_LEFS) --gds $(CELL_GDS) --allow-empty 'fake.*' --top $(DESIGN) --out $(@D)/partial.gds > $(@D)/gds.log 2>&1 \
-	  || { tail -20 $(@D)/gds.log; exit 1; }
-	@mv $(@D)/partial.gds $@
-	@tail -1 $(@D)/gds.log
-
-# Release 1.2: spare cell clusters on release 1.1's final database, their
-# tie nets routed, every release cell and wire kept
-.PHONY: spares spares-gds spare-windows spare-trial
-spares: $(B)/spares/$(DESIGN).odb
-
-$(B)/spares/inputs.sha: $(B)/eco_finish/inputs.sha FORCE
-	$(call record_inputs,flow/spares.tcl $(ECO_STAGE_INPUTS) $<,$(FLOW_SETTINGS) $(BACKEND_SETTINGS) $(SPARE_SETTINGS))
-
-$(B)/spares/$(DESIGN).odb: $(B)/spares/inputs.sha | $(B)/eco_finish/$(DESIGN).odb
-	@echo "layout: spares"
-	@start=$$(date +%s); \
-	$(LAYOUT_ROUTE) -log $(@D)/spares.log flow/spares.tcl > /dev/null 2>&1 || { tail -30 $(@D)/spares.log; exit 1; }; \
-	echo "layout: spares took $$(( $$(date +%s) - start )) s"
-	@cat $(@D)/figures.txt
-
-spares-gds: $(B)/spares/$(DESIGN).gds
-
-$(B)/spares/$(DESIGN).gds: $(B)/spares/$(DESIGN).odb flow/gds.py
-	@echo "layout: spares gds"
-	@$(PYTHON_EXE) flow/gds.py --def $(B)/spares/$(DESIGN).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(CELL_LEFS) --gds $(CELL_GDS) --allow-empty 'fake.*' --top $(DESIGN) --out $(@D)/partial.gds > $(@D)/gds.log 2>&1 \
-	  || { tail -20 $(@D)/gds.log; exit 1; }
-	@mv $(@D)/partial.gds $@
-	@tail -1 $(@D)/gds.log
-
-# DRC windows that the spares touched: cells placed anew and new wires
-spare-windows: $(B)/spares/windows.txt
-
-$(B)/spares/windows.txt: $(B)/spares/$(DESIGN).odb scripts/eco_windows.py
-	python3 scripts/eco_windows.py --start $(B)/eco_finish/$(DESIGN).def --final $(B)/spares/$(DESIGN).def \
-	  --die $(DIE_SIZE) --out $@
-
-# A trial metal-only change on a scratch copy of release 1.2's database: one
-# spare gate and one spare flop wired in, judged by the frozen check with
-# every base layer kept. It is not released.
-spare-trial: $(B)/spare_trial/$(DESIGN).odb
-	signoff run signoff/spare_trial.toml --only frozen --out $(B)/signoff/spare_trial
-
-$(B)/spare_trial/$(DESIGN).odb: $(B)/spares/$(DESIGN).odb flow/spare_trial.tcl
-	@mkdir -p $(@D)
-	@echo "layout: spare_trial"
-	@$(LAYOUT_ROUTE) -log $(@D)/spare_trial.log flow/spare_trial.tcl > /dev/null 2>&1 || { tail -30 $(@D)/spare_trial.log; exit 1; }
-	@cat $(@D)/figures.txt
-
-# Release 1.3: scan_out gated by scan_en, wired from spare cells on release
-# 1.2's final database by metal and vias alone
-.PHONY: scan-gates scan-gates-gds
-scan-gates: $(B)/scan_gates/$(DESIGN).odb
-
-$(B)/scan_gates/inputs.sha: $(B)/spares/inputs.sha FORCE
-	$(call record_inputs,flow/scan_gates.tcl $(ECO_STAGE_INPUTS) $<,$(FLOW_SETTINGS) $(BACKEND_SETTINGS) $(SPARE_SETTINGS) \
-	  $(SCAN_OUT_GATE_SETTINGS))
-
-$(B)/scan_gates/$(DESIGN).odb: $(B)/scan_gates/inputs.sha | $(B)/spares/$(DESIGN).odb
-	@echo "layout: scan_gates"
-	@start=$$(date +%s); \
-	$(LAYOUT_ROUTE) -log $(@D)/scan_gates.log flow/scan_gates.tcl > /dev/null 2>&1 || { tail -30 $(@D)/scan_gates.log; exit 1; }; \
-	echo "layout: scan_gates took $$(( $$(date +%s) - start )) s"
-	@cat $(@D)/figures.txt
-
-scan-gates-gds: $(B)/scan_gates/$(DESIGN).gds
-
-$(B)/scan_gates/$(DESIGN).gds: $(B)/scan_gates/$(DESIGN).odb flow/gds.py
-	@echo "layout: scan_gates gds"
-	@$(PYTHON_EXE) flow/gds.py --def $(B)/scan_gates/$(DESIGN).def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --lef $(CELL_LEFS) --gds $(CELL_GDS) --allow-empty 'fake.*' --top $(DESIGN) --out $(@D)/partial.gds > $(@D)/gds.log 2>&1 \
-	  || { tail -20 $(@D)/gds.log; exit 1; }
-	@mv $(@D)/partial.gds $@
-	@tail -1 $(@D)/gds.log
-
-# DRC windows that the scan_out gates touched: new wires
-$(B)/scan_gates/windows.txt: $(B)/scan_gates/$(DESIGN).odb scripts/eco_windows.py
-	python3 scripts/eco_windows.py --start $(B)/spares/$(DESIGN).def --final $(B)/scan_gates/$(DESIGN).def \
-	  --die $(DIE_SIZE) --out $@
-
-# Leakage of an ECO's final database at the typical corner, beside release
-# 1.0's before and after its leakage recovery
-$(B)/eco_leakage/leakage.txt: LEAKAGE = LEAKAGE_STAGE=eco_finish LEAKAGE_RELEASE=1.1
-$(B)/eco_leakage/leakage.txt: $(B)/eco_finish/$(DESIGN).odb
-$(B)/spares_leakage/leakage.txt: LEAKAGE = LEAKAGE_STAGE=spares LEAKAGE_RELEASE=1.2
-$(B)/spares_leakage/leakage.txt: $(B)/spares/$(DESIGN).odb
-$(B)/scan_gates_leakage/leakage.txt: LEAKAGE = LEAKAGE_STAGE=scan_gates LEAKAGE_RELEASE=1.3
-$(B)/scan_gates_leakage/leakage.txt: $(B)/scan_gates/$(DESIGN).odb
-$(B)/eco_leakage/leakage.txt $(B)/spares_leakage/leakage.txt $(B)/scan_gates_leakage/leakage.txt: flow/eco_leakage.tcl
-	@mkdir -p $(@D)
-	@echo "layout: leakage of $(@D)"
-	@$(LEAKAGE) LEAKAGE_OUT=$(@D) $(LAYOUT) -log $(@D)/leakage.log flow/eco_leakage.tcl > /dev/null 2>&1 || { tail -30 $(@D)/leakage.log; exit 1; }
-	@cat $@
-
-# DRC windows that the ECO touched: cells placed anew and new wires
-eco-windows: $(B)/eco_finish/windows.txt
-
-$(B)/eco_finish/windows.txt: $(B)/eco_finish/$(DESIGN).odb scripts/eco_windows.py
-	python3 scripts/eco_windows.py --start $(B)/finish/$(DESIGN).def --final $(B)/eco_finish/$(DESIGN).def \
-	  --die $(DIE_SIZE) --out $@
-
-# Draws of the DRC deck on the final GDS that judge the windows that release
-# 1.1's ECO, release 1.2's spares and release 1.3's gates touched. The seeds
-# are those whose draws took these windows: 37, 18, 13 and 42 on release
-# 1.0's layout for release 1.1's windows, the rest on release 1.2's for the
-# spares'. Together they took all of release 1.3's windows on release 1.2. The union
-# check fails if a draw of the final layout falls elsewhere. A window that no
-# draw on release 1.0 ever took is listed as not judged instead.
-ECO_DRC_SEEDS = 37 18 13 42 1 2 3 4 5 8 45
-DIE_SIZE ?= 161.84 109.35
-ECO_DRC_RUNS = $(foreach seed,$(ECO_DRC_SEEDS),$(B)/signoff/drc_seed$(seed))
-ECO_DRC_PARALLEL = 4
-eco-drc: $(B)/eco_finish/windows.txt $(B)/spares/windows.txt $(B)/scan_gates/windows.txt $(FINAL)/$(DESIGN).gds
-	@status=0; running=0; \
-	for seed in $(ECO_DRC_SEEDS); do \
-	  echo "eco: DRC draw with seed $$seed"; \
-	  signoff run $(SIGNOFF_CONFIG) --only drc --seed $$seed --out $(B)/signoff/drc_seed$$seed -j 3 \
-	    > $(B)/signoff/drc_seed$$seed.log 2>&1 & \
-	  pids="$$pids $$!"; running=$$((running + 1)); \
-	  if [ $$running -eq $(ECO_DRC_PARALLEL) ]; then \
-	    for pid in $$pids; do wait $$pid || status=1; done; pids=""; running=0; \
-	  fi; \
-	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for seed in $(ECO_DRC_SEEDS); do tail -1 $(B)/signoff/drc_seed$$seed.log; done; \
-	for windows in $(B)/eco_finish/windows.txt $(B)/spares/windows.txt $(B)/scan_gates/windows.txt; do \
-	  python3 scripts/drc_window_union.py --die $(DIE_SIZE) --goal 0 --need $$windows --undrawn flow/drc_undrawn.txt \
-	    $(B)/signoff/$(DESIGN) $(ECO_DRC_RUNS) || status=1; \
-	done; \
-	exit $$status
-
-# Show that the ECO's own checks fail on bad inputs: the DRC union without the
-# seeded draws, a register whose gates synthesis left as they were named as
-# changed, and two databases with no change between them
-eco-fails: $(B)/eco_finish/windows.txt $(B)/spares/windows.txt $(B)/eco_diff/edits.txt
-	$(call expect_failure,eco-fails,$(CHECK_DIR)/tests/eco_drc_default_only.log,\
-	  python3 scripts/drc_window_union.py --die $(DIE_SIZE) --goal 0 --need $(B)/eco_finish/windows.txt $(B)/signoff/$(DESIGN),\
-	  "windows in" "not judged (column, line):")
-	$(call expect_failure,eco-fails,$(CHECK_DIR)/tests/spares_drc_default_only.log,\
-	  python3 scripts/drc_window_union.py --die $(DIE_SIZE) --goal 0 --need $(B)/spares/windows.txt \
-	  --undrawn flow/drc_undrawn.txt $(B)/signoff/$(DESIGN),\
-	  "not judged$(comma) never drawn (column$(comma) line): " "not judged (column, line):")
-	@mkdir -p $(CHECK_DIR)/tests
-	@{ cat $(B)/eco_diff/points.txt; echo 'u_band0.port_data[0]$$_DFF_P_ D'; } > $(CHECK_DIR)/tests/eco_unchanged_point.txt
-	$(call expect_failure,eco-fails,$(CHECK_DIR)/tests/eco_unchanged_point.log,\
-	  python3 scripts/eco_netlist_diff.py --released $(B)/synth/$(DESIGN).v --changed $(B)/eco_synth/$(DESIGN).v \
-	  --layout $(B)/finish/$(DESIGN).v --lef $(ECO_LEFS) --points $(CHECK_DIR)/tests/eco_unchanged_point.txt \
-	  --edits $(CHECK_DIR)/tests/eco_unchanged_point.edits --report $(CHECK_DIR)/tests/eco_unchanged_point.json,\
-	  "has the same gates in both netlists")
-	$(call expect_failure,eco-fails,$(CHECK_DIR)/tests/eco_no_change.log,\
-	  python3 scripts/eco_windows.py --start $(B)/finish/$(DESIGN).def --final $(B)/finish/$(DESIGN).def \
-	  --die $(DIE_SIZE) --out $(CHECK_DIR)/tests/eco_no_change.txt,\
-	  "the two DEFs have the same cells and wires")
-include flow/enable_hold.mk

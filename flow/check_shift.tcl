@@ -24,6 +24,24 @@ if {![check_setup -verbose]} {
   lappend failures "check_setup found gaps (listed above)"
 }
 
+# Check that each scan output is timed on the clock of the flop that drives
+# it, through its scan_en gate
+foreach port [get_ports {scan_out[*]}] {
+  set name [get_full_name $port]
+  set path [find_timing_paths -from [all_registers] -to $port -path_delay max]
+  if {[llength $path] != 1} {
+    lappend failures "$name has no timed path from a flop"
+    continue
+  }
+  set launch [get_name [get_property $path startpoint_clock]]
+  set capture [get_name [get_property $path endpoint_clock]]
+  if {$launch ne $capture} {
+    lappend failures "$name is timed on $capture, but driven from a $launch flop"
+  } else {
+    puts "shift constraints: $name timed on $capture, as its flop"
+  }
+}
+
 foreach failure $failures {
   puts "shift constraints: FAIL $failure"
 }

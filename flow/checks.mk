@@ -6,7 +6,6 @@ SCAN_NETLIST ?= $(or $(wildcard $(B)/$(SCAN_STAGE)/$(DESIGN).v),$(CHECK_DIR)/net
 RESET_NETLIST ?= $(SCAN_NETLIST)
 VT_MIX_DESIGN ?= $(B)/detail_place/$(DESIGN).def
 RESET_SEEDS ?= 1,2,3
-RESET_BAD_NETLIST ?= $(B)/spares/$(DESIGN).v
 
 .PHONY: project-checks project-checks-fails check-scan-shift check-scan-shift-fails check-reset check-reset-fails \
   check-reset-netlist check-reset-netlist-fails bench-fails formal formal-fails \
@@ -81,16 +80,18 @@ check-reset-fails:
 	  --work $(CHECK_DIR)/tests/bank_shift_no_reset,\
 	  "read of 0x005 gives 0000000x while host_ack is high" "18 done and 1 with bad data")
 
-# Release 1.2's netlist, whose scan outputs show the chain tails in functional
-# mode. It needs the routed database, which CI does not build, so CI leaves it
-# out.
-check-reset-netlist-fails:
+# The final netlist with every scan_out gate's enable input, B, tied high,
+# so that the scan outputs show the chain tails in functional mode. It needs the
+# routed database, which CI does not build, so CI leaves it out.
+RESET_BAD_NETLIST = $(CHECK_DIR)/tests/reset_scan_out_ungated.v
+check-reset-netlist-fails: $(B)/$(SCAN_STAGE)/$(DESIGN).odb $(RESET_NETLIST)
+	@mkdir -p $(CHECK_DIR)/tests
+	@perl -0pe 's/(scan_out_gate_\d+_nand \(\.A\([^)]*\),\s*\.B\()[^)]*\)/$${1}1\x27b1)/g' $(RESET_NETLIST) > $(RESET_BAD_NETLIST)
+	@test "$$(grep -c "1'b1)" $(RESET_BAD_NETLIST))" -ge $(SCAN_CHAINS) || { echo "check-reset-netlist-fails: the gates were not tied"; exit 1; }
 	$(call expect_failure,check-reset-netlist,$(CHECK_DIR)/tests/reset_scan_out_ungated.log,\
 	  SIMULATE="$(SIMULATE)" python3 scripts/reset_xcheck.py --netlist $(RESET_BAD_NETLIST) --seeds 1 \
 	  --chains $(SCAN_CHAINS) --work $(CHECK_DIR)/tests/reset_scan_out_ungated,\
-	  "scan_out.0. from flop u_fir1.phase.0..tap.2..u_mult.u_tree.sum.9..*gated by nothing" \
-	  "scan_out.6. unknown in 2000 of" "scan_out.15. high in" "scan_out not zero after the reset: 16 of 16 bits" \
-	  "RESET XCHECK FAIL")
+	  "scan_out not zero after the reset" "RESET XCHECK FAIL")
 
 # The testbench's end-of-run checks on bad inputs to the workload: band inputs
 # held at zero, and a DESKEW write inside the measured window

@@ -10,16 +10,11 @@ BUILD_DIR = build/compact
 SIGNOFF_CONFIG = signoff/$(GRADE_LEVEL).toml
 VIEW_NAME = $(GRADE_LEVEL)
 THREADS = 8
-SHIFT_SDC = constraints/compact/shift.sdc
 
 # Synthesis at high effort for area, as for the 1.25 GHz grade: the slot
 # leaves no room for area that timing does not need
 SYNTH_EFFORT = high
 SYNTH_GOAL = area
-
-# The RTL of record, with each scan_out gated by scan_en in the scan stitch
-LAYOUT_RTL_FILES = $(RTL_FILES)
-SCAN_OUT_GATING = 1
 
 # The slot of 153.0 x 102.1 um. The core takes the most whole sites and rows
 # that fit inside it with the 2.16 um margin: 2,753 sites and 362 rows, a
@@ -51,16 +46,8 @@ PLACE_DENSITY = 0.70
 UTILIZATION_TARGET =
 UTILIZATION_CEILING = 65
 
-# Release 1.2's spare clusters on a grid of the new core, placed after the
-# scan stitch and before detailed placement. No spare is used.
-STAGES = floorplan pdn taps scan_swap global_place scan_stitch spare_place detail_place
-previous_spare_place = scan_stitch
-previous_detail_place = spare_place
-SCAN_OUT_GATES =
-
-# The routed, recovered database is the derivative's final one
-FINAL_STAGE = finish
-FLOW_SETTINGS += $(SPARE_SETTINGS) CORE_ROWS
+# The spare clusters on a grid of the new core
+FLOW_SETTINGS += CORE_ROWS
 export CORE_ROWS
 
 # Clock tree, then area recovery ahead of routing: cells off the critical
@@ -74,16 +61,9 @@ AREA_RECOVERY_SLACK = 20
 # instance: the only ones that keep SLVT from the repairs
 SLVT_CLASSES = u_correlator u_band_sum u_firN u_coef_synth
 
-# Leakage recovery keeps every slew and load within its limit. The scan
-# enable tree is timed in shift against 2.0 ns, so slack alone would let it
-# go to RVT with slews over the limit at the SE pins.
-LEAKAGE_ELECTRICAL = 1
-BACKEND_SETTINGS += AREA_RECOVERY_SLACK SLVT_CLASSES LEAKAGE_ELECTRICAL
+BACKEND_SETTINGS += AREA_RECOVERY_SLACK SLVT_CLASSES
 GRADE_BACKEND_INPUTS = flow/classes.tcl
-export AREA_RECOVERY_SLACK SLVT_CLASSES LEAKAGE_ELECTRICAL
-
-# The leakage record of the recovery stage goes into the hand-off
-LEAKAGE_RECORD = $(B)/leakage/leakage.txt
+export AREA_RECOVERY_SLACK SLVT_CLASSES
 
 # The floorplan check reads these settings over release 1.3's, and the
 # view check takes the outline from the plan's section for the derivative
@@ -96,5 +76,11 @@ VIEW_CHECK_FLAGS = --plan-section "Compact outline derivative"
 # of seeds 1 to 150 on trial C1's layout that were stopped once their window
 # clips were cut: 19 seeds, which with the default draw cut 163 windows. No
 # draw of the 150 took the other 13.
-GRADE_DRC_SEEDS = 105 52 118 62 89 125 141 43 45 144 97 102 12 129 2 34 51 82 84
-GRADE_DRC_PARALLEL = 5
+DRC_SEEDS = 105 52 118 62 89 125 141 43 45 144 97 102 12 129 2 34 51 82 84
+DRC_PARALLEL = 5
+
+# Own checks of the derivative beside sign-off's: the floorplan check's
+# failure case with release 1.3's core rule, and its abstract's pin edges,
+# order, layers and shapes against the 1.125 GHz level's, with a failure case
+COMPARE_ABSTRACTS_FLAGS = --outline
+LEVEL_CHECKS = check-floorplan-compact-fails compare-abstracts compare-outline-abstracts-fails

@@ -152,3 +152,40 @@ picture-enable-hold: $(B)/enable_hold/$(DESIGN).odb
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=enable_hold PICTURE=doc/images/$(SIGNOFF_LEVEL)_enable_hold.png \
 	  PICTURE_RESOLUTION=0.2 PICTURE_AREA="0 0 $(DIE_SIZE)" PICTURE_SELECT_NETS="enable_hold_*" PICTURE_CELLS_ONLY=1 \
 	  openroad -gui -no_splash -exit flow/picture.tcl > $(B)/picture_enable_hold.log 2>&1
+
+# Copies with one chain fault each: chain 3's second inverter bypassed, so
+# its loads take scan_en inverted; chain 18's first inverter driving a
+# functional net in place of the next cell; one of chain 1's two loads left
+# on its tap net; and a chains file that names a free spare in chain 3 in
+# place of the spare that the DEF has there
+define spare_chain_cases
+	@sed -e 's/ ( spare_01_10 A )//' -e 's/^\( *- enable_hold_3_0\) /\1 ( spare_01_10 A ) /' \
+	  $(FINAL)/$(DESIGN).def > $(SPARE_BAD)_chain_bypassed.def
+	$(call expect_failure,check-spares,$(SPARE_BAD)_chain_bypassed.log,$(call check_bad_spares,chain_bypassed),\
+	  "FAIL spare_01_00 Y drives net enable_hold_3_0 with spare_01_10 A spare_01_01 A$(comma) not spare_01_01 A alone" \
+	  "FAIL spare_01_01 Y drives net enable_hold_3_1 with no pin$(comma) not spare_01_10 A alone" \
+	  "FAIL out net enable_hold_3_2 of delay chain 3 is inverted against tap net net1510" \
+	  "FAIL 542 SE pins behind delay chain 3 are on inverted nets of the scan_en tree" \
+	  "delay chains FAIL$(comma) 4 faults" "check_spares: FAIL$(comma) 4 faults")
+	@sed -e 's/ ( spare_11_01 Y )//' -e 's/^\( *- _020000_\) /\1 ( spare_11_01 Y ) /' \
+	  $(FINAL)/$(DESIGN).def > $(SPARE_BAD)_chain_joined.def
+	$(call expect_failure,check-spares,$(SPARE_BAD)_chain_joined.log,$(call check_bad_spares,chain_joined),\
+	  "FAIL spare_11_01 Y drives net _020000_ with _061560_ B _061559_ Y$(comma) not spare_11_03 A alone" \
+	  "FAIL out net enable_hold_18_2 of delay chain 18 is not on the scan_en tree" \
+	  "FAIL 167 SE pins behind delay chain 18 are off the scan_en tree" \
+	  "delay chains FAIL$(comma) 3 faults" "check_spares: FAIL$(comma) 3 faults")
+	@sed -e 's/ ( rebuffer1761 A )//' -e 's/^\( *- net1734\) /\1 ( rebuffer1761 A ) /' \
+	  $(FINAL)/$(DESIGN).def > $(SPARE_BAD)_chain_load_left.def
+	$(call expect_failure,check-spares,$(SPARE_BAD)_chain_load_left.log,$(call check_bad_spares,chain_load_left),\
+	  "FAIL delay chain 1 load rebuffer1761 A is on net net1734$(comma) not on out net enable_hold_1_0" \
+	  "FAIL delay chain 1 reaches 309 SE pins$(comma) not the 658 that the chains file gives" \
+	  "delay chains FAIL$(comma) 2 faults" "check_spares: FAIL$(comma) 2 faults")
+	@sed '/^chain 3 /s/ spare_01_01 / spare_01_03 /' $(SPARE_CHAINS) > $(SPARE_BAD)_chain_free.txt
+	$(call expect_failure,check-spares,$(SPARE_BAD)_chain_free.log,\
+	  python3 scripts/check_spares.py --def $(FINAL)/$(DESIGN).def --settings flow/settings.mk --chains $(SPARE_BAD)_chain_free.txt,\
+	  "FAIL spare_01_03 of delay chain 3 is free in the DEF" \
+	  "FAIL spare_01_01 A is on net enable_hold_3_0$(comma) not on a tie net of cluster 01" \
+	  "FAIL spare_01_01 Y is not open: net enable_hold_3_1 has 1 other pins" \
+	  "FAIL 542 SE pins behind delay chain 3 are off the scan_en tree" "delay chains FAIL$(comma) 2 faults" \
+	  "check_spares: FAIL$(comma) 4 faults")
+endef

@@ -18,6 +18,7 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DFF*_ASAP7
 
 # Floorplan
 CORE_WIDTH = 157.5
+DIE_SIZE = 161.84 109.35
 CORE_MARGIN = 2.16
 ENGINE_DEPTH = 48
 MACRO_HALO = 5
@@ -51,10 +52,8 @@ SCAN_TAIL_CLOCK = reg_clk
 LOCKUP_CELL = DLLx1_ASAP7_75t_R
 ASYNC_INPUTS = core_rst_n reg_rst_n
 
-# Gate each scan_out bit with scan_en in the scan stitch stage, for a layout
-# built anew from RTL. The release chain leaves it off: releases 1.0 to 1.2
-# were built without the gates, and release 1.3 adds them from spare cells.
-SCAN_OUT_GATING ?= 0
+# Gate each scan_out bit with scan_en in the scan stitch stage
+SCAN_OUT_GATING = 1
 
 # Spare cells
 SPARE_PREFIX = spare_
@@ -68,24 +67,17 @@ SPARE_REACH = 28
 SPARE_SETTINGS = SPARE_PREFIX SPARE_TIE SPARE_TIES SPARE_CLUSTER SPARE_COLUMNS SPARE_ROWS SPARE_REACH
 export $(SPARE_SETTINGS)
 
-# Release 1.3: scan_out[i] gated by scan_en, each bit the AND of a spare NAND2
-# and a spare INVx1 (bit:NAND2:INVx1) of the cluster nearest the bit's port
-# buffer. The list is the output of scripts/scan_out_plan.py on release 1.2's
-# final DEF.
-SCAN_OUT_GATES = 0:spare_01_16:spare_01_06 1:spare_03_15:spare_03_05 2:spare_11_15:spare_11_02 \
-  3:spare_11_13:spare_11_00 4:spare_09_16:spare_09_02 5:spare_16_14:spare_16_01 \
-  6:spare_26_15:spare_26_03 7:spare_26_13:spare_26_05 8:spare_21_14:spare_21_00 \
-  9:spare_21_16:spare_21_05 10:spare_30_15:spare_30_04 11:spare_15_14:spare_15_00 \
-  12:spare_15_17:spare_15_02 13:spare_13_17:spare_13_00 14:spare_13_13:spare_13_03 \
-  15:spare_13_15:spare_13_01
-SCAN_OUT_GATE_SETTINGS = SCAN_OUT_GATES
-export $(SCAN_OUT_GATE_SETTINGS)
+# Spare clusters, placed after the scan stitch and before detailed
+# placement. No spare is used.
+STAGES = floorplan pdn taps scan_swap global_place scan_stitch spare_place detail_place
+previous_spare_place = scan_stitch
+previous_detail_place = spare_place
 
 FLOW_SETTINGS = DESIGN TAPS MACROS PLATFORM_DIR THREADS FUNC_SDC SHIFT_SDC SCAN_ENABLE DONT_USE_CELLS \
   CORE_WIDTH CORE_MARGIN ENGINE_DEPTH MACRO_HALO MACRO_CHANNEL MACRO_CHANNEL_MIN UTILIZATION_TARGET MACRO_ROW CORNER_MACRO PIN_LAYER_H PIN_LAYER_V \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER GRID_PITCH GRID_STRAP_WIDTH GRID_M7_WIDTH GRID_MACRO_STRAP_WIDTH \
   GRID_MACRO_STRAP_PITCH TAP_CELL TAP_DISTANCE PLACE_DENSITY SCAN_CHAINS SCAN_TAIL_CLOCK LOCKUP_CELL ASYNC_INPUTS \
-  SCAN_OUT_GATING
+  SCAN_OUT_GATING $(SPARE_SETTINGS)
 export $(FLOW_SETTINGS)
 
 # Clock tree and port buffers
@@ -103,13 +95,23 @@ ROUTE_THREADS = 8
 CLOCK_MIN_ROUTING_LAYER = M4
 GLOBAL_ROUTE_ADJUSTMENT = 0.3
 
-# Leakage recovery: Vt shares of all logic cells, percent
+# Leakage recovery: Vt shares of all logic cells, percent. Recovery keeps
+# every slew and load within its limit, because the scan enable tree, timed
+# in shift against 2.0 ns, would otherwise go to RVT with slews over the
+# limit at the SE pins.
 SLVT_MAX = 35
 RVT_MIN = 30
+LEAKAGE_ELECTRICAL = 1
 
 # Fill
 FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 
 BACKEND_SETTINGS = PORT_BUFFER CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_MARGIN HOLD_MARGIN ROUTE_THREADS \
-  CLOCK_MIN_ROUTING_LAYER GLOBAL_ROUTE_ADJUSTMENT SLVT_MAX RVT_MIN FILL_CELLS
+  CLOCK_MIN_ROUTING_LAYER GLOBAL_ROUTE_ADJUSTMENT SLVT_MAX RVT_MIN LEAKAGE_ELECTRICAL FILL_CELLS
 export $(BACKEND_SETTINGS)
+
+# DRC draws beside the sign-off run's own, whose union must judge 90% of the
+# die's 187 windows: the 17 seeds whose draws, with the default draw, took
+# 170 windows of release 1.6's layout of this outline
+DRC_SEEDS = 26 27 57 34 47 70 12 6 32 45 53 10 2 28 36 38 4
+DRC_PARALLEL = 5

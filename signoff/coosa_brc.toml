@@ -3,35 +3,21 @@
 include = "signoff/coosa_brc.limits.toml"
 design = "design.json"
 
-# Release 1.6: the scan_en tree's hold in shift, mended by chains of spare
-# cells on release 1.3's final database by metal and vias alone. The netlist
-# function is release 1.1's, so that equiv proves the layout against the
-# synthesized netlist of the RTL of record, whose scan_out is 0.
+# Release 1.7, laid out from the RTL of record with the scan_out gates in
+# the scan stitch and the spare clusters placed by the flow
 [files]
-synth = "build/eco_synth/coosa_brc.v"
-def = "build/enable_hold/coosa_brc.def"
-gds = "build/enable_hold/coosa_brc.gds"
-
-# Release 1.3's final database, which make rebuilds from release 1.0's
-# sources, the ECO stages, the spare stage and the scan_out gates. M1 is left
-# out of the layers: every pin that the change connects anew takes a V1 via,
-# whose landing pad this check counts as an M1 change. The pads lie inside
-# the cells' M1 pins, so the M1 mask stays the same, which make check-masks
-# shows on the GDS.
-[frozen]
-start = "build/scan_gates/coosa_brc.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.6 is a metal-only change: spare inverters and buffers delay branches of the scan_en tree, by M2 to M7 and vias V1 to V6; cells, fill, taps, pins and the supply stay"
+synth = "build/synth/coosa_brc.v"
+def = "build/finish/coosa_brc.def"
+gds = "build/finish/coosa_brc.gds"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
 
-# From release 1.6 the enable is free in shift, so that sign-off times it
+# The enable is free in shift, so that sign-off times it
 [[mode]]
 name = "shift"
-sdc = ["constraints/enable/shift.sdc"]
+sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_64x64"

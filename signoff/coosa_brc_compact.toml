@@ -12,12 +12,12 @@ def = "build/compact/finish/coosa_brc.def"
 gds = "build/compact/finish/coosa_brc.gds"
 
 # The chip's channel wiring keeps its pattern: the same ports on the same
-# edges in the same order as release 1.3's final database. Positions, the
-# outline, cells and wires are the derivative's own.
+# edges in the same order as the 1.125 GHz level's final database.
+# Positions, the outline, cells and wires are the derivative's own.
 [frozen]
-start = "build/scan_gates/coosa_brc.def"
+start = "build/finish/coosa_brc.def"
 keep = ["ports", "pin_order"]
-reason = "the compact derivative takes release 1.3's ports, each on its edge in release 1.3's order, in a smaller slot"
+reason = "the compact derivative takes the 1.125 GHz block's ports, each on its edge in that block's order, in a smaller slot"
 
 [[mode]]
 name = "func"
@@ -25,7 +25,7 @@ sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/compact/shift.sdc"]
+sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_64x64"

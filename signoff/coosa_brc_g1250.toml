@@ -3,32 +3,29 @@
 include = "signoff/coosa_brc_g1250.limits.toml"
 design = "design_g1250.json"
 
-# Release 1.6 of the grade: the scan_en tree's hold in shift, mended by
-# chains of spare cells on release 1.4's final database by metal and vias
-# alone. Release 1.4 was built from the RTL of record with the scan_out gates
-# in the scan stitch and the spare clusters placed by the flow.
+# Release 1.7 of the grade, laid out from the RTL of record with the
+# scan_out gates in the scan stitch and the spare clusters placed by the flow
 [files]
 synth = "build/g1250/synth/coosa_brc.v"
-def = "build/g1250/enable_hold/coosa_brc.def"
-gds = "build/g1250/enable_hold/coosa_brc.gds"
+def = "build/g1250/finish/coosa_brc.def"
+gds = "build/g1250/finish/coosa_brc.gds"
 
-# Release 1.4's final database, which holds release 1.3's outline, pins and
-# pin order. M1 is left out of the layers for the V1 landing pads, as on
-# release 1.3's level, and make check-masks shows the M1 mask unchanged.
+# The grade drops into the 1.125 GHz level's place in the chip: that level's
+# final database holds the outline, the pins and their order. Cells, wires
+# and the clock tree are the grade's own.
 [frozen]
-start = "build/g1250/finish/coosa_brc.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "placement", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "release 1.6 of the grade is a metal-only change: spare inverters and buffers delay branches of the scan_en tree, by M2 to M7 and vias V1 to V6; cells, fill, taps, pins and the supply stay"
+start = "build/finish/coosa_brc.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the 1.25 GHz grade replaces the 1.125 GHz block in the chip with no change to its floorplan: same outline, pins and pin order"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/g1250/func.sdc"]
 
-# From release 1.6 the enable is free in shift, so that sign-off times it
+# The enable is free in shift, so that sign-off times it
 [[mode]]
 name = "shift"
-sdc = ["constraints/enable/g1250_shift.sdc"]
+sdc = ["constraints/g1250/shift.sdc"]
 
 [[macro]]
 name = "fakeregfile_64x64"

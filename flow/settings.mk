@@ -111,7 +111,8 @@ BACKEND_SETTINGS = PORT_BUFFER CTS_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER 
 export $(BACKEND_SETTINGS)
 
 # DRC draws beside the sign-off run's own, whose union must judge 90% of the
-# die's 187 windows: the 17 seeds whose draws, with the default draw, took
-# 170 windows of release 1.6's layout of this outline
-DRC_SEEDS = 26 27 57 34 47 70 12 6 32 45 53 10 2 28 36 38 4
+# die's 187 windows. Release 1.6's 17 seeds took 168 windows of run S15's
+# layout with the default draw. Of seeds 76 to 100, drawn on that layout and
+# stopped once their window clips were cut, only seed 95 adds one, for 169.
+DRC_SEEDS = 26 27 57 34 47 70 12 6 32 45 53 10 2 28 36 38 4 95
 DRC_PARALLEL = 5

@@ -149,6 +149,19 @@ $(CORRELATOR_MUTANT): rtl/brc_correlator.sv
 	@test "$$(diff $< $@.new | grep -c '^>')" -eq 2 || { echo "formal: the sum_pending mutant was not written"; exit 1; }
 	@mv $@.new $@
 
+# The capture gate enable without its stage 2 term (sign-off mutant 109), and
+# without its stage 1 term as the failure case
+CAPTURE_GATE_MUTANT = $(FORMAL_DIR)/brc_capture_gate_mutant.sv
+CAPTURE_LAUNCH_MUTANT = $(FORMAL_DIR)/brc_capture_launch_mutant.sv
+
+$(CAPTURE_GATE_MUTANT) $(CAPTURE_LAUNCH_MUTANT): $(FORMAL_DIR)/brc_capture_%_mutant.sv: rtl/brc_capture.sv
+	@mkdir -p $(@D)
+	@stage=$$(if [ $* = gate ]; then echo 2; else echo 1; fi); \
+	sed -e 's/^module brc_capture (/module brc_capture_gate_mutant (/' \
+	  -e "s/capture_active = capture_active | delay_valid\[n\];/capture_active = capture_active | (n != $$stage \&\& delay_valid[n]);/" $< > $@.new
+	@test "$$(diff $< $@.new | grep -c '^>')" -eq 2 || { echo "formal: the capture $* mutant was not written"; exit 1; }
+	@mv $@.new $@
+
 # A register bank that releases the analyzer gate one edge early
 HOST_HOLD_EARLY = $(FORMAL_DIR)/brc_reg_bank_early.sv
 
@@ -158,16 +171,18 @@ $(HOST_HOLD_EARLY): rtl/brc_reg_bank.sv
 	@test "$$(diff $< $@.new | grep -c '^>')" -eq 1 || { echo "formal: the early gate release was not written"; exit 1; }
 	@mv $@.new $@
 
-formal: $(CORRELATOR_MUTANT)
+formal: $(CORRELATOR_MUTANT) $(CAPTURE_GATE_MUTANT)
 	@cd formal && sby -f --prefix $(FORMAL_DIR)/host_stall host_stall.sby design > $(FORMAL_DIR)/host_stall.log 2>&1; \
 	status=$$?; grep "DONE" $(FORMAL_DIR)/host_stall.log; exit $$status
 	@cd formal && FORMAL_WORK=$(FORMAL_DIR) sby -f --prefix $(FORMAL_DIR)/correlator_pending correlator_pending.sby design mutant \
 	  > $(FORMAL_DIR)/correlator_pending.log 2>&1; status=$$?; grep "DONE" $(FORMAL_DIR)/correlator_pending.log; exit $$status
+	@cd formal && FORMAL_WORK=$(FORMAL_DIR) sby -f --prefix $(FORMAL_DIR)/capture_gate capture_gate.sby design \
+	  > $(FORMAL_DIR)/capture_gate.log 2>&1; status=$$?; grep "DONE" $(FORMAL_DIR)/capture_gate.log; exit $$status
 
 # Without the bound on noise memory stalls a pending sum meets a busy power unit,
-# and a register bank that drops its hold early leaves a read register behind a
-# closed gate
-formal-fails: $(HOST_HOLD_EARLY)
+# a register bank that drops its hold early leaves a read register behind a
+# closed gate, and a capture gate without its stage 1 term misses a launch edge
+formal-fails: $(HOST_HOLD_EARLY) $(CAPTURE_LAUNCH_MUTANT)
 	@mkdir -p $(FORMAL_DIR)
 	@cd formal && sby -f --prefix $(FORMAL_DIR)/correlator_pending correlator_pending.sby unbounded > $(FORMAL_DIR)/unbounded.log 2>&1; \
 	status=$$?; if [ $$status -ne 2 ]; then tail -20 $(FORMAL_DIR)/unbounded.log; echo "formal-fails: exit $$status on the unbounded stall, not 2"; exit 1; fi
@@ -178,6 +193,11 @@ formal-fails: $(HOST_HOLD_EARLY)
 	  echo "formal-fails: exit $$status on the early gate release, not 2"; exit 1; fi
 	@grep -q "failed assertion host_stall" $(FORMAL_DIR)/early_release.log || { echo "formal-fails: no failed assertion"; exit 1; }
 	@echo "formal-fails: early gate release fails with '$$(grep -o 'failed assertion.*' $(FORMAL_DIR)/early_release.log | head -1)'"
+	@cd formal && FORMAL_WORK=$(FORMAL_DIR) sby -f --prefix $(FORMAL_DIR)/capture_gate capture_gate.sby launch_edge \
+	  > $(FORMAL_DIR)/launch_edge.log 2>&1; status=$$?; if [ $$status -ne 2 ]; then tail -20 $(FORMAL_DIR)/launch_edge.log; \
+	  echo "formal-fails: exit $$status on the missed launch edge, not 2"; exit 1; fi
+	@grep -q "failed assertion capture_gate" $(FORMAL_DIR)/launch_edge.log || { echo "formal-fails: no failed assertion"; exit 1; }
+	@echo "formal-fails: missed launch edge fails with '$$(grep -o 'failed assertion.*' $(FORMAL_DIR)/launch_edge.log | head -1)'"
 
 # Unit testbenches of the filter, synthesizer, bridge and engine, and a band
 # sum that rounds ties up, which the filter bench must catch

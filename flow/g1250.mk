@@ -42,10 +42,11 @@ GRADE_BACKEND_INPUTS = flow/classes.tcl
 export AREA_RECOVERY_SLACK SLVT_CLASSES ARC_MARGIN SLEW_MARGIN
 
 # DRC draws beside the sign-off run's own, whose union must judge 90% of the
-# die's 187 windows. The seeds are those whose draws, on run 4's layout, cut
-# windows that the seeds before them had not: 19 of seeds 1 to 90, which
-# together cut 171 windows.
-DRC_SEEDS = 1 39 28 70 2 35 36 9 37 10 12 24 84 11 19 4 49 82 83
+# die's 187 windows. Release 1.4's 19 seeds took 168 windows of run S16's
+# layout with the default draw. Of seeds 91 to 110, drawn on that layout and
+# stopped once their window clips were cut, seeds 102 and 103 add one each,
+# for 170.
+DRC_SEEDS = 1 39 28 70 2 35 36 9 37 10 12 24 84 11 19 4 49 82 83 102 103
 DRC_PARALLEL = 5
 
 # Own checks of the grade beside sign-off's: its abstract against the 1.125

@@ -465,14 +465,11 @@ ci-compact-signoff:
 ci-compact-flow:
 	$(MAKE) --no-print-directory GRADE=compact ci-flow check-floorplan-compact-fails early equivalence
 
-# Layout pictures for the documents, drawn by OpenROAD from the stages' DEF.
-# The spare picture selects cells, which takes the graphical mode.
+# Layout pictures for the documents, drawn by OpenROAD from the stages' DEF
 pictures: $(output_detail_place) $(FINAL)/$(DESIGN).odb
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=detail_place PICTURE=doc/images/placed.png PICTURE_RESOLUTION=0.25 openroad -no_splash -exit flow/picture.tcl > $(B)/picture_placed.log 2>&1
 	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(FINAL_STAGE) PICTURE=doc/images/routed.png PICTURE_RESOLUTION=0.4 openroad -no_splash -exit flow/picture.tcl > $(B)/picture_routed.log 2>&1
-	QT_QPA_PLATFORM=offscreen PICTURE_STAGE=$(FINAL_STAGE) PICTURE=doc/images/spares.png PICTURE_RESOLUTION=0.2 PICTURE_AREA="0 0 $(DIE_SIZE)" \
-	  PICTURE_SELECT="$(SPARE_PREFIX)*" PICTURE_CELLS_ONLY=1 openroad -gui -no_splash -exit flow/picture.tcl > $(B)/picture_spares.log 2>&1
 
 # The global router's congestion over the placed cells of a level, routed
 # again from the global routing stage's database, with make GRADE=compact

@@ -11,9 +11,12 @@ faults of release 1.1 as a block handed to the chip, F4 and F5 are
 faults of release 1.2, G1 to G3 come from a review of the 1.25 GHz
 grade's plan against its budgets, C1 to C3 from a review of the compact
 derivative's plan against its budgets and mode changes, E1 is a fault
-of releases 1.3 and 1.4 found in the review of release 1.4, and D1 to D4
+of releases 1.3 and 1.4 found in the review of release 1.4, D1 to D4
 come from a review of the scan enable hold ECO's plan at its limits and
-mode changes.
+mode changes, K1 and K2 are faults of the releases up to 1.6, and K3 and K4
+come from a review of release 1.7's capture change, which worked deskew
+changes in and after a run, the clock gate at each write, the engine's
+start, broken runs, resets in a run and host reads of the snapshot.
 
 .. list-table::
    :header-rows: 1
@@ -430,3 +433,46 @@ mode changes.
      - The ECO stage loads TT itself.
      - The ECO records' figures at TT; the released databases' SHA-256
        checks in runs S13 and S14.
+   * - K1
+     - high
+     - A ``DESKEW`` write during a capture run: with deskew 0x777 changed to
+       0x222 in run cycle 32, band 0's words 24 to 28 are never written and
+       word 29 holds the port word of run cycle 24. The write address came
+       from stage ``1 + D`` of a delay line, selected with the new setting,
+       while the word had been selected with the old one.
+     - The capture takes each band's port word one cycle after the port
+       register, as at zero deskew, with the address of that cycle, so no
+       setting or change of it touches the snapshot. The nine-stage valid
+       line stays, so the engine's edges do not move.
+     - Bench run ``deskew`` (``test_deskew_at_capture``), which fails on
+       release 1.6's RTL with a wrong ``SNAPSHOT`` word, on the RTL and the
+       netlists in runs S15, S16 and S17.
+   * - K2
+     - medium
+     - The shift constraints of releases 1.3 to 1.6 time ``scan_out[15]``
+       against the mean register arrival of ``core_clk``, though chain 15
+       ends on a ``reg_clk`` flop. At SS, TT and FF the setup check of that
+       bit is 101, 75 and 60 ps easier than its 2.0 ns budget and the hold
+       check as much harder.
+     - Every shift constraint file times ``scan_out[15]`` on ``reg_clk``,
+       and the shift constraints check holds each scan output to the clock
+       of the flop that drives it.
+     - ``make check-shift-constraints`` on each level and its failure case
+       with ``scan_out[15]`` on ``core_clk``, in CI and in runs S15, S16 and
+       S17; sign-off's timing in shift.
+   * - K3
+     - low
+     - The interface guide's row for a ``DESKEW`` write near a capture gave
+       the cycle after the snapshot end as the last write's cycle with
+       ``BUSY`` high. The last write reaches the memory at edge ``P + 3``,
+       and ``BUSY`` is first high in cycle ``P + 3``.
+     - The row names any write during a run or after its snapshot end, with
+       the snapshot unaffected.
+     - The Coosa-BRC interface guide, section Access ordering.
+   * - K4
+     - low
+     - The deskew run's case "deskew changed in the first BUSY cycle,
+       capture writes still in flight" acts at ``P + 3``, after the last
+       capture write, so it repeats the case that follows it.
+     - None: the bench is locked. The gap is listed in the README.
+     - None.

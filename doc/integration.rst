@@ -10,13 +10,48 @@ place, power, clock and time the block from its hand-off views. The function
 and the ports are in the Coosa-BRC specification and the Coosa-BRC interface
 guide.
 
-Figures name the run that made them. Release 1.6 of ``coosa_brc`` is
-sign-off run S13's database and release 1.6 of the 1.25 GHz grade that of
-run S14. The compact derivative is sign-off run
-S10's database, release 1.3 is sign-off run S8's database, release 1.2 that of run S7, release 1.1 that of run S5, and
-release 1.0 that of runs S3 and S4. Figures that the ECO of
-release 1.1 left as they were still name run S3, whose run record, "Sign-off
-run S3", gives more of them.
+Figures name the run that made them. Release 1.7 of ``coosa_brc``, of the
+1.25 GHz grade and of the compact derivative are the databases of sign-off
+runs S15, S16 and S17. The sections on releases 1.0 to 1.6 below give what
+each of those releases changed for a chip that used it, with the figures of
+its own runs.
+
+Release 1.7
+-----------
+
+Release 1.7 lays out each of the three levels anew from the RTL of record,
+whose snapshot capture keeps every word right when ``DESKEW`` is written
+during a capture run (finding K1 of the Coosa-BRC design review), and
+times ``scan_out[15]`` on ``reg_clk`` in the shift constraints (finding
+K2). At the ports the function is that of release 1.6 cycle for cycle,
+except the ``SNAPSHOT`` words, and the update results that follow from them,
+after such a ``DESKEW`` write.
+
+What you change:
+
+- Every view. The GDS, netlist, parasitics and timing models are those of
+  new layouts, so take all of them together from release 1.7's hand-off.
+- The shift SDC views. ``coosa_brc.shift.sdc``,
+  ``coosa_brc_g1250.shift.sdc`` and ``coosa_brc_compact.shift.sdc`` time
+  ``scan_out[15]`` against ``reg_clk``, where chain 15 ends, and the other
+  outputs against ``core_clk``, with ``scan_en`` free at the scan ports'
+  budget on both clocks. The shift SDC views of releases 1.0 to 1.6 time
+  ``scan_out[15]`` against ``core_clk``, which makes the setup check of that
+  bit 101, 75 and 60 ps easier at SS, TT and FF than its budget, and the hold
+  check as much harder. Time the chip's shift mode with release 1.7's views.
+- The spare map. No spare is used on any level, so all 864 are free.
+
+What does not change: the outline, the pins, their order, layers and
+shapes, the supply pins and the power grid's pattern. On ``coosa_brc`` all
+298 pins of release 1.7's final DEF equal those of release 1.0's power grid
+stage rebuilt at commit 996bfef, which releases 1.1 to 1.3 and 1.6 kept
+by their frozen checks (a one-off comparison, described in the record
+"Release 1.7: new layouts of the three levels"). The grade's outline, pins and pin order are held to ``coosa_brc``'s
+release 1.7 database by sign-off's frozen check, and its abstract equals
+``coosa_brc``'s (``make compare-abstracts``). The derivative keeps the
+ports, edges and order, as release 1.5 did. Latency, throughput, the
+engine's edges and the update's cycle count are those of release 1.6. The
+README's table gives each level's timing, power, IR drop and leakage.
 
 Release 1.6
 -----------
@@ -789,8 +824,8 @@ joins the ``reg_clk`` flops to the end of chain 15, so ``scan_out[15]`` is
 timed on ``reg_clk`` and the other outputs on ``core_clk``. The scan flop has
 only an inverting output, so whether a chain inverts the data it shifts
 depends on its length and its buffers, and you take each chain's polarity
-from the netlist. In functional mode ``scan_out`` shows the last flop of each
-chain and carries no meaning.
+from the netlist. Each ``scan_out`` bit is gated by ``scan_en``, so it is 0
+in functional mode.
 
 Metal-only ECOs
 ---------------
@@ -835,19 +870,15 @@ wired in as follows.
 5. Extract, time at every corner, and judge the result with the frozen check
    of sign-off, keeping ``base_layers`` and the layers V7, M8, V8 and M9,
    and compare the GDS with the release's, layer by layer, with
-   ``make check-masks``, which fails on any layer outside M2 to M7 and V1 to
-   V6 and on any moved cell.
+   scripts/compare_masks.py (``make check-masks`` at commit 996bfef), which
+   fails on any layer outside M2 to M7 and V1 to V6 and on any moved cell.
 
-Release 1.3 uses 32 spares, a NAND2 and an INVx1 for each ``scan_out`` bit,
-from clusters 01, 03, 09, 11, 13, 15, 16, 21, 26 and 30. The Coosa-BRC
-specification, section Scan output gates, lists them, and the map marks
-them. Release 1.6 uses 33 more on ``coosa_brc`` (23 BUFx2 and 10 INVx1) and
-20 on the 1.25 GHz grade, as chains in the scan enable tree (section Scan
-enable hold ECO of the specification). 799 spares stay free on
-``coosa_brc`` and 844 on the grade.
+Releases 1.3 and 1.6 used 32 and 33 of ``coosa_brc``'s spares and release
+1.6 20 of the grade's, as their views' maps list. Release 1.7 uses none.
 
-A trial of these steps (``make spare-trial``, not released) wired a NAND2
-and the flop of cluster 09 into an observation register of two filter
+A trial of these steps (``make spare-trial`` at commit 996bfef, not
+released) wired a NAND2 and the flop of cluster 09 into an observation
+register of two filter
 registers on the core clock. The router changed 6 nets and no cell, and the
 frozen check with ``base_layers`` passed. The record "Release 1.2: spare
 cells" in runs/ gives it.

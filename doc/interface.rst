@@ -368,15 +368,10 @@ copies the shadow set. ``BUSY`` falls at ``S + 1``.
        ``S + 1`` or earlier is ignored, and one that acts at ``S + 2`` or
        later starts a new load.
    * - ``DESKEW``
-     - write during a capture run, or while its capture writes are still in
-       flight (up to eight cycles after the snapshot end, when ``BUSY`` is
-       already high)
-     - For each band whose deskew changes from ``D`` to ``D'``, the snapshot
-       word of port cycle ``E - 1 - D'`` receives the port word of cycle
-       ``E - 1 - D``. If ``D'`` is less than ``D``, the words of port cycles
-       ``E - 1 - D`` to ``E - 2 - D'`` are not written and keep their earlier
-       contents. Words of other cycles are right, and the update uses the
-       snapshot as written. Set deskew with ``UPDATE_EN`` clear.
+     - write during a capture run or in the cycles after its snapshot end
+     - The snapshot is unaffected. The capture takes the port words before
+       the deskew, so word ``k`` of each buffer holds that band's port word of
+       run cycle ``k`` at every setting and across every change of it.
    * - ``DESKEW``
      - write at any time
      - ``out_data`` keeps the old alignment up to cycle ``E + 7`` and has the

@@ -202,10 +202,11 @@ complete, the update starts, and the capture is no longer armed. The cycle
 numbered 63 is the snapshot end.
 
 For each band, word ``k`` of the snapshot buffer is that band's port word in
-run cycle ``k``. The write is delayed inside the block by that band's input
-and deskew latency, so every band captures the same 64 port cycles and no
-word from before the dead time. A run that breaks before cycle 63 leaves
-partial writes in the buffers, which the next complete run overwrites.
+run cycle ``k``. The capture takes each band's words before the deskew, one
+cycle after the port register, so every band captures the same 64 port
+cycles, no word from before the dead time, and the same words whatever the
+deskew does during the run. A run that breaks before cycle 63 leaves partial
+writes in the buffers, which the next complete run overwrites.
 
 So a dead time of exactly 64 cycles gives one snapshot, one of 63 cycles
 gives none, and one of 100 cycles gives one snapshot of its first 64 cycles.
@@ -360,9 +361,8 @@ coefficients.
    * - edge
      - step
    * - ``P + 12``
-     - The correlator starts. The capture writes still in flight drain first
-       through the nine-stage delay line, which takes the same time at every
-       deskew setting.
+     - The correlator starts, once the capture control's nine-stage delay
+       line has drained.
    * - ``P + 4222``
      - The correlator has finished, with all 64 averages written.
    * - ``P + 4250 + 26k``

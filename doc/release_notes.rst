@@ -1,7 +1,7 @@
 Coosa-BRC release notes
 =======================
 
-Coosa-BRC has had seven releases. Releases 1.0 to 1.3 are the level
+Coosa-BRC has had eight releases. Releases 1.0 to 1.3 are the level
 ``coosa_brc`` at 1.125 GHz. Release 1.0 is the first layout, and each of
 releases 1.1 to 1.3 was made on the final routed database of the release
 before it. Release 1.1 fixed one fault by a functional ECO, release 1.2
@@ -10,10 +10,13 @@ change on those spares.
 Release 1.4 is the level ``coosa_brc_g1250``, a second layout of release
 1.3's function closed at 1.25 GHz on the same outline and pins. Release 1.5
 is the level ``coosa_brc_compact``, release 1.3's function laid out anew for
-a slot 12% smaller. Releases 1.3 and 1.4 stay buildable beside it, byte for
-byte. Release 1.6 is a metal-only change of release 1.3 on level
-``coosa_brc`` and of release 1.4 on level ``coosa_brc_g1250``, which mends
-the hold of the scan enable in shift.
+a slot 12% smaller. Release 1.6 is a metal-only change of release 1.3 on
+level ``coosa_brc`` and of release 1.4 on level ``coosa_brc_g1250``, which
+mends the hold of the scan enable in shift. Release 1.7 lays all three
+levels out anew from an RTL whose snapshot capture is right across a
+``DESKEW`` change, with shift constraints that time ``scan_out[15]`` on
+``reg_clk``. The Makefile builds release 1.7. Releases 1.0 to 1.6 are built
+by the Makefile of commit 996bfef (see `Building the releases`_).
 
 .. list-table:: Releases
    :header-rows: 1
@@ -23,6 +26,13 @@ the hold of the scan enable in shift.
      - change
      - sign-off run
      - commit
+   * - 1.7
+     - all three
+     - every snapshot word holds its own run cycle's port word across a
+       ``DESKEW`` change; ``scan_out[15]`` timed on ``reg_clk`` in shift;
+       each level laid out anew
+     - S15, S16 and S17
+     - 2f3228a
    * - 1.6
      - ``coosa_brc`` and ``coosa_brc_g1250``
      - ``scan_en`` may move anywhere in its shift budget: chains of spare
@@ -70,19 +80,73 @@ RTL and outline
 ---------------
 
 The RTL was frozen at commit a2d0a16 with release 1.0's RTL. It changed after
-the freeze once, for release 1.1, to fix review finding F1 (a clear of
-``UPDATE_EN`` at the swap edge ended a completed update as cancelled). rtl/,
-tb/ and model/ hold release 1.1's sources, which releases 1.2 to 1.4 ship
-unchanged. The RTL already ties ``scan_out`` to 0, which release 1.3's layout
-gives in functional mode. Release 1.4's scan stitch builds the same gates
-into its netlist (flow setting ``SCAN_OUT_GATING=1``). This RTL is the RTL
-of record.
+the freeze twice: for release 1.1, to fix review finding F1 (a clear of
+``UPDATE_EN`` at the swap edge ended a completed update as cancelled), and
+for release 1.7, to fix finding K1 (a ``DESKEW`` write during a capture run
+left snapshot words wrong). rtl/, tb/ and model/ hold release 1.7's
+sources, the RTL of record. Releases 1.2 to 1.6 ship release 1.1's RTL. The
+RTL ties ``scan_out`` to 0, and the scan stitch of every layout built from
+it gates each bit with ``scan_en`` (flow setting ``SCAN_OUT_GATING=1``), as
+release 1.3's spares did by metal.
 
-The layout flow builds release 1.0's database, on which the ECO stages of
-releases 1.1 to 1.3 work, from a copy of rtl/ with eco/release_1_0_rtl.patch
-applied (``make release-1.0-source``). The outline of releases 1.0 to 1.4
-is fixed at a core of 157.52 x 105.03 um (3:2) and a die of 161.84 x 109.35
-um, 17,697 um2.
+Release 1.0's RTL is a copy of rtl/ with eco/release_1_0_rtl.patch applied
+(``make release-1.0-source``), which takes back both changes. The bench's
+failure case of release 1.0's fault runs on it. The outline of releases
+1.0 to 1.4 and 1.6 and of release 1.7's two full-size levels is a core of
+157.52 x 105.03 um (3:2) and a die of 161.84 x 109.35 um, 17,697 um2.
+
+Release 1.7
+-----------
+
+Release 1.7 lays out all three levels anew from the RTL of record:
+``coosa_brc`` at 1.125 GHz on release 1.3's outline, the 1.25 GHz grade on
+the same outline and the compact derivative in its slot. Two faults of the
+releases up to 1.6 are mended.
+
+- The snapshot capture takes each band's port word one cycle after the port
+  register, as at zero deskew, with the address of that cycle, so a
+  ``DESKEW`` write during a capture run or after its end leaves every word
+  with its own run cycle's port word (finding K1). Up to release 1.6 such a
+  write left up to eight words of each changed band wrong. Latency, the
+  engine's edges and the update's cycle count do not change.
+- Every level's shift constraints time ``scan_out[15]`` on ``reg_clk``, where
+  chain 15 ends, and the other outputs on ``core_clk`` (finding K2), with
+  ``scan_en`` free at the scan ports' budget, as release 1.6 had it. The
+  shift constraints check holds each scan output to its flop's clock.
+
+Each level's flow builds the scan_out gates in the scan stitch and places
+the spare clusters before detailed placement, as releases 1.4 and 1.5 did,
+and times ``scan_en`` in shift from the clock tree on, so release 1.6's
+chains of spare cells are not needed and no spare is used. ``coosa_brc``
+keeps synthesis at medium effort: at high effort for area its first layout
+ended at 55.3% utilization, under the target's tolerance. The record
+"Release 1.7: new layouts of the three levels" gives the runs.
+
+Sign-off runs S15, S16 and S17 (``make signoff``, ``make signoff-g1250``
+and ``make signoff-compact``, each with ``--record`` in a clean clone of
+commit 2f3228a) built every level from the checkout. The sign-off command
+gave SIGNOFF PASS on ``coosa_brc`` (27 checks) and the grade (28), and every
+own check and failure case passed on all three. Two DRC window unions came
+out one window short of 90% on the new layouts, and the derivative's
+sign-off command ran out of time in two checks on a loaded machine. One
+more seed for ``coosa_brc`` (commit e44f73e) and two for the grade (commit
+29f4015), drawn in the same builds, took the unions to 169 and 170 of 187
+windows, and the derivative's sign-off command, run again on its build
+(S17b), gave SIGNOFF PASS with 28 checks. Setup at SS is +14.4, +14.7 and
++15.0 ps and hold at FF +7.1, +10.3 and +7.4 ps on the three levels, and the
+enable's hold at the SE pins is at least +50.9 ps at FF. The README's table
+gives every figure.
+
+What was checked less than fully in release 1.7:
+
+- ``coosa_brc``'s pins were compared with release 1.0's, which releases 1.1
+  to 1.3 and 1.6 kept, by a one-off reading outside the build; all 298 are
+  equal.
+- Sign-off's mutant run leaves the capture gate's stage 2 term as a third
+  control survivor. ``make formal`` proves that it changes no snapshot read
+  within the limits that formal/README.rst gives.
+- The rows of the README's table for SE pins, scan outputs and ``reg_clk``
+  are read from sign-off's timing tables by a one-off reading.
 
 Release 1.6
 -----------
@@ -97,7 +161,7 @@ database on level ``coosa_brc`` and release 1.4's on level
 ``scan_en`` was timed free in shift (record "Scan enable timing in shift on
 releases 1.3 and 1.4"): the enable's budget against ``reg_clk`` starts at
 that clock's mean arrival, earlier than the late ``core_clk`` leaves. The
-stage flow/enable_hold.tcl (``make enable-hold``, with ``GRADE=g1250`` for
+stage flow/enable_hold.tcl (``make enable-hold`` at commit 996bfef, with ``GRADE=g1250`` for
 the grade) cuts the enable tree where selected SE pins hang and feeds each
 cut through a chain of spare inverter pairs and buffers, lengthened after
 routing until every SE pin holds 10 ps at SS, TT and FF. It took 23 chains
@@ -540,12 +604,10 @@ cells, 864 in all, with 64 tie cells, placed in place of fill. It changes no
 function. The picture shows where the clusters stand.
 
 Release 1.2 stays buildable from its commit, 1572cc2, where ``make signoff``
-builds and signs it off as run S7 did. In this checkout ``make spares``
+builds and signs it off as run S7 did. At commit 996bfef ``make spares``
 builds the same database, byte for byte as run S8 showed, which release
-1.3's stage starts from. The spare check and map of this checkout read
-release 1.3's gate list, so they fail on release 1.2's database, which its
-own commit checks. Release 1.2's spares and leakage are among release 1.3's
-figures above.
+1.3's stage starts from. Release 1.2's spares and leakage are among release
+1.3's figures above.
 
 Notes on release 1.2 and what was checked less than fully:
 
@@ -572,8 +634,8 @@ the functional ECO of the update cancel. The picture shows the cells that the
 ECO added beside the update sequencer.
 
 Release 1.1 stays buildable from its commit, 3302ae7, where ``make signoff``
-builds and signs it off as run S5 did. In this checkout ``make eco-finish``
-builds the same database, which the spare stage starts from.
+builds and signs it off as run S5 did. At commit 996bfef ``make
+eco-finish`` builds the same database, which the spare stage starts from.
 
 What was checked less than fully in release 1.1: on release 1.0's RTL the
 bench run ``clear_at_swap`` stops at its first failure, the clear at ``S``,
@@ -594,10 +656,8 @@ from 40.1 uW to 17.4 uW. The record "Release 1.0" holds the sign-off lines,
 the view check's output and the leakage before and after recovery.
 
 Release 1.0 stays buildable from its commit, 53266a3, where ``make signoff``
-builds it and signs it off as run S4 did. In this checkout ``make finish``
-and ``make gds`` build the same release 1.0 database from release 1.0's RTL,
-which the ECO starts from. ``make pictures`` also draws the detailed
-placement of this flow (images/placed.png).
+builds it and signs it off as run S4 did, and the Makefile of commit
+996bfef builds the same database as the start of the release chain.
 
 Checked less than fully in every release
 ----------------------------------------
@@ -613,10 +673,11 @@ Checked less than fully in every release
   correlator's ``sum_pending`` is proved to change no output by ``make
   formal``, but sign-off's own proof of it did not finish, so it counts as a
   survivor.
-- A ``DESKEW`` write during a capture run, or up to eight cycles after its
-  end, leaves up to eight snapshot words of each changed band wrong,
-  although the capture otherwise follows each band's deskew. The interface
-  guide gives the words, and bench run ``deskew`` checks them.
+- Bench run ``deskew`` changes the deskew in run cycle 24 of a broken run
+  and after the snapshot end, but its case "deskew changed in the first
+  BUSY cycle, capture writes still in flight" acts at edge ``P + 3``, after
+  the last capture write, so no case changes it while that write is in
+  flight (finding K4). The bench is locked.
 - The bench knows the core cycle at which a write acts only in the ordering
   cases of runs ``cancel``, ``load``, ``deskew`` and ``quiet``, where it
   times the request. Elsewhere it still applies a write to the model at the
@@ -664,56 +725,23 @@ Checked less than fully in every release
 Building the releases
 ---------------------
 
-``make signoff`` builds and signs off the chain of releases 1.0 to 1.3 in
-one run, and release 1.3 alone. ``make signoff-g1250`` builds release 1.4
-beside that chain and signs off release 1.4. The stages of
-each release can also be built and checked on their own.
+The Makefile builds release 1.7. ``make signoff``, ``make signoff-g1250``
+and ``make signoff-compact`` each build their level from the RTL of record
+to GDS and its views, the last two beside the 1.125 GHz level, whose final
+database and abstract hold their outline, pins and pin order, and then run
+the sign-off command, the seeded DRC draws and the own checks. The README
+lists the other targets.
 
-.. list-table::
-   :header-rows: 1
-
-   * - command
-     - what it does
-   * - ``make release-1.0-source``
-     - release 1.0's RTL for the layout flow: rtl/ copied to
-       build/release_1_0 with eco/release_1_0_rtl.patch applied
-   * - ``make finish``, ``make gds``
-     - release 1.0's final database and GDS
-   * - ``make eco-finish``
-     - release 1.1's functional ECO on release 1.0's routed database:
-       synthesis of the changed RTL, the register comparison and netlist
-       difference, edits, placement and incremental routing, repair, fill
-       and the final database (``make eco-gds`` for its GDS)
-   * - ``make bench-release-fails``
-     - the bench on release 1.0's RTL, which must fail where release 1.0's
-       fault shows, and ``make engine-length-fails`` the bench on an update
-       engine one cycle longer and one shorter than specified, which must
-       fail the swap frame check (both run in CI)
-   * - ``make spares``
-     - release 1.2's spare cells on release 1.1's final database, with their
-       tie nets routed (``make spares-gds`` for its GDS)
-   * - ``make check-spares``
-     - the spare check on the final database (part of ``make signoff``), and
-       ``make check-spares-fails`` its failure cases; ``make spare-map``
-       writes the spare-cell map into the views
-   * - ``make spare-trial``
-     - the trial metal-only change on a scratch copy of release 1.2's
-       database, judged by sign-off's frozen check with
-       signoff/spare_trial.toml
-   * - ``make scan-gates``
-     - release 1.3's scan_out gates, wired from spares on release 1.2's
-       final database (``make scan-gates-gds`` for its GDS)
-   * - ``make check-masks``
-     - the mask comparison of the final GDS with release 1.2's (part of
-       ``make signoff``), and ``make check-masks-fails`` its failure cases
-   * - ``make check-scan-out-arc``
-     - the timing of the arc from ``scan_en`` to ``scan_out`` in shift (part
-       of ``make signoff``), and ``make check-scan-out-arc-fails`` its
-       failure case, release 1.2's database
-   * - ``make eco-drc``
-     - the seeded DRC draws that judge every window that release 1.1's ECO,
-       release 1.2's spares and release 1.3's gates touched, and their union
-       checks (part of ``make signoff``), and ``make eco-fails`` the ECO
-       checks' failure cases
-   * - ``make GRADE=g1250 handoff``
-     - release 1.4's flow to GDS and its views in build/g1250/handoff
+Releases 1.0 to 1.6 are built by the Makefile of commit 996bfef: ``make
+signoff`` there builds the chain of releases 1.0 to 1.3 and release 1.6 of
+``coosa_brc``, ``make signoff-g1250`` releases 1.4 and 1.6 of the grade, and
+``make signoff-compact`` release 1.5, each checked against the SHA-256 of
+runs S8, S9 and S10 in runs/released_databases.sha256. The ECO stages that
+those releases need stay in the tree but outside the build: the rules of
+releases 1.1 to 1.3 in flow/release_chain.mk, release 1.6's in
+flow/enable_hold.mk and the mask comparison in flow/masks.mk, with their
+scripts (flow/eco_*.tcl, flow/spares.tcl, flow/spare_trial.tcl,
+flow/scan_gates.tcl, flow/enable_hold.tcl, flow/cells_kept.tcl and the
+scripts that they call). The shift constraints of releases 1.0 to 1.6,
+and so their shift SDC views, time ``scan_out[15]`` on ``core_clk``
+(finding K2); they stay in constraints/ at that commit.

@@ -7,8 +7,8 @@ file named in the last column. runs/signoff.csv holds the figures that each
 level's recorded sign-off run wrote with ``--record``, and
 runs/released_databases.sha256 the SHA-256 of the final databases of
 releases 1.3, 1.4 and 1.5, written by sha256sum on the builds of runs S8,
-S9 and S10,
-which ``make check-released-databases`` holds later builds to.
+S9 and S10, which ``make check-released-databases`` at commit 996bfef holds
+later builds of those releases to.
 
 .. list-table::
    :header-rows: 1
@@ -403,3 +403,43 @@ which ``make check-released-databases`` holds later builds to.
      - 0 markers; 170 of 187 windows on each die (90.9%)
      - 8,077.6 and 8,015.0 (sign-off's cell area), 56.46% and 56.08%
      - sign-off runs S13 and S14: release 1.6 from clean clones
+   * - B1, ``coosa_brc`` 1.7 trial, synthesis at high effort for area
+     - 2f3228a
+     - final database; utilization 55.3%, under the target's tolerance
+     - +10.0 (flow)
+     - 0
+     - +13.3 (FF, flow)
+     - 0
+     - 0 router violations
+     - 7,946.1 (cells, flow)
+     - release 1.7: new layouts of the three levels
+   * - S15, release 1.7 of ``coosa_brc``, clean clone
+     - 2f3228a, seed 95 at e44f73e
+     - ``make signoff``, SIGNOFF PASS with 27 checks, own checks and failure cases passed; DRC union 168 of 187 until seed 95's draw in the same build
+     - +14.4 (extracted)
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0 markers; 169 of 187 windows (90.4%)
+     - 8,078.9 (sign-off's cell area), 56.47%
+     - release 1.7: new layouts of the three levels
+   * - S16, release 1.7 of the grade, clean clone
+     - 2f3228a, seeds 102 and 103 at 29f4015
+     - ``make signoff-g1250``, SIGNOFF PASS with 28 checks, own checks and failure cases passed; nine draws stopped for memory and drawn again in the same build with the two new seeds
+     - +14.7 (extracted)
+     - 0
+     - +10.3 (FF)
+     - 0
+     - 0 markers; 170 of 187 windows (90.9%)
+     - 7,955.5 (sign-off's cell area), 55.72%
+     - release 1.7: new layouts of the three levels
+   * - S17 and S17b, release 1.7 of the derivative, clean clone
+     - 2f3228a
+     - ``make signoff-compact``, own checks and DRC union passed, sign-off command FAIL on two time-outs under load; S17b, the command again on the same build, SIGNOFF PASS with 28 checks
+     - +15.0 (extracted)
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 markers; 160 of 176 windows (90.9%)
+     - 7,860.2 (sign-off's cell area), 62.74%
+     - release 1.7: new layouts of the three levels

@@ -132,7 +132,8 @@ sign-off command ran out of time in two checks on a loaded machine. One
 more seed for ``coosa_brc`` (commit e44f73e) and two for the grade (commit
 29f4015), drawn in the same builds, took the unions to 169 and 170 of 187
 windows, and the derivative's sign-off command, run again on its build
-(S17b), gave SIGNOFF PASS with 28 checks. Setup at SS is +14.4, +14.7 and
+(S17b), gave SIGNOFF PASS with 28 checks. ``signoff run --release`` on
+the three builds gave SIGNOFF PASS with 28, 29 and 29 checks. Setup at SS is +14.4, +14.7 and
 +15.0 ps and hold at FF +7.1, +10.3 and +7.4 ps on the three levels, and the
 enable's hold at the SE pins is at least +50.9 ps at FF. The README's table
 gives every figure.

@@ -240,11 +240,17 @@ proves that it changes no snapshot read (job ``capture_gate``, abc pdr,
 about three minutes), within limits that the document "Formal proofs"
 gives, and its failure case, the stage 1 term dropped, fails.
 
+``signoff run --release`` was then run on each of the three builds, each
+with its own output folder, after the CI dry run had ended::
+
+   S15: SIGNOFF PASS coosa_brc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   S16: SIGNOFF PASS coosa_brc_g1250: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   S17: SIGNOFF PASS coosa_brc_compact: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
 Not checked
 -----------
 
 - No single ``make signoff`` run at the final commit was made for any
   level: the figures come from runs S15 to S17 at commit 2f3228a and the
   draws and the sign-off run added in their builds.
-- ``signoff run --release`` was not run on release 1.7.
 - The memories' figures are estimates from their typical-only views.

@@ -189,9 +189,9 @@ start, broken runs, resets in a run and host reads of the snapshot.
      - A bin-settings change during an update set the restart flag, which the
        end of that update cleared, so bins written before the change kept
        averages from the old frequencies.
-     - At snapshot end the settings and the restart request are copied into
-       working registers and the host-side request is cleared; a cancelled
-       update requests the restart again.
+     - When an update starts the settings and the restart request are
+       copied into working registers and the host-side request is cleared;
+       a cancelled update requests the restart again.
      - Bench run ``restart``: settings written mid-update; the running update
        keeps the old settings, the next restarts every bin.
    * - F1

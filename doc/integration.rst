@@ -743,7 +743,8 @@ and ignore the setup arcs that the models give them.
      - 40 ns, both clocks running
      - clears the core domain, the coefficient sets and the engine. The
        memories keep their contents. ``out_data`` is zero from the 12th core
-       cycle after the fall until the first swap.
+       cycle after ``core_rst_n`` falls, counting the cycle in which it falls
+       as the first, until the first swap.
    * - ``reg_rst_n``
      - 40 ns, both clocks running
      - returns the register bridge to idle and drops ``host_ack``
@@ -824,8 +825,7 @@ joins the ``reg_clk`` flops to the end of chain 15, so ``scan_out[15]`` is
 timed on ``reg_clk`` and the other outputs on ``core_clk``. The scan flop has
 only an inverting output, so whether a chain inverts the data it shifts
 depends on its length and its buffers, and you take each chain's polarity
-from the netlist. Each ``scan_out`` bit is gated by ``scan_en``, so it is 0
-in functional mode.
+from the netlist. In functional mode every ``scan_out`` bit is 0.
 
 Metal-only ECOs
 ---------------

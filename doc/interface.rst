@@ -135,7 +135,8 @@ The port uses a four-phase handshake on ``reg_clk``:
 2. The block raises ``host_ack`` when the access is done. After a read,
    ``host_rdata`` is valid while ``host_ack`` is high.
 3. You drop ``host_req``. Keep the request signals stable until then.
-4. The block drops ``host_ack``. You may raise the next request once
+4. The block drops ``host_ack`` at the second rising edge of ``reg_clk`` at
+   which ``host_req`` is low. You may raise the next request once
    ``host_ack`` is low.
 
 One access takes about eight ``reg_clk`` cycles from request to acknowledge.
@@ -278,11 +279,14 @@ In ``BASE``, ``ACTIVE`` and ``SHADOW``, ``b`` is 0 to 2 and ``j`` is 0 to
 ``b = 3``, read 0 and ignore writes. Coefficients read back as their 12 bits
 with zeros above.
 
-``BUSY`` is high while an update or a load runs, from snapshot end (or the
-load command) until the swap. ``RESTART_REQ`` is the host-side restart request:
-set by the core reset and by every write of ``REGION0_BINS`` or
-``REGION1_BINS``, and taken over and cleared at the next snapshot end.
-``SEQ`` is the update sequence number, incremented at each snapshot end.
+An update starts at edge ``P + 2``, where ``P`` is the snapshot end, the edge
+that samples the last port word of a capture run (Coosa-BRC specification,
+section Quiet detection and capture). ``BUSY`` is high while an update or
+a load runs, from the update's start (or the load command) until the swap.
+``RESTART_REQ`` is the host-side restart request: set by the core reset and
+by every write of ``REGION0_BINS`` or ``REGION1_BINS``, and taken over and
+cleared when the next update starts. ``SEQ`` is the update sequence number,
+incremented when each update starts.
 
 A write of ``CONTROL`` that clears ``UPDATE_EN`` while it is set cancels the
 update or load in progress and a pending swap, unless the swap has already
@@ -308,8 +312,9 @@ Access ordering
 Requests can meet on one address or resource in the cases below. Where the
 outcome depends on the order, the table says which order the block gives or
 that the order is free. ``E`` is the edge at which an access acts (Access
-timing), and ``S`` is the swap edge, the frame boundary at which the active set
-copies the shadow set. ``BUSY`` falls at ``S + 1``.
+timing), ``P`` is the snapshot end (Register map), and ``S`` is the swap edge,
+the frame boundary at which the active set copies the shadow set. ``BUSY``
+falls at ``S + 1``.
 
 .. list-table::
    :header-rows: 1
@@ -318,9 +323,10 @@ copies the shadow set. ``BUSY`` falls at ``S + 1``.
      - meeting
      - outcome
    * - any macro
-     - host access and engine access in the same cycle
+     - host access to a macro that the engine uses in the same cycle (each
+       snapshot buffer is a macro of its own)
      - The host goes first and the engine stalls for that cycle. The engine's
-       results do not change.
+       results do not change. Other host accesses do not stall the engine.
    * - basis memory, ``BASE``
      - host write during a capture run
      - The update that the run starts uses the new value, because the
@@ -338,9 +344,25 @@ copies the shadow set. ``BUSY`` falls at ``S + 1``.
      - The pending set is complete and does not take the write. The next
        update or load uses it.
    * - ``REGIONn_BINS``, ``AVG_SHIFT``
-     - host write while an update runs
-     - The running update keeps its working copies. The new settings, with a
-       restart after a bin change, apply from the next snapshot end.
+     - host write near the start of an update, or while it runs
+     - A write that acts at ``P + 1`` or earlier is used by this update: new
+       bins come with a restart, and ``RESTART_REQ`` reads 0 after the start.
+       One that acts at ``P + 2`` or later leaves the running update with its
+       working copies and applies from the next update's start, and a bin
+       write requests the restart again.
+   * - ``STATUS``
+     - host read near the start of an update
+     - A read that takes its value at ``P + 2`` or earlier returns ``BUSY``
+       0, and ``SEQ`` and ``RESTART_REQ`` as they were before the snapshot
+       end (0x08 after a reset). One that takes it at ``P + 3`` or later
+       shows the update (0x101 for the first update after a reset).
+   * - ``CONTROL``
+     - write clearing ``UPDATE_EN`` near the start of an update
+     - A clear that acts at ``P + 2`` or earlier starts no update: ``SEQ``
+       stays, and the restart stays requested. At ``P`` or earlier it also
+       breaks the run, so there is no snapshot end. One that acts at
+       ``P + 3`` or later cancels the update, and ``SEQ`` keeps the
+       incremented value.
    * - noise memory
      - host read while the correlator writes the same word
      - Order free: the read returns the old or the new average.
@@ -356,6 +378,11 @@ copies the shadow set. ``BUSY`` falls at ``S + 1``.
        coefficient, and one that takes it at ``S + 1`` or later the new one.
        Because the host knows neither ``S`` nor ``E`` to the cycle, the order
        is free as seen from the host.
+   * - ``SHADOW``
+     - host read while the synthesizer writes the shadow set, or after a
+       cancel has stopped it
+     - Order free: each coefficient reads old or new. A cancelled synthesizer
+       leaves the coefficients that it wrote.
    * - shadow set
      - synthesizer write against a swap
      - Cannot meet: the swap is set pending only after the last shadow write.
@@ -415,7 +442,7 @@ set.
        the bin settings since the snapshot end, and ``WEIGHTS_VALID`` is set.
        The write only clears ``UPDATE_EN``.
 
-In both cases ``SEQ`` keeps the value that the snapshot end gave it. A write
+In both cases ``SEQ`` keeps the value that the update's start gave it. A write
 that clears ``UPDATE_EN`` during a load and acts at ``S - 1`` or earlier
 cancels the load and leaves the active set unchanged, and one that acts at
 ``S`` or later lets the load complete. A load changes neither

@@ -81,8 +81,9 @@ that is ``D`` cycles older than the registered word. For band ``b`` let
 ``u_b[t]`` be the word at the port in cycle ``t`` with invalid words zeroed;
 the deskewed stream is ``z_b[t] = u_b[t - D_b]``.
 
-A deskew write takes effect in the second cycle after the register bank
-performs it. The words already in the filter are not corrected, so the
+A deskew write that acts at edge ``E`` selects at the new setting from edge
+``E + 1``, so word ``E`` of the deskewed stream is the first at the new
+alignment. The words already in the filter are not corrected, so the
 output around a deskew change is a mix of alignments; set deskew before
 enabling the output's user.
 
@@ -179,6 +180,9 @@ core reset. A frame is 256 cycles and its boundary is the clock edge at which
 the counter wraps from 255 to 0. When a swap is pending, all ``3 x J`` active
 coefficients copy the shadow set at the next frame boundary, and the swap is
 no longer pending. So consecutive swaps lie a multiple of 256 cycles apart.
+The first frame boundary after a core reset is the 258th rising edge of
+``core_clk`` after ``core_rst_n`` rises, or the 259th when the reset
+synchronizer misses the first edge.
 The synthesizer is the only writer of the shadow set, and it sets the swap
 pending only after its last shadow write, so a shadow write never meets a
 swap. Clearing the update enable before the swap edge cancels a pending
@@ -193,13 +197,19 @@ Update engine
 Quiet detection and capture
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The capture is armed while the update enable is set and no update is running.
+The capture is armed while the update enable is set and ``BUSY`` is low, so
+not during an update or a load. Port cycle ``t`` is judged on both as they
+stand after edge ``t``, so a write of the update enable that acts at edge
+``E`` applies from port cycle ``E``, whether it sets or clears the enable.
 While armed, a run counter counts the consecutive port cycles in which
 ``quiet`` and all three band valid bits are high, and it restarts from zero in
 any cycle where one of them is low. The cycles of one run are numbered 0, 1,
 2 and so on. When a run reaches its 64th cycle (number 63), the snapshot is
-complete, the update starts, and the capture is no longer armed. The cycle
-numbered 63 is the snapshot end.
+complete. The cycle numbered 63 is the snapshot end, and its end edge ``P``
+samples the last word of the run. The block acts on the snapshot end two
+edges later, at ``P + 2``, because ``quiet`` passes the port register and the
+run counter first. At that edge the update starts and the capture is
+disarmed (Update sequence).
 
 For each band, word ``k`` of the snapshot buffer is that band's port word in
 run cycle ``k``. The capture takes each band's words before the deskew, one
@@ -272,13 +282,14 @@ itself into every bin.
 Working copies of the settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-At each snapshot end the engine copies the bin settings (start and step of
-both regions), the average shift and the host-side restart request into
-working registers, and clears the host-side request. The update uses only the
-working copies. A host write of the bin settings during an update therefore
-takes effect, with a restart, at the next update, and the running update
-finishes with the settings it started with. If an update is cancelled, a
-restart that it had taken over is requested again.
+When an update starts, at edge ``P + 2`` (Update sequence), the engine copies
+the bin settings (start and step of both regions), the average shift and the
+host-side restart request into working registers, and clears the host-side
+request. It copies them as they stand after edge ``P + 1``. The update uses
+only the working copies. A host write of the bin settings during an update
+therefore takes effect, with a restart, at the next update, and the running
+update finishes with the settings it started with. If an update is cancelled,
+a restart that it had taken over is requested again.
 
 Weight unit
 ~~~~~~~~~~~
@@ -346,8 +357,9 @@ Update sequence
 
 An update runs the correlator over all 64 bins with the averages, then the
 weight unit over all 32 region bins, then the synthesizer, then waits for the
-frame boundary and swaps. At snapshot end the 8-bit update sequence number is
-incremented; its low five bits tag the weights written by that update.
+frame boundary and swaps. When an update starts, the 8-bit update sequence
+number is incremented. Its low five bits tag the weights written by that
+update.
 
 While the host accesses no macro during an update, each step takes a fixed
 number of cycles. The table gives the edges of an update, named as in the
@@ -360,6 +372,10 @@ coefficients.
 
    * - edge
      - step
+   * - ``P + 2``
+     - The update starts: ``BUSY`` rises, ``SEQ`` is incremented, the working
+       copies and the restart request are taken, and the capture is
+       disarmed.
    * - ``P + 12``
      - The correlator starts, once the capture control's nine-stage delay
        line has drained.
@@ -382,10 +398,11 @@ The update counter register therefore holds ``S - P - 1`` for the last
 completed update, 5,327 to 5,582 cycles at eight taps, against the limit of
 20,000. A load that acts at edge ``L`` starts the synthesizer at ``L`` and
 sets the swap pending at ``L + 12 + 64J`` (``L + 268`` at eight taps). A host
-access to a macro during an update or a load stalls the engine (Host access
-against the engine), which delays the steps after it, so the figures hold only
-without such accesses. A clear of the update enable that acts at edge ``E``
-stops the engine, but its memory writes up to edge ``E + 2`` still take place.
+access that stalls the engine (Host access against the engine) delays the
+steps after it, so the figures hold only without such stalls. A clear of the
+update enable that acts at edge ``E`` stops the engine, but its memory writes
+up to edge ``E + 2`` still take place. A cancel stops no capture write, so
+every word of the run is written.
 
 A load command runs the synthesizer and the swap without a snapshot. It is
 accepted only while the update enable is clear and no update or load is
@@ -404,13 +421,15 @@ requests no restart again.
 Host access against the engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A host access to a macro takes priority, and the engine stalls for that
-cycle. A stall delays the engine and changes none of its results. A host access
-to a macro behind a clock gate holds that gate open for every edge that the
-access uses: the edge that loads the macro's input flops, the macro's own edge
-and, for a read, the edge that loads the read register. The outcome wherever the
-host and the engine meet on one address or resource is given in the interface
-guide, section Access ordering.
+A host access to a macro that the engine uses in the same cycle goes first,
+and the engine stalls for that cycle. Other host accesses do not stall it.
+Each snapshot buffer counts as a macro of its own. A stall delays the engine
+and changes none of its results. A host access to a macro behind a clock gate
+holds that gate open for every edge that the access uses: the edge that loads
+the macro's input flops, the macro's own edge and, for a read, the edge that
+loads the read register. The outcome wherever the host and the engine meet on
+one address or resource is given in the interface guide, section Access
+ordering.
 
 Clocks, resets and modes
 ------------------------
@@ -454,7 +473,8 @@ edges with the engine idle.
        the frame counter, the engine state, the update sequence number, the
        update counter and the weights-valid flag, and sets the restart
        request. ``out_data`` is zero from the 12th core cycle after
-       ``core_rst_n`` falls until the first swap after reset. The memories
+       ``core_rst_n`` falls, counting the cycle in which it falls as the
+       first, until the first swap after reset. The memories
        keep their contents. The register bridge acknowledges no new request
        while the core is in reset; a request not yet acknowledged waits and is
        performed once the core reset ends, so it can be performed twice.
@@ -469,8 +489,9 @@ edges with the engine idle.
 The 40 ns cover the two-flop synchronizer (up to three edges of the slower
 clock, 15 ns), the clock gates' enable latch, the five pipeline stages that
 follow the coefficient bank (so the output is flushed to zero), and the
-bridge's return to idle. While either reset is asserted ``host_ack`` is low and
-no request is accepted. No register has a read side effect, so a repeated
+bridge's return to idle. While either reset is asserted no request is
+accepted, and no new acknowledge is given after the edges in the table
+Resets at the register port. No register has a read side effect, so a repeated
 access is harmless, and the read holding register has no reset, so a read
 completed just before a core reset still returns its data.
 

@@ -171,18 +171,39 @@ $(HOST_HOLD_EARLY): rtl/brc_reg_bank.sv
 	@test "$$(diff $< $@.new | grep -c '^>')" -eq 1 || { echo "formal: the early gate release was not written"; exit 1; }
 	@mv $@.new $@
 
-formal: $(CORRELATOR_MUTANT) $(CAPTURE_GATE_MUTANT)
+# The correlator with its six products taken from ports, for the proof that
+# the analyzer gate's host hold stuck at 1 changes no output
+CORRELATOR_CUT = $(FORMAL_DIR)/brc_correlator_cut.sv
+
+$(CORRELATOR_CUT): rtl/brc_correlator.sv
+	@mkdir -p $(@D)
+	@sed -e 's/^module brc_correlator (/module brc_correlator_cut (/' \
+	  -e 's/^  output logic        busy$$/  output logic        busy,\n  input  logic [3:0][16:0] window_high_product,\n  input  logic [3:0][17:0] window_low_product,\n  input  logic [3:0][24:0] cos_high_product,\n  input  logic [3:0][25:0] cos_low_product,\n  input  logic [3:0][24:0] sin_high_product,\n  input  logic [3:0][25:0] sin_low_product/' \
+	  -e 's/s4_sample\[j\] \* \$$signed({1.b0, s4_window\[j\]\[14:8\]})/window_high_product[j]/' \
+	  -e 's/s4_sample\[j\] \* \$$signed({1.b0, s4_window\[j\]\[7:0\]})/window_low_product[j]/' \
+	  -e 's/s7_cos_sample\[j\] \* \$$signed({1.b0, s7_cos_mag\[j\]\[14:8\]})/cos_high_product[j]/' \
+	  -e 's/s7_cos_sample\[j\] \* \$$signed({1.b0, s7_cos_mag\[j\]\[7:0\]})/cos_low_product[j]/' \
+	  -e 's/s7_sin_sample\[j\] \* \$$signed({1.b0, s7_sin_mag\[j\]\[14:8\]})/sin_high_product[j]/' \
+	  -e 's/s7_sin_sample\[j\] \* \$$signed({1.b0, s7_sin_mag\[j\]\[7:0\]})/sin_low_product[j]/' $< > $@.new
+	@test "$$(diff $< $@.new | grep -c '^>')" -eq 14 || { echo "formal: the correlator products were not cut"; exit 1; }
+	@mv $@.new $@
+
+formal: $(CORRELATOR_MUTANT) $(CAPTURE_GATE_MUTANT) $(CORRELATOR_CUT)
 	@cd formal && sby -f --prefix $(FORMAL_DIR)/host_stall host_stall.sby design > $(FORMAL_DIR)/host_stall.log 2>&1; \
 	status=$$?; grep "DONE" $(FORMAL_DIR)/host_stall.log; exit $$status
 	@cd formal && FORMAL_WORK=$(FORMAL_DIR) sby -f --prefix $(FORMAL_DIR)/correlator_pending correlator_pending.sby design mutant \
 	  > $(FORMAL_DIR)/correlator_pending.log 2>&1; status=$$?; grep "DONE" $(FORMAL_DIR)/correlator_pending.log; exit $$status
 	@cd formal && FORMAL_WORK=$(FORMAL_DIR) sby -f --prefix $(FORMAL_DIR)/capture_gate capture_gate.sby design \
 	  > $(FORMAL_DIR)/capture_gate.log 2>&1; status=$$?; grep "DONE" $(FORMAL_DIR)/capture_gate.log; exit $$status
+	@cd formal && FORMAL_WORK=$(FORMAL_DIR) sby -f --prefix $(FORMAL_DIR)/analyzer_hold analyzer_hold.sby buffers correlator \
+	  > $(FORMAL_DIR)/analyzer_hold.log 2>&1; status=$$?; grep "DONE" $(FORMAL_DIR)/analyzer_hold.log; exit $$status
 
 # Without the bound on noise memory stalls a pending sum meets a busy power unit,
 # a register bank that drops its hold early leaves a read register behind a
-# closed gate, and a capture gate without its stage 1 term misses a launch edge
-formal-fails: $(HOST_HOLD_EARLY) $(CAPTURE_LAUNCH_MUTANT)
+# closed gate, a capture gate without its stage 1 term misses a launch edge, and
+# an analyzer gate without its host hold or busy term changes a read or the
+# correlator's busy flag
+formal-fails: $(HOST_HOLD_EARLY) $(CAPTURE_LAUNCH_MUTANT) $(CORRELATOR_CUT)
 	@mkdir -p $(FORMAL_DIR)
 	@cd formal && sby -f --prefix $(FORMAL_DIR)/correlator_pending correlator_pending.sby unbounded > $(FORMAL_DIR)/unbounded.log 2>&1; \
 	status=$$?; if [ $$status -ne 2 ]; then tail -20 $(FORMAL_DIR)/unbounded.log; echo "formal-fails: exit $$status on the unbounded stall, not 2"; exit 1; fi
@@ -198,6 +219,21 @@ formal-fails: $(HOST_HOLD_EARLY) $(CAPTURE_LAUNCH_MUTANT)
 	  echo "formal-fails: exit $$status on the missed launch edge, not 2"; exit 1; fi
 	@grep -q "failed assertion capture_gate" $(FORMAL_DIR)/launch_edge.log || { echo "formal-fails: no failed assertion"; exit 1; }
 	@echo "formal-fails: missed launch edge fails with '$$(grep -o 'failed assertion.*' $(FORMAL_DIR)/launch_edge.log | head -1)'"
+	@cd formal && FORMAL_WORK=$(FORMAL_DIR) sby -f --prefix $(FORMAL_DIR)/analyzer_hold analyzer_hold.sby no_host_hold \
+	  > $(FORMAL_DIR)/no_host_hold.log 2>&1; status=$$?; if [ $$status -ne 2 ]; then tail -20 $(FORMAL_DIR)/no_host_hold.log; \
+	  echo "formal-fails: exit $$status on the snapshot read without the host hold, not 2"; exit 1; fi
+	@grep -q "failed assertion analyzer_" $(FORMAL_DIR)/no_host_hold.log || { echo "formal-fails: no failed assertion"; exit 1; }
+	@echo "formal-fails: snapshot read without the host hold fails with '$$(grep -o 'failed assertion.*' $(FORMAL_DIR)/no_host_hold.log | head -1)'"
+	@cd formal && FORMAL_WORK=$(FORMAL_DIR) sby -f --prefix $(FORMAL_DIR)/analyzer_hold analyzer_hold.sby no_noise_hold \
+	  > $(FORMAL_DIR)/no_noise_hold.log 2>&1; status=$$?; if [ $$status -ne 2 ]; then tail -20 $(FORMAL_DIR)/no_noise_hold.log; \
+	  echo "formal-fails: exit $$status on the noise memory read without the host hold, not 2"; exit 1; fi
+	@grep -q "failed assertion analyzer_" $(FORMAL_DIR)/no_noise_hold.log || { echo "formal-fails: no failed assertion"; exit 1; }
+	@echo "formal-fails: noise memory read without the host hold fails with '$$(grep -o 'failed assertion.*' $(FORMAL_DIR)/no_noise_hold.log | head -1)'"
+	@cd formal && FORMAL_WORK=$(FORMAL_DIR) sby -f --prefix $(FORMAL_DIR)/analyzer_hold analyzer_hold.sby no_busy_hold \
+	  > $(FORMAL_DIR)/no_busy_hold.log 2>&1; status=$$?; if [ $$status -ne 2 ]; then tail -20 $(FORMAL_DIR)/no_busy_hold.log; \
+	  echo "formal-fails: exit $$status on the correlator without its busy hold, not 2"; exit 1; fi
+	@grep -q "failed assertion analyzer_" $(FORMAL_DIR)/no_busy_hold.log || { echo "formal-fails: no failed assertion"; exit 1; }
+	@echo "formal-fails: correlator without its busy hold fails with '$$(grep -o 'failed assertion.*' $(FORMAL_DIR)/no_busy_hold.log | head -1)'"
 
 # Unit testbenches of the filter, synthesizer, bridge and engine, and a band
 # sum that rounds ties up, which the filter bench must catch

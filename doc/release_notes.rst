@@ -663,17 +663,17 @@ builds it and signs it off as run S4 did, and the Makefile of commit
 Checked less than fully in every release
 ----------------------------------------
 
-- Two control mutants survive in sign-off. The analyzer gate's host hold
-  stuck at 1 (``brc_reg_bank.sv``) holds the analyzer's clock gate open. No
-  bench can catch it, because the bench drives only the ports and sign-off
-  simulates mutants on a flattened netlist without assertions, so no check
-  of the gate enable can see it. ``make formal`` proves that the hold covers
-  every edge of a host read, and the document "Formal proofs" gives the
-  reasoning that the mutant changes no output and why its two-copy proof
-  does not close. It stays a miss without a proof. The inverted idle test in the
-  correlator's ``sum_pending`` is proved to change no output by ``make
-  formal``, but sign-off's own proof of it did not finish, so it counts as a
-  survivor.
+- Three control mutants survive in sign-off, which judges the whole design.
+  ``make formal`` proves each of them harmless within the limits that the
+  document "Formal proofs" lists. The analyzer gate's host hold stuck at 1
+  (``brc_reg_bank.sv``) holds the gate open on every edge, and the proof
+  shows that no read of a snapshot buffer or the noise memory changes, with
+  the sequencer and register bank cut away and a few facts about them argued
+  from the RTL. No bench can catch that mutant, because the bench drives only
+  the ports and sign-off simulates mutants on a flattened netlist without
+  assertions. The inverted idle test in the correlator's ``sum_pending``
+  changes no output, but sign-off's own proof of it did not finish. The
+  capture gate enable without its stage 2 term changes no snapshot read.
 - Bench run ``deskew`` changes the deskew in run cycle 24 of a broken run
   and after the snapshot end, but its case "deskew changed in the first
   BUSY cycle, capture writes still in flight" acts at edge ``P + 3``, after

@@ -12,7 +12,8 @@ guide.
 
 Figures name the run that made them. Release 1.7 of ``coosa_brc``, of the
 1.25 GHz grade and of the compact derivative are the databases of sign-off
-runs S15, S16 and S17. The sections on releases 1.0 to 1.6 below give what
+runs S15, S16 and S17, which runs S19, S20 and S21 rebuilt byte for byte
+at commit e81bcea. The sections on releases 1.0 to 1.6 below give what
 each of those releases changed for a chip that used it, with the figures of
 its own runs.
 

@@ -31,8 +31,8 @@ by the Makefile of commit 996bfef (see `Building the releases`_).
      - every snapshot word holds its own run cycle's port word across a
        ``DESKEW`` change; ``scan_out[15]`` timed on ``reg_clk`` in shift;
        each level laid out anew
-     - S15, S16 and S17
-     - 2f3228a
+     - S15, S16 and S17; S19, S20 and S21
+     - 2f3228a; e81bcea
    * - 1.6
      - ``coosa_brc`` and ``coosa_brc_g1250``
      - ``scan_en`` may move anywhere in its shift budget: chains of spare
@@ -122,21 +122,24 @@ keeps synthesis at medium effort: at high effort for area its first layout
 ended at 55.3% utilization, under the target's tolerance. The record
 "Release 1.7: new layouts of the three levels" gives the runs.
 
-Sign-off runs S15, S16 and S17 (``make signoff``, ``make signoff-g1250``
-and ``make signoff-compact``, each with ``--record`` in a clean clone of
-commit 2f3228a) built every level from the checkout. The sign-off command
-gave SIGNOFF PASS on ``coosa_brc`` (27 checks) and the grade (28), and every
-own check and failure case passed on all three. Two DRC window unions came
-out one window short of 90% on the new layouts, and the derivative's
-sign-off command ran out of time in two checks on a loaded machine. One
-more seed for ``coosa_brc`` (commit e44f73e) and two for the grade (commit
-29f4015), drawn in the same builds, took the unions to 169 and 170 of 187
-windows, and the derivative's sign-off command, run again on its build
-(S17b), gave SIGNOFF PASS with 28 checks. ``signoff run --release`` on
-the three builds gave SIGNOFF PASS with 28, 29 and 29 checks. Setup at SS is +14.4, +14.7 and
-+15.0 ps and hold at FF +7.1, +10.3 and +7.4 ps on the three levels, and the
-enable's hold at the SE pins is at least +50.9 ps at FF. The README's table
-gives every figure.
+Sign-off runs S15, S16 and S17 (``make signoff``, ``make signoff-g1250`` and
+``make signoff-compact``, each with ``--record`` in a clean clone of commit
+2f3228a) built every level from the checkout. The sign-off command gave
+SIGNOFF PASS on ``coosa_brc`` (27 checks) and the grade (28), and every own
+check and failure case passed on all three. Two DRC window unions came out
+one window short of 90% on the new layouts, and the derivative's sign-off
+command ran out of time in two checks on a loaded machine. One more seed for
+``coosa_brc`` (commit e44f73e) and two for the grade (commit 29f4015), drawn
+in the same builds, took the unions to 169 and 170 of 187 windows, and the
+derivative's sign-off command, run again on its build (S17b), gave SIGNOFF
+PASS with 28 checks. ``signoff run --release`` on the three builds gave
+SIGNOFF PASS with 28, 29 and 29 checks. Runs S19, S20 and S21 repeated the
+three targets in clean clones of commit e81bcea, which holds the new seeds,
+and each exited 0 with SIGNOFF PASS and nothing added. Their final DEFs
+equal those of S15 to S17 byte for byte (record "Sign-off runs S19 to S21").
+Setup at SS is +14.4, +14.7 and +15.0 ps and hold at FF +7.1, +10.3 and +7.4
+ps on the three levels, and the enable's hold at the SE pins is at least
++50.9 ps at FF. The README's table gives every figure.
 
 What was checked less than fully in release 1.7:
 

@@ -443,3 +443,13 @@ later builds of those releases to.
      - 0 markers; 160 of 176 windows (90.9%)
      - 7,860.2 (sign-off's cell area), 62.74%
      - release 1.7: new layouts of the three levels
+   * - S19, S20 and S21, release 1.7 of the three levels, clean clones
+     - e81bcea
+     - ``make signoff``, ``make signoff-compact`` and ``make signoff-g1250`` from start to end, exit 0, SIGNOFF PASS with 27, 28 and 28 checks, every own check and failure case passed; final DEFs equal to S15 to S17's
+     - +14.4, +15.0 and +14.7 (extracted)
+     - 0
+     - +7.1, +7.4 and +10.3 (FF)
+     - 0
+     - 0 markers; 169 of 187, 160 of 176 and 170 of 187 windows
+     - 8,078.9, 7,860.2 and 7,955.5 (sign-off's cell area)
+     - sign-off runs S19 to S21: each level's target from start to end

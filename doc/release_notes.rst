@@ -135,8 +135,10 @@ derivative's sign-off command, run again on its build (S17b), gave SIGNOFF
 PASS with 28 checks. ``signoff run --release`` on the three builds gave
 SIGNOFF PASS with 28, 29 and 29 checks. Runs S19, S20 and S21 repeated the
 three targets in clean clones of commit e81bcea, which holds the new seeds,
-and each exited 0 with SIGNOFF PASS and nothing added. Their final DEFs
-equal those of S15 to S17 byte for byte (record "Sign-off runs S19 to S21").
+and each exited 0 with SIGNOFF PASS and nothing added, and ``signoff run
+--release`` on their builds passed again with 28, 29 and 29 checks. Their
+final DEFs equal those of S15 to S17 byte for byte (record "Sign-off runs
+S19 to S21").
 Setup at SS is +14.4, +14.7 and +15.0 ps and hold at FF +7.1, +10.3 and +7.4
 ps on the three levels, and the enable's hold at the SE pins is at least
 +50.9 ps at FF. The README's table gives every figure.

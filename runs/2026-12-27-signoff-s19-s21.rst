@@ -45,11 +45,21 @@ Runs
    S21: SIGNOFF PASS coosa_brc_g1250: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
    S21: drc windows: union 170 of 187 = 90.9% of the die
 
+``signoff run --release`` on each of the three builds, each with its own
+output folder, then gave SIGNOFF PASS in 7 to 10 minutes::
+
+   coosa_brc:         SIGNOFF PASS coosa_brc: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   coosa_brc_compact: SIGNOFF PASS coosa_brc_compact: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   coosa_brc_g1250:   SIGNOFF PASS coosa_brc_g1250: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The record check passed 19 of 19 items on each.
+
 Each final DEF has the full SHA-256 of the working build's, which runs S15
 to S17 also matched (``coosa_brc`` 2cafceb2..., derivative b3730230...,
 grade 705fab1a...), so the timing, area and Vt figures of the README table,
-which come from S15 to S17, hold for these builds too. The figures that ``--record`` wrote equal those in
-runs/signoff.csv. The same three control mutants survive (94, 96 and 109).
+which come from S15 to S17, hold for these builds too. The figures that
+``--record`` wrote equal those in runs/signoff.csv. The same three control
+mutants survive (94, 96 and 109).
 
 Attempts that were stopped or failed
 ------------------------------------
